@@ -10,33 +10,49 @@ module sq_reset_sync (
 
   logic first_stage;
   logic second_stage;
-  logic ingress_stage;
-  logic egress_stage;
-  logic axi_stage;
+  logic test_mode_n;
+  logic bypass_term;
+  logic sync_term;
 
-  // Each port group gates its valid and ready outputs with its own copy of the second stage, placed at
-  // its edge, away from the reset tree of the registers. These copies are not bypassed in test mode, so
-  // rst_n reaches no output but through their asynchronous clear.
+  // one two-stage chain: the first stage feeds only the second
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_stage <= 1'b0;
       second_stage <= 1'b0;
-      ingress_stage <= 1'b0;
-      egress_stage <= 1'b0;
-      axi_stage <= 1'b0;
     end else begin
       first_stage <= 1'b1;
       second_stage <= first_stage;
-      ingress_stage <= first_stage;
-      egress_stage <= first_stage;
-      axi_stage <= first_stage;
     end
   end
 
-  // scan and bist drive the reset straight from the port
-  assign rst_n_sync = test_mode ? rst_n : second_stage;
-  assign ingress_rst_n = ingress_stage;
-  assign egress_rst_n = egress_stage;
-  assign axi_rst_n = axi_stage;
+  // Scan and bist drive the reset straight from the port. The select is built of kit cells, so
+  // that synthesis keeps rst_n behind an AND gate that test_mode low closes; a merged mux with a
+  // consensus term would leave rst_n a path to the registers with test_mode held low.
+  assign test_mode_n = ~test_mode;
+
+  AND2x2_ASAP7_75t_R u_bypass_and (
+    .A (test_mode),
+    .B (rst_n),
+    .Y (bypass_term)
+  );
+
+  AND2x2_ASAP7_75t_R u_sync_and (
+    .A (test_mode_n),
+    .B (second_stage),
+    .Y (sync_term)
+  );
+
+  OR2x2_ASAP7_75t_R u_select_or (
+    .A (bypass_term),
+    .B (sync_term),
+    .Y (rst_n_sync)
+  );
+
+  // The port groups gate their valid and ready outputs with the second stage itself, which is not
+  // bypassed in test mode, so rst_n reaches no output but through its asynchronous clear, and each
+  // port opens in the same cycle as the logic behind it leaves reset.
+  assign ingress_rst_n = second_stage;
+  assign egress_rst_n = second_stage;
+  assign axi_rst_n = second_stage;
 
 endmodule

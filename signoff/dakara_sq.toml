@@ -60,7 +60,7 @@ reason = "MBIST status bits are static once the run ends and cross to jtag_tck t
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst.axi_stage", "u_rst.egress_stage", "u_rst.first_stage", "u_rst.ingress_stage", "u_rst.second_stage"]
+to = ["u_rst.first_stage", "u_rst.second_stage"]
 reason = "rst_n is asserted asynchronously and released through the two-stage synchronizer u_rst"
 
 [[crossing]]

@@ -98,8 +98,8 @@ OWN_CHECK = python3 scripts/$(1) --simulator '$(OWN_SIMULATE)' --work build/own/
 FINAL_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 OWN_CHECKS := check-sw-off check-sw-off-netlist check-sw-off-placed check-sw-off-bad \
   check-mbist check-mbist-netlist check-mbist-final check-mbist-bad check-scan check-scan-bad \
-  check-vt check-vt-bad
-.PHONY: check-own $(OWN_CHECKS)
+  check-vt check-vt-bad check-clock
+.PHONY: check-own $(OWN_CHECKS) check-ir check-ir-bad check-clock
 
 check-sw-off:
 	$(call OWN_CHECK,sw_off_check.py,sw_off_rtl)
@@ -140,6 +140,13 @@ check-vt-bad:
 	python3 scripts/vt_share.py tests/cases/vt_share_bad/netlist.v > build/own/vt_bad.log; test $$? -eq 1
 	grep -q 'SLVT 66.7% against 32%: FAIL' build/own/vt_bad.log
 
+# insertion delay, skew and port registers of the routed clock tree, one corner a session
+check-clock: $(LAYOUT_RESULTS)/6_final.gds
+	$(call run_layout,run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CLOCK_STAGE=6_final CORNERS=slow \
+	  CLOCK_SPEF=$(CURDIR)/$(LAYOUT_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=clock_slow)
+	$(call run_layout,run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CLOCK_STAGE=6_final CORNERS=fast \
+	  CLOCK_SPEF=$(CURDIR)/$(LAYOUT_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=clock_fast)
+
 check-own: $(OWN_CHECKS)
 
 # continuous integration
@@ -150,9 +157,22 @@ ci-bench:
 
 ci: ci-bench place eqcheck early check-floorplan
 
-# every stage from the sources, the own checks, then the whole sign-off
-signoff: final check-own
+# every stage from the sources, the own checks, then the whole sign-off and the drop at 1.25
+# times the workload's power, restated from its report
+signoff: final check-own check-ir-bad
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) check-ir
+
+SIGNOFF_REPORT ?= build/signoff/dakara_sq/report.json
+
+check-ir:
+	python3 scripts/ir_restate.py $(SIGNOFF_REPORT)
+
+# the drops of a report whose VSS fails at 1.25 times the power
+check-ir-bad:
+	@mkdir -p build/own
+	python3 scripts/ir_restate.py tests/cases/ir_restate_bad/report.json > build/own/ir_bad.log; test $$? -eq 1
+	grep -q "VSS .* FAIL" build/own/ir_bad.log
 
 # protocol models, outside continuous integration
 model:

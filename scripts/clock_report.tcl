@@ -10,7 +10,11 @@ set ::clock_tree_built 1
 source $::env(SQ_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if { [info exists ::env(CLOCK_SPEF)] } {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set clock [get_clocks clk]
 set period [get_property $clock period]

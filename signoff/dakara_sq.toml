@@ -48,8 +48,8 @@ reason = "scan flops are swapped and stitched in the layout, after synthesis"
 [power]
 # feed points on M9 under each 16 um bump pad of the 50 um array, (25 + 50i, 25 + 50j) um
 sources.VDD = [["M9", 25.160, 19.000], ["M9", 25.160, 25.000], ["M9", 25.160, 31.000], ["M9", 25.160, 119.000], ["M9", 25.160, 125.000], ["M9", 25.160, 131.000], ["M9", 81.160, 69.000], ["M9", 81.160, 75.000], ["M9", 81.160, 81.000], ["M9", 73.160, 69.000], ["M9", 73.160, 75.000], ["M9", 73.160, 81.000], ["M9", 129.160, 119.000], ["M9", 129.160, 125.000], ["M9", 129.160, 131.000], ["M9", 121.160, 119.000], ["M9", 121.160, 125.000], ["M9", 121.160, 131.000], ["M9", 177.160, 69.000], ["M9", 177.160, 75.000], ["M9", 177.160, 81.000], ["M9", 169.160, 69.000], ["M9", 169.160, 75.000], ["M9", 169.160, 81.000], ["M9", 225.160, 119.000], ["M9", 225.160, 125.000], ["M9", 225.160, 131.000], ["M9", 281.160, 69.000], ["M9", 281.160, 75.000], ["M9", 281.160, 81.000], ["M9", 273.160, 69.000], ["M9", 273.160, 75.000], ["M9", 273.160, 81.000], ["M9", 329.160, 19.000], ["M9", 329.160, 25.000], ["M9", 329.160, 31.000], ["M9", 321.160, 19.000], ["M9", 321.160, 25.000], ["M9", 321.160, 31.000], ["M9", 329.160, 119.000], ["M9", 329.160, 125.000], ["M9", 329.160, 131.000], ["M9", 321.160, 119.000], ["M9", 321.160, 125.000], ["M9", 321.160, 131.000]]
-sources.VDD_SW = [["M9", 131.000, 19.000], ["M9", 131.000, 25.000], ["M9", 131.000, 31.000], ["M9", 123.000, 19.000], ["M9", 123.000, 25.000], ["M9", 123.000, 31.000], ["M9", 227.000, 19.000], ["M9", 227.000, 25.000], ["M9", 227.000, 31.000], ["M9", 219.000, 19.000], ["M9", 219.000, 25.000], ["M9", 219.000, 31.000]]
-sources.VSS = [["M9", 29.160, 69.000], ["M9", 29.160, 75.000], ["M9", 29.160, 81.000], ["M9", 21.160, 69.000], ["M9", 21.160, 75.000], ["M9", 21.160, 81.000], ["M9", 77.160, 19.000], ["M9", 77.160, 25.000], ["M9", 77.160, 31.000], ["M9", 69.160, 19.000], ["M9", 69.160, 25.000], ["M9", 69.160, 31.000], ["M9", 77.160, 119.000], ["M9", 77.160, 125.000], ["M9", 77.160, 131.000], ["M9", 69.160, 119.000], ["M9", 69.160, 125.000], ["M9", 69.160, 131.000], ["M9", 125.160, 69.000], ["M9", 125.160, 75.000], ["M9", 125.160, 81.000], ["M9", 175.000, 19.000], ["M9", 175.000, 25.000], ["M9", 175.000, 31.000], ["M9", 181.160, 119.000], ["M9", 181.160, 125.000], ["M9", 181.160, 131.000], ["M9", 173.160, 119.000], ["M9", 173.160, 125.000], ["M9", 173.160, 131.000], ["M9", 229.160, 69.000], ["M9", 229.160, 75.000], ["M9", 229.160, 81.000], ["M9", 221.160, 69.000], ["M9", 221.160, 75.000], ["M9", 221.160, 81.000], ["M9", 277.160, 19.000], ["M9", 277.160, 25.000], ["M9", 277.160, 31.000], ["M9", 269.160, 19.000], ["M9", 269.160, 25.000], ["M9", 269.160, 31.000], ["M9", 277.160, 119.000], ["M9", 277.160, 125.000], ["M9", 277.160, 131.000], ["M9", 269.160, 119.000], ["M9", 269.160, 125.000], ["M9", 269.160, 131.000], ["M9", 325.160, 69.000], ["M9", 325.160, 75.000], ["M9", 325.160, 81.000]]
+sources.VDD_SW = [["M9", 129.160, 19.000], ["M9", 129.160, 25.000], ["M9", 129.160, 31.000], ["M9", 121.160, 19.000], ["M9", 121.160, 25.000], ["M9", 121.160, 31.000], ["M9", 225.160, 19.000], ["M9", 225.160, 25.000], ["M9", 225.160, 31.000]]
+sources.VSS = [["M9", 29.160, 69.000], ["M9", 29.160, 75.000], ["M9", 29.160, 81.000], ["M9", 21.160, 69.000], ["M9", 21.160, 75.000], ["M9", 21.160, 81.000], ["M9", 77.160, 19.000], ["M9", 77.160, 25.000], ["M9", 77.160, 31.000], ["M9", 69.160, 19.000], ["M9", 69.160, 25.000], ["M9", 69.160, 31.000], ["M9", 77.160, 119.000], ["M9", 77.160, 125.000], ["M9", 77.160, 131.000], ["M9", 69.160, 119.000], ["M9", 69.160, 125.000], ["M9", 69.160, 131.000], ["M9", 125.160, 69.000], ["M9", 125.160, 75.000], ["M9", 125.160, 81.000], ["M9", 181.160, 19.000], ["M9", 181.160, 25.000], ["M9", 181.160, 31.000], ["M9", 173.160, 19.000], ["M9", 173.160, 25.000], ["M9", 173.160, 31.000], ["M9", 181.160, 119.000], ["M9", 181.160, 125.000], ["M9", 181.160, 131.000], ["M9", 173.160, 119.000], ["M9", 173.160, 125.000], ["M9", 173.160, 131.000], ["M9", 229.160, 69.000], ["M9", 229.160, 75.000], ["M9", 229.160, 81.000], ["M9", 221.160, 69.000], ["M9", 221.160, 75.000], ["M9", 221.160, 81.000], ["M9", 277.160, 19.000], ["M9", 277.160, 25.000], ["M9", 277.160, 31.000], ["M9", 269.160, 19.000], ["M9", 269.160, 25.000], ["M9", 269.160, 31.000], ["M9", 277.160, 119.000], ["M9", 277.160, 125.000], ["M9", 277.160, 131.000], ["M9", 269.160, 119.000], ["M9", 269.160, 125.000], ["M9", 269.160, 131.000], ["M9", 325.160, 69.000], ["M9", 325.160, 75.000], ["M9", 325.160, 81.000]]
 
 # clock and reset crossings
 [[crossing]]

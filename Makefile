@@ -96,7 +96,7 @@ doc/layout_routed.png: $(LAYOUT_RESULTS)/6_final.def
 # own simulation checks: isolation with VDD_SW off, memory test, scan shift
 OWN_CHECK = python3 scripts/$(1) --simulator '$(OWN_SIMULATE)' --work build/own/$(2)
 FINAL_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
-OWN_CHECKS := check-sw-off check-sw-off-netlist check-sw-off-placed check-sw-off-bad \
+OWN_CHECKS := check-sw-off check-sw-off-netlist check-sw-off-placed check-sw-off-final check-sw-off-bad \
   check-mbist check-mbist-netlist check-mbist-final check-mbist-bad check-scan check-scan-bad \
   check-vt check-vt-bad check-clock
 .PHONY: check-own $(OWN_CHECKS) check-ir check-ir-bad check-clock
@@ -109,6 +109,9 @@ check-sw-off-netlist: build/synth/dakara_sq.v
 
 check-sw-off-placed: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	$(call OWN_CHECK,sw_off_check.py,sw_off_placed) --netlist build/layout/placed.v --def build/layout/placed.def
+
+check-sw-off-final: $(FINAL_NETLIST)
+	$(call OWN_CHECK,sw_off_check.py,sw_off_final) --netlist $(FINAL_NETLIST) --def $(LAYOUT_RESULTS)/6_final.def
 
 check-sw-off-bad:
 	$(call OWN_CHECK,sw_off_check.py,sw_off_bad) --isolation-off
@@ -125,8 +128,8 @@ check-mbist-final: $(FINAL_NETLIST)
 check-mbist-bad: build/synth/dakara_sq.v
 	$(call OWN_CHECK,mbist_check.py,mbist_bad) --netlist build/synth/dakara_sq.v --stuck 'u_pbuf.u_bank[1].u_high.u_macro'
 
-check-scan: $(LAYOUT_RESULTS)/3_3_place_gp.odb
-	$(call OWN_CHECK,scan_check.py,scan) --netlist build/layout/placed.v --chains build/layout/scan_chains.json
+check-scan: $(FINAL_NETLIST)
+	$(call OWN_CHECK,scan_check.py,scan) --netlist $(FINAL_NETLIST) --chains build/layout/scan_chains.json
 
 check-scan-bad: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	$(call OWN_CHECK,scan_check.py,scan_bad) --netlist build/layout/placed.v --chains build/layout/scan_chains.json --length-error 1

@@ -173,6 +173,26 @@ Runs
      - 0
      - 55%
      - `2026-12-22-first-route`_
+   * - layout_route3
+     - QUEUES 12 of e84371e
+     - final database and GDS
+     - +33.92
+     - 0
+     - +7.8 at sign-off (run ``cs2``)
+     - 562
+     - 0
+     - 55%
+     - `2026-12-22-reset-synchronizer`_
+   * - layout_route4
+     - QUEUES 12 of e84371e, grid of 0639e56
+     - final database and GDS
+     - +26.86
+     - 0
+     - see ``signoff.rst``
+     - 432
+     - 0
+     - 55%
+     - `2026-12-22-vss-drop`_
 
 The clock-tree runs (``layout_cts*``) were timed again on their global-route databases with the
 constraints as they stood at 07:02, after the change to the reset input delay, so that they
@@ -188,6 +208,8 @@ Records
 .. _2026-12-22-region-output-hold: 2026-12-22-region-output-hold.rst
 .. _2026-12-22-clock-tree: 2026-12-22-clock-tree.rst
 .. _2026-12-22-global-route-congestion: 2026-12-22-global-route-congestion.rst
+.. _2026-12-22-reset-synchronizer: 2026-12-22-reset-synchronizer.rst
+.. _2026-12-22-vss-drop: 2026-12-22-vss-drop.rst
 .. _2026-12-22-first-route: 2026-12-22-first-route.rst
 
 * `2026-12-22-scan-enable-paths`_: the die size from the first real netlist, and the scan enable paths.
@@ -197,3 +219,5 @@ Records
 * `2026-12-22-clock-tree`_: the clock tree as planned, with the SRAM clock pins on the register tree.
 * `2026-12-22-global-route-congestion`_: overflow in the corridor between the region and the bank row.
 * `2026-12-22-first-route`_: the first detailed routes, and the region's straps at the die edge.
+* `2026-12-22-reset-synchronizer`_: one reset chain and a bypass select that synthesis keeps.
+* `2026-12-22-vss-drop`_: the region's VSS joined to the core's, and M5 straps on narrow macros.

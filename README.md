@@ -82,7 +82,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts at
 | `make bench` | every bench run in Verilator and in the simulator |
 | `make model` | the protocol models (needs rumur; outside CI) |
 | `make final` | the flow from synthesis to the routed database and GDS |
-| `make check-own` | the own checks (VDD_SW off, MBIST, scan shift, SLVT share), each also on a bad input |
-| `make signoff` | every result from the sources to GDS, the own checks and the whole sign-off run (outside CI) |
+| `make check-own` | the own checks (VDD_SW off, MBIST, scan shift, SLVT share, clock tree), each also on a bad input |
+| `make signoff` | every result from the sources to GDS, the own checks, the whole sign-off run and the IR drop restated at 1.25 times the workload's power (`make check-ir`), outside CI |
 
 `build/` holds every generated file and may be a link to a cache folder.

@@ -339,6 +339,17 @@ Changes since the review
    * - The spill boundary FIFO has four entries, and two applied spills may
        wait for the copy.
      - The deeper spill path raises the spill rate of the workload run.
+   * - One applied spill waits for the copy, the spill boundary FIFO has
+       five entries with the staging slot and a last flag in each, and a
+       copy starts reading in the cycle after the last read of the one
+       before. A queue turned away for want of a staging slot or the
+       waiting place has the next spill.
+     - The workload run missed its goals at 31.69 GB/s ingress, 30.15 GB/s
+       egress, 14.93 GB/s spill and 13.80 GB/s refill, and now runs at
+       34.12, 34.12, 17.06 and 17.02 GB/s. A second waiting spill held a
+       staging slot that the writes needed, and six cycles were lost
+       between copies. Without the turn, the queue visited just after the
+       reader takes the waiting spill wins most spills.
    * - ``u_order`` also holds a page-table write behind a read of its
        entry, a ring write behind a read of its slot, a second write-back
        of an entry behind the first, and a page free behind a segment

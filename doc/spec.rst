@@ -198,8 +198,14 @@ frames in the chain, or a non-empty spill window) in round-robin order. A visite
 a spill.
 
 A spill needs frames to be short, ``dram_enable`` 1, no drain, a free
-staging slot and a free place among the spills waiting to be copied. With X
-the segment to spill, head the head segment and last the segment of the last
+staging slot and a free waiting place (see below). A queue that offers a
+candidate but finds no staging slot or waiting place takes the spill turn.
+While a queue holds the turn, the candidates of other queues are passed
+over, and the turn ends at that queue's next visit unless it is turned
+away again. It also ends when frames are no longer short or the queue is
+no longer worth a visit. Without the turn, the queue visited just after the
+reader takes the waiting spill would win nearly every spill. With X the
+segment to spill, head the head segment and last the segment of the last
 written beat, the candidates are:
 
 =======================================  =====================================  ===============================
@@ -225,15 +231,24 @@ window is placed anew at X, and the refill cursor with it.
 
 The segment is read from its frame into a staging slot (four slots of 16
 beats). The segment write is requested from ``u_order`` as the copy starts,
-so that beats arriving in order go straight to the W channel. The copy
-requests one beat a cycle, decided from registered state: the lowest
-remaining beat if its bank is neither read by egress nor holding a refill
-write, and otherwise a beat in another such bank. The page buffer grants the
-request unless ingress writes that bank in the same cycle. The beats pass a
-boundary FIFO of four entries (``SPILL_FIFO_DEPTH``) on their way to the
-region, and a beat is read only while it has a place there. One copy runs at
-a time, and up to two applied spills wait for it in order (``wait_valid``,
-``wait_queue``). The staging slot is free again when the write completes.
+so that beats arriving in order go straight to the W channel, and the last
+beat of the copy is read only after that request. The copy requests one beat
+a cycle, decided from registered state: the lowest remaining beat if its
+bank is neither read by egress nor holding a refill write, and otherwise a
+beat in another such bank. The page buffer grants the request unless ingress
+writes that bank in the same cycle. The beats pass a boundary FIFO of five
+entries (``SPILL_FIFO_DEPTH``) on their way to the region, each with its
+staging slot and a flag on the last beat of its copy, and a beat is read
+only while it has a place there. A place returns five cycles after its
+read, so five places let the copy read a beat every cycle.
+
+One copy reads at a time, and one applied spill waits for it
+(``wait_valid``, ``wait_queue``). The waiting spill holds its staging slot
+from the time it is applied. In the cycle after a copy's last read the
+reader takes the waiting spill, while a closing register keeps the frame of
+the finished copy until its last beat has entered the region. The frame is
+freed in the cycle after that. The staging slot is free again when the
+write completes.
 Segment requests to ``u_order`` leave from one register, at most one every
 two cycles, and a spill write goes before a refill read.
 

@@ -119,7 +119,7 @@ module sq_spill_sched
 );
 
   localparam int ENTRIES = 2 * REFILL_SLOTS;
-  localparam int SPILL_FIFO_DEPTH = 4;
+  localparam int SPILL_FIFO_DEPTH = 5;
 
   // control states
   typedef enum logic [4:0] {
@@ -245,20 +245,17 @@ module sq_spill_sched
   logic [1:0]                  reader_slot;
   logic [1:0]                  reader_skew;
   logic [15:0]                 reader_remaining;
-  logic [4:0]                  reader_read;
+  logic [3:0]                  reader_granted;
   logic                        reader_read_all;
-  logic                        spill_fifo_empty;
-  logic                        reader_release;
   logic                        reader_requested;
-  logic [1:0]                  wait_valid;
-  logic [4:0]                  wait_queue [2];
-  logic [SEGMENT_BITS-1:0]     wait_segment [2];
-  logic [FRAME_BITS-1:0]       wait_frame [2];
-  logic [DRAM_PAGE_BITS-1:0]   wait_page [2];
-  logic [1:0]                  wait_slot [2];
-  logic                        wait_write;
-  logic                        wait_read;
-  logic                        pending_valid;
+  logic                        closing_valid;
+  logic [FRAME_BITS-1:0]       closing_frame;
+  logic                        wait_valid;
+  logic [4:0]                  wait_queue;
+  logic [SEGMENT_BITS-1:0]     wait_segment;
+  logic [FRAME_BITS-1:0]       wait_frame;
+  logic [DRAM_PAGE_BITS-1:0]   wait_page;
+  logic [1:0]                  wait_slot;
   logic                        pending_take;
   logic                        spill_apply;
   logic [STAGE_SLOTS-1:0]      stage_busy;
@@ -267,21 +264,26 @@ module sq_spill_sched
   logic [2:0]                  spill_credit;
   logic                        read_tag_valid [3];
   logic [3:0]                  read_tag_beat [3];
+  logic [1:0]                  read_tag_slot [3];
+  logic                        read_tag_last [3];
   logic [1:0]                  read_tag_bank [2];
   logic [1:0]                  read_data_bank [4];
   logic [BEAT_WIDTH-1:0]       spill_read_data;
   logic [BEAT_WIDTH-1:0]       spill_fifo_data [SPILL_FIFO_DEPTH];
   logic [3:0]                  spill_fifo_beat [SPILL_FIFO_DEPTH];
+  logic [1:0]                  spill_fifo_slot [SPILL_FIFO_DEPTH];
+  logic                        spill_fifo_last [SPILL_FIFO_DEPTH];
+  logic                        stage_last;
   logic [2:0]                  spill_fifo_count;
   logic [2:0]                  fifo_count_kept;
   logic [2:0]                  fifo_count_taken;
   logic [2:0]                  credit_kept;
   logic [2:0]                  credit_taken;
-  logic [1:0]                  fifo_read_taken;
+  logic [2:0]                  fifo_read_taken;
   logic                        spill_fifo_push;
   logic                        spill_fifo_pop;
-  logic [1:0]                  spill_fifo_read;
-  logic [1:0]                  spill_fifo_write;
+  logic [2:0]                  spill_fifo_read;
+  logic [2:0]                  spill_fifo_write;
   logic [3:0]                  read_beat;
   logic [1:0]                  bank_pointer;
 
@@ -348,6 +350,12 @@ module sq_spill_sched
   logic [SEGMENT_BITS-1:0]     link_after;
   logic                        link_reaches_hi;
   logic                        near_allowed;
+  logic                        spill_room;
+  logic                        spill_candidate;
+  logic                        turn_valid;
+  logic [4:0]                  turn_queue;
+  logic                        turn_other;
+  logic                        turn_hinted;
   logic                        op_near;
   logic                        fallback;
   logic [4:0]                  refill_limit;
@@ -473,8 +481,7 @@ module sq_spill_sched
         entry_clash[e] <= 1'b0;
       end else begin
         entry_clash[e] <= (reader_active && !reader_requested && reader_queue == entry_queue[e] && reader_segment == entry_segment[e])
-                          || (wait_valid[0] && wait_queue[0] == entry_queue[e] && wait_segment[0] == entry_segment[e])
-                          || (wait_valid[1] && wait_queue[1] == entry_queue[e] && wait_segment[1] == entry_segment[e]);
+                          || (wait_valid && wait_queue == entry_queue[e] && wait_segment == entry_segment[e]);
       end
     end
   end
@@ -562,9 +569,12 @@ module sq_spill_sched
   // is checked again before a refill or spill is applied.
   assign low_new_page = visit_lo[1:0] == 2'd0;
 
-  // the spill resources are taken at S_DECIDE itself, since a copy handed to the reader in the cycle
-  // before frees the pending register
-  assign spill_go = frames_short && dram_enable && !drain && !(&wait_valid) && stage_free_any;
+  // The spill resources are taken at S_DECIDE itself, since a copy handed to the reader in the cycle
+  // before frees the pending register. A queue turned away for want of them has the next spill, so that
+  // the single waiting place is not always won by the queue visited just after the reader takes it.
+  assign spill_room = !wait_valid && stage_free_any;
+  assign spill_candidate = high_go || place_go || low_go;
+  assign spill_go = frames_short && dram_enable && !drain && spill_room && !turn_other;
   assign place_segment = place_far ? far_segment : near_segment;
 
   always_ff @(posedge clk) begin
@@ -588,6 +598,7 @@ module sq_spill_sched
       high_go <= high_shape && (visit_hi[1:0] != 2'd0 || page_valid)
                  && (at_least(distance_hi, lookahead_effective) || near_allowed);
       place_go <= place_shape && page_valid && (place_far_now || near_allowed);
+      turn_other <= turn_valid && turn_queue != op_queue;
       low_go <= low_shape && (!low_new_page || page_valid) && (at_least(distance_low, lookahead_effective) || near_allowed);
       free_entry <= entry_free_index;
       far_segment <= joined(far_segment_sum);
@@ -633,6 +644,15 @@ module sq_spill_sched
     end
   end
 
+  always_comb begin
+    turn_hinted = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (turn_queue == 5'(q)) begin
+        turn_hinted = queue_hint[q];
+      end
+    end
+  end
+
   // control
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -658,6 +678,8 @@ module sq_spill_sched
       scan_queue <= '0;
       idle_scans <= '0;
       near_allowed <= 1'b0;
+      turn_valid <= 1'b0;
+      turn_queue <= '0;
       op_near <= 1'b0;
       fallback <= 1'b0;
       head_segment <= '0;
@@ -773,6 +795,14 @@ module sq_spill_sched
             end else begin
               idle_scans <= idle_scans + 1'b1;
             end
+          end
+
+          // spill turn, given up by a queue that is no longer worth a visit
+          if (!frames_short || !turn_hinted) begin
+            turn_valid <= 1'b0;
+          end else if (op == OP_SCAN && !turn_other) begin
+            turn_valid <= !refill_go && spill_candidate && !spill_room;
+            turn_queue <= op_queue;
           end
         end
 
@@ -1199,7 +1229,7 @@ module sq_spill_sched
         lowest_lane = 2'(k);
       end
     end
-    if (reader_active && spill_credit != 3'd0) begin
+    if (reader_active && spill_credit != 3'd0 && (reader_requested || reader_granted != 4'd15)) begin
       for (int k = BANKS - 1; k >= 0; k--) begin
         bank = bank_pointer + 2'(k);
         if (candidate[bank]) begin
@@ -1224,92 +1254,109 @@ module sq_spill_sched
     end
   end
 
-  // Up to two spills wait for the reader, in order. An entry is written only from the apply state and
-  // read only by the reader, so neither side waits on the other's decisions.
-  assign pending_valid = wait_valid[wait_read];
-  assign pending_take = (!reader_active || reader_release) && pending_valid;
+  // One spill waits for the reader. The entry is written only from the apply state and read only by
+  // the reader, so neither side waits on the other's decisions.
+  assign pending_take = wait_valid && (!reader_active || reader_read_all);
   assign spill_apply = state == S_APPLY && op_spill;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      wait_valid <= '0;
-      wait_write <= 1'b0;
-      wait_read <= 1'b0;
-    end else begin
-      if (spill_apply) begin
-        wait_valid[wait_write] <= 1'b1;
-        wait_write <= ~wait_write;
-      end
-      if (pending_take) begin
-        wait_valid[wait_read] <= 1'b0;
-        wait_read <= ~wait_read;
-      end
+      wait_valid <= 1'b0;
+    end else if (spill_apply) begin
+      wait_valid <= 1'b1;
+    end else if (pending_take) begin
+      wait_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int w = 0; w < 2; w++) begin
-      if (spill_apply && wait_write == 1'(w)) begin
-        wait_queue[w] <= op_queue;
-        wait_segment[w] <= op_segment;
-        wait_frame[w] <= frame_a;
-        wait_page[w] <= op_page;
-        wait_slot[w] <= op_stage;
-      end
+    if (spill_apply) begin
+      wait_queue <= op_queue;
+      wait_segment <= op_segment;
+      wait_frame <= frame_a;
+      wait_page <= op_page;
+      wait_slot <= op_stage;
     end
   end
 
-  // the write is requested as the copy starts, so the region can pass beats that arrive in order to W
-  // A copy is staged once all 16 beats entered the boundary fifo and the fifo is empty again, which keeps
-  // the late stage_ready off the copy's own registers.
-  assign reader_staged = reader_active && reader_read_all && spill_fifo_empty;
-  assign reader_release = reader_staged && reader_requested;
-
+  // The write is requested as the copy starts, so the region can pass beats that arrive in order to W.
+  // The last beat is read only once the write is requested. The reader then takes the next spill while
+  // the closing register keeps the frame until the last beat has left the boundary fifo.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       reader_active <= 1'b0;
-      reader_remaining <= '0;
-      reader_read <= '0;
-      reader_read_all <= 1'b0;
+      reader_requested <= 1'b0;
       reader_queue <= '0;
       reader_segment <= '0;
       reader_frame <= '0;
       reader_page <= '0;
       reader_slot <= '0;
       reader_skew <= '0;
-      reader_requested <= 1'b0;
     end else if (pending_take) begin
       reader_active <= 1'b1;
       reader_requested <= 1'b0;
-      reader_remaining <= '1;
-      reader_read <= '0;
-      reader_read_all <= 1'b0;
-      reader_queue <= wait_queue[wait_read];
-      reader_segment <= wait_segment[wait_read];
-      reader_frame <= wait_frame[wait_read];
-      reader_page <= wait_page[wait_read];
-      reader_slot <= wait_slot[wait_read];
-      reader_skew <= wait_queue[wait_read][1:0] ^ wait_queue[wait_read][3:2] ^ {1'b0, wait_queue[wait_read][4]};
-    end else if (reader_release) begin
+      reader_queue <= wait_queue;
+      reader_segment <= wait_segment;
+      reader_frame <= wait_frame;
+      reader_page <= wait_page;
+      reader_slot <= wait_slot;
+      reader_skew <= wait_queue[1:0] ^ wait_queue[3:2] ^ {1'b0, wait_queue[4]};
+    end else if (reader_read_all) begin
       reader_active <= 1'b0;
-      reader_read <= '0;
-      reader_read_all <= 1'b0;
-    end else begin
-      if (reader_active && !reader_requested && seg_free) begin
-        reader_requested <= 1'b1;
-      end
-      if (spill_grant) begin
-        reader_remaining[read_beat] <= 1'b0;
-      end
-      if (spill_fifo_push) begin
-        reader_read <= reader_read + 1'b1;
-        reader_read_all <= reader_read == 5'd15;
-      end
+    end else if (reader_active && seg_free) begin
+      reader_requested <= 1'b1;
     end
   end
 
-  assign spill_free = reader_release;
-  assign spill_free_frame = reader_frame;
+  // beats left
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      reader_remaining <= '0;
+    end else if (pending_take) begin
+      reader_remaining <= '1;
+    end else if (spill_grant) begin
+      reader_remaining[read_beat] <= 1'b0;
+    end
+  end
+
+  // beats read
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      reader_granted <= '0;
+      reader_read_all <= 1'b0;
+    end else if (pending_take) begin
+      reader_granted <= '0;
+      reader_read_all <= 1'b0;
+    end else if (spill_grant) begin
+      reader_granted <= reader_granted + 1'b1;
+      reader_read_all <= reader_granted == 4'd15;
+    end else begin
+      reader_read_all <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      closing_valid <= 1'b0;
+      closing_frame <= '0;
+    end else if (reader_read_all) begin
+      closing_valid <= 1'b1;
+      closing_frame <= reader_frame;
+    end else if (spill_free) begin
+      closing_valid <= 1'b0;
+    end
+  end
+
+  // the frame is freed in the cycle after the region took the copy's last beat
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      spill_free <= 1'b0;
+    end else begin
+      spill_free <= stage_ready && stage_valid && stage_last;
+    end
+  end
+
+  assign spill_free_frame = closing_frame;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < STAGE_SLOTS; s++) begin
@@ -1332,6 +1379,8 @@ module sq_spill_sched
         read_tag_valid[s] <= s == 0 ? spill_grant : read_tag_valid[s-1];
       end
       read_tag_beat[s] <= s == 0 ? read_beat : read_tag_beat[s-1];
+      read_tag_slot[s] <= s == 0 ? reader_slot : read_tag_slot[s-1];
+      read_tag_last[s] <= s == 0 ? reader_granted == 4'd15 : read_tag_last[s-1];
     end
     read_tag_bank[0] <= spill_bank;
     read_tag_bank[1] <= read_tag_bank[0];
@@ -1360,34 +1409,34 @@ module sq_spill_sched
     fifo_count_taken = fifo_count_kept - 3'(stage_valid);
     credit_kept = spill_credit - 3'(spill_grant);
     credit_taken = credit_kept + 3'(stage_valid);
-    fifo_read_taken = spill_fifo_read + 1'b1;
+    fifo_read_taken = spill_fifo_read == 3'(SPILL_FIFO_DEPTH - 1) ? 3'd0 : spill_fifo_read + 1'b1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       spill_fifo_count <= '0;
-      spill_fifo_empty <= 1'b1;
       spill_fifo_read <= '0;
       spill_fifo_write <= '0;
       spill_credit <= 3'(SPILL_FIFO_DEPTH);
     end else begin
       spill_fifo_count <= stage_ready ? fifo_count_taken : fifo_count_kept;
-      spill_fifo_empty <= stage_ready ? fifo_count_taken == 3'd0 : fifo_count_kept == 3'd0;
       spill_credit <= stage_ready ? credit_taken : credit_kept;
       if (stage_ready && stage_valid) begin
         spill_fifo_read <= fifo_read_taken;
       end
       if (spill_fifo_push) begin
-        spill_fifo_write <= spill_fifo_write + 1'b1;
+        spill_fifo_write <= spill_fifo_write == 3'(SPILL_FIFO_DEPTH - 1) ? 3'd0 : spill_fifo_write + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < SPILL_FIFO_DEPTH; e++) begin
-      if (spill_fifo_push && spill_fifo_write == 2'(e)) begin
+      if (spill_fifo_push && spill_fifo_write == 3'(e)) begin
         spill_fifo_data[e] <= spill_read_data;
         spill_fifo_beat[e] <= read_tag_beat[2];
+        spill_fifo_slot[e] <= read_tag_slot[2];
+        spill_fifo_last[e] <= read_tag_last[2];
       end
     end
   end
@@ -1395,16 +1444,19 @@ module sq_spill_sched
   always_comb begin
     stage_beat = spill_fifo_beat[0];
     stage_data = spill_fifo_data[0];
+    stage_slot = spill_fifo_slot[0];
+    stage_last = spill_fifo_last[0];
     for (int e = 1; e < SPILL_FIFO_DEPTH; e++) begin
-      if (spill_fifo_read == 2'(e)) begin
+      if (spill_fifo_read == 3'(e)) begin
         stage_beat = spill_fifo_beat[e];
         stage_data = spill_fifo_data[e];
+        stage_slot = spill_fifo_slot[e];
+        stage_last = spill_fifo_last[e];
       end
     end
   end
 
   assign stage_valid = spill_fifo_count != 3'd0;
-  assign stage_slot = reader_slot;
 
   // refill boundary registers
 
@@ -1525,12 +1577,14 @@ module sq_spill_sched
   end
 
   // power-down waits until a started spill has handed its write over
-  assign sched_idle = !reader_active && !(|wait_valid);
+  assign sched_idle = !reader_active && !wait_valid && !closing_valid;
 
   assert property (@(posedge clk) disable iff (!rst_n_sync) state == S_APPLY && op == OP_LINK |-> visit_lo == op_segment);
   assert property (@(posedge clk) disable iff (!rst_n_sync) refill_take |-> refill_frame_valid);
   assert property (@(posedge clk) disable iff (!rst_n_sync) page_take |-> page_valid);
   assert property (@(posedge clk) disable iff (!rst_n_sync) spill_fifo_push |-> spill_fifo_count < 3'(SPILL_FIFO_DEPTH) || spill_fifo_pop);
+  assert property (@(posedge clk) disable iff (!rst_n_sync) reader_read_all |-> !closing_valid || spill_free);
+  assert property (@(posedge clk) disable iff (!rst_n_sync) spill_free |-> closing_valid);
   assert property (@(posedge clk) disable iff (!rst_n_sync) rf_valid && rf_ready |-> region_busy[rf_slot] && entry_state[region_owner[rf_slot]] == ENTRY_INFLIGHT);
 
 endmodule

@@ -131,3 +131,43 @@ module sq_jtag (
   endtask
 
 endmodule
+
+// A stuck cell for the memory BIST: bound into every macro model, it holds one bit of one row of the
+// instance named in sq_tb_pkg at its stuck value, set again between clock edges, while planted. The
+// upward reference by module name reaches the model's array in the RTL and in a flat netlist alike.
+`define SQ_TB_STUCK_CELL(MACRO) \
+module sq_tb_stuck_``MACRO (input logic clk); \
+  string path; \
+  string site; \
+  bit here; \
+  bit planted; \
+  initial begin \
+    path = $sformatf("%m"); \
+    site = ""; \
+    here = 0; \
+    planted = 0; \
+  end \
+  always @(negedge clk) begin \
+    if (site != sq_tb_pkg::fault_site) begin \
+      site = sq_tb_pkg::fault_site; \
+      here = site != "" && sq_tb_pkg::path_contains(path, site); \
+    end \
+    if (sq_tb_pkg::fault_planted && here) begin \
+      MACRO.mem[sq_tb_pkg::fault_row][sq_tb_pkg::fault_bit] = sq_tb_pkg::fault_value; \
+      if (!planted) begin \
+        sq_tb_pkg::fault_sites++; \
+        $display("stuck cell planted: %s row %0d bit %0d at %b", path, sq_tb_pkg::fault_row, \
+                 sq_tb_pkg::fault_bit, sq_tb_pkg::fault_value); \
+      end \
+      planted = 1; \
+    end else begin \
+      planted = 0; \
+    end \
+  end \
+endmodule
+
+`SQ_TB_STUCK_CELL(fakeram_256x128)
+`SQ_TB_STUCK_CELL(fakeram_256x64)
+`SQ_TB_STUCK_CELL(fakeram7_256x34)
+`SQ_TB_STUCK_CELL(fakeram7_256x32)
+`SQ_TB_STUCK_CELL(fakeram7_64x256)

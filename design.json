@@ -81,7 +81,8 @@
       "+test=mbist",
       "+test=latency",
       "+test=workload",
-      "+test=workload_miss"
+      "+test=workload_miss",
+      "+test=churn"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1371,6 +1371,63 @@ module sq_tb;
     check_registers("workload registers");
   endtask
 
+  // queues in and out at once, each with a backlog of one to a few segments: heads cross segment
+  // boundaries while tails start new ones, and frames pass from queue to queue in every order. Beats
+  // are pushed to a random queue of the group while its depth is below a random bound in [low, high].
+  task automatic churn_backlogs(int group[$], int pushes, int low, int high, string what);
+    int queue;
+    int waiting[MAX_QUEUES];
+    int stalled;
+    for (int i = 0; i < pushes; i++) begin
+      stalled = 0;
+      while (traffic.pending.size() > 24) begin
+        @(posedge clk);
+        if (++stalled > 4000) begin
+          fail($sformatf("%s: ingress took no beat in %0d cycles, %0d beats and replies still expected", what,
+                         stalled, traffic.expected_total()));
+          finish_run();
+        end
+      end
+      foreach (waiting[q])
+        waiting[q] = 0;
+      foreach (traffic.pending[k])
+        waiting[traffic.pending[k].qid]++;
+      queue = group[draw() % unsigned'(group.size())];
+      if (traffic.queue_depth(queue) + waiting[queue] < between(low, high))
+        traffic.push_beats(queue, between(4, 24));
+      else
+        @(posedge clk);
+    end
+  endtask
+
+  task automatic test_churn();
+    int group[$];
+
+    // all queues at once
+    for (int q = 0; q < queues; q++)
+      group.push_back(q);
+    traffic.all_qready(0);
+    cycles(4);
+    push_interleaved(group, 40);
+    wait_accepted(4000, "churn backlogs");
+    foreach (group[i])
+      traffic.set_qready(group[i], 2, between(10, 40));
+    churn_backlogs(group, 1500, 30, 70, "churn of all queues");
+    traffic.all_qready(1);
+    wait_drained(20000, "churn of all queues");
+    $display("churn: all queues at once until cycle %0d, %0d beats", cycle, meter_count_in);
+
+    // each queue alone, so that its own frames come back to it in changing order
+    for (int q = 0; q < queues; q++) begin
+      traffic.all_qready(0);
+      traffic.set_qready(q, 2, between(10, 40));
+      churn_backlogs('{q}, 1500, 20, 60, $sformatf("churn of queue %0d", q));
+    end
+    traffic.all_qready(1);
+    wait_drained(20000, "churn of single queues");
+    check_registers("churn registers");
+  endtask
+
   // run control
 
   function automatic void finish_run();
@@ -1417,6 +1474,7 @@ module sq_tb;
       "power": test_power();
       "mbist": test_mbist();
       "latency": test_latency();
+      "churn": test_churn();
       "workload": workload(0, 4096);
       "workload_miss": workload(1, 2048);
       default: fail($sformatf("unknown test '%s'", test_name));

@@ -146,7 +146,7 @@ protocol models, and sign-off and the flow give the remaining figures.
      - medium
      - The outline is sized from the synthesized netlist, and three delay
        cells are allowed on each SRAM input. At ``QUEUES`` = 12 the netlist
-       has 86,700 cells and the die is 353.16 x 176.58 um.
+       has 90,523 cells and the die is 353.16 x 176.58 um.
      - area of ``make synth``, utilization in the floorplan check
    * - B3
      - The workload's spill and refill floor of 8.5 GB/s was half their
@@ -298,8 +298,8 @@ Findings in the RTL
      - The specification gave two netlist sizes (87,414 and 87,381 cells)
        and derived the area and power from them.
      - low
-     - One size, that of ``make synth`` at ``QUEUES`` = 12 (86,700 cells,
-       24,978 registers, 28,881.8 um2), from which the area, scan chains
+     - One size, that of ``make synth`` at ``QUEUES`` = 12 (90,523 cells,
+       25,211 registers, 29,309.3 um2), from which the area, scan chains
        and power are derived again.
      - fixed in the specification
      - ``make synth``

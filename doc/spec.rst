@@ -574,39 +574,39 @@ Units
 =====================  ======================  ======  ======  =============================================  ===================
 instance               module                  domain  cells   job                                            macros
 =====================  ======================  ======  ======  =============================================  ===================
-``u_ingress``          ``sq_ingress``          AON     3,476   input FIFO, tail lookup, frame taking,
+``u_ingress``          ``sq_ingress``          AON     3,526   input FIFO, tail lookup, frame taking,
                                                                write buffer, configuration split
-``u_egress``           ``sq_egress``           AON     4,534   round-robin, head lookup, bank read, credits,
+``u_egress``           ``sq_egress``           AON     4,577   round-robin, head lookup, bank read, credits,
                                                                output FIFO, reply merge
-``u_queues``           ``sq_queue_table``      AON     14,822  queue descriptors
-``u_frames``           ``sq_frame_table``      AON     9,818   frame states, owners, links, prefetch
-``u_pbuf``             ``sq_page_buffer``      AON     7,644   banks 0 to 3, arbiters, crossbar               8 x fakeram_256x128
-``u_map``              ``sq_map_cache``        AON     5,698   segment map                                    fakeram7_256x34,
+``u_queues``           ``sq_queue_table``      AON     15,658  queue descriptors
+``u_frames``           ``sq_frame_table``      AON     10,348  frame states, owners, links, prefetch
+``u_pbuf``             ``sq_page_buffer``      AON     7,670   banks 0 to 3, arbiters, crossbar               8 x fakeram_256x128
+``u_map``              ``sq_map_cache``        AON     6,051   segment map                                    fakeram7_256x34,
                                                                                                               fakeram_256x64
-``u_pool``             ``sq_free_pool``        AON     2,671   free DRAM page cache                           fakeram7_256x32
-``u_sched``            ``sq_spill_sched``      AON     12,844  spill and refill choice, spill copy, refill
+``u_pool``             ``sq_free_pool``        AON     3,016   free DRAM page cache                           fakeram7_256x32
+``u_sched``            ``sq_spill_sched``      AON     13,315  spill and refill choice, spill copy, refill
                                                                write
-``u_order``            ``sq_order_tracker``    AON     6,662   DRAM commands, tags, holds
-``u_spill_refill``     ``sq_spill_refill``     SW      9,737   AXI4 manager, staging and reorder buffers      2 x fakeram7_64x256
+``u_order``            ``sq_order_tracker``    AON     7,522   DRAM commands, tags, holds
+``u_spill_refill``     ``sq_spill_refill``     SW      9,779   AXI4 manager, staging and reorder buffers      2 x fakeram7_64x256
 ``u_iso``              ``sq_iso_clamps``       AON     3,593   clamps on region outputs, AXI port registers
-``u_power``            ``sq_power_ctrl``       AON     66      handshake, drain, isolation, region clock
+``u_power``            ``sq_power_ctrl``       AON     77      handshake, drain, isolation, region clock
                                                                and reset
-``u_config``           ``sq_config``           AON     2,599   packets, registers, counters, replies
+``u_config``           ``sq_config``           AON     2,838   packets, registers, counters, replies
 ``u_pt``               ``sq_passthrough``      AON     2,048   two register stages, no reset
 ``u_tap``              ``sq_tap``              AON     237     IEEE 1149.1 TAP on ``jtag_tck``
-``u_mbist``            ``sq_mbist``            AON     214     March C- sequencer for all 13 macros
-``u_rst``              ``sq_reset_sync``       AON     13      ``rst_n`` synchronizer
+``u_mbist``            ``sq_mbist``            AON     233     March C- sequencer for all 13 macros
+``u_rst``              ``sq_reset_sync``       AON     11      ``rst_n`` synchronizer
 ``u_sw_clock_gate``    ``sq_clock_gate``       AON     1       region clock gate
 =====================  ======================  ======  ======  =============================================  ===================
 
 Cell counts are those of ``make synth`` at ``QUEUES`` = 12 on the RTL that
 this document describes, before scan insertion and layout, with each macro
-counted as a cell. The netlist has 86,700 cells (13 macros, and 23 cells at
-the top level) and 24,978 registers, and its area is 28,881.8 um2 with the
-macros at their Liberty area. LVT cells are 10.5% of the standard cells and
-SLVT cells 4.2%. In the first synthesis at 12, 16 and 20 queues each added
+counted as a cell. The netlist has 90,523 cells (13 macros, and 23 cells at
+the top level) and 25,211 registers, and its area is 29,309.3 um2 with the
+macros at their Liberty area. LVT cells are 11.0% of the standard cells and
+SLVT cells 10.2%. In the first synthesis at 12, 16 and 20 queues each added
 queue cost about 1,270 cells, nearly all in ``u_queues``. About one cell in
-five (19,163) is an inverter, most of them after a register, because the
+five (19,483) is an inverter, most of them after a register, because the
 kit's flops have only an inverted output and registers keep their
 polarity.
 
@@ -1067,9 +1067,9 @@ grid.
 Macro power is estimated at 4 mW for each fakeram_256x128 and
 fakeram7_64x256 and 2 mW for the others, 46 mW in all (38 mW on VDD, 8 mW
 on VDD_SW). Logic was estimated at 40 to 60 mW for 50,000 cells, which
-scales to 69 to 104 mW for the 86,700 cells of the netlist. Split by cell
+scales to 72 to 109 mW for the 90,523 cells of the netlist. Split by cell
 count, 11% of it (the region's share of the cells) is on VDD_SW. The block
-then draws 115 to 150 mW, or 1.8 to 2.4 W/mm2 over 0.0624 mm2.
+then draws 118 to 155 mW, or 1.9 to 2.5 W/mm2 over 0.0624 mm2.
 
 The die holds 7 x 3 bump sites whose pads lie inside it (x 25 to 325,
 y 25 to 125), 11 of the VDD kind and 10 VSS. Two VDD sites lie inside the region and carry VDD_SW,

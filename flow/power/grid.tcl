@@ -11,6 +11,7 @@ set_voltage_domain -name SW -region sw_region -power VDD_SW -ground VSS
 
 # one pattern for both domains, so that a 16 um bump pad always covers an M8 and an M9 strap of each net
 # M3 runs the same way as M5, so its straps lie right under M5 pairs and join them where they overlap.
+# That via stack is split at M4 into short pieces, since the deck allows M4 at most 0.48 um across.
 # The cut pitches on V6 and V8 keep the sign-off deck's via spacing, which pdngen's own arrays break.
 # The switched grid's M8 and M9 straps continue the core's lines, so that its VSS straps can be
 # joined to the core's across the gap at the region's edge (post_grid.tcl).
@@ -41,7 +42,7 @@ foreach { grid domain } { core_grid CORE switched_grid SW } {
   add_pdn_connect -grid $grid -layers { M1 M2 }
   add_pdn_connect -grid $grid -layers { M2 M3 }
   add_pdn_connect -grid $grid -layers { M2 M5 }
-  add_pdn_connect -grid $grid -layers { M3 M5 }
+  add_pdn_connect -grid $grid -layers { M3 M5 } -split_cuts { M4 0.192 }
   add_pdn_connect -grid $grid -layers { M5 M6 }
   add_pdn_connect -grid $grid -layers { M6 M7 } -cut_pitch 0.078
   add_pdn_connect -grid $grid -layers { M7 M8 }

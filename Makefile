@@ -162,8 +162,10 @@ ci: ci-bench place eqcheck early check-floorplan
 
 # every stage from the sources, the own checks, then the whole sign-off and the drop at 1.25
 # times the workload's power, restated from its report
+SIGNOFF_FLAGS ?=
+
 signoff: final check-own check-ir-bad
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) check-ir
 
 SIGNOFF_REPORT ?= build/signoff/dakara_sq/report.json

@@ -146,7 +146,7 @@ protocol models, and sign-off and the flow give the remaining figures.
      - medium
      - The outline is sized from the synthesized netlist, and three delay
        cells are allowed on each SRAM input. At ``QUEUES`` = 12 the netlist
-       has 86,700 cells and the die is 353.16 x 176.58 um.
+       has 90,523 cells and the die is 353.16 x 176.58 um.
      - area of ``make synth``, utilization in the floorplan check
    * - B3
      - The workload's spill and refill floor of 8.5 GB/s was half their
@@ -298,8 +298,8 @@ Findings in the RTL
      - The specification gave two netlist sizes (87,414 and 87,381 cells)
        and derived the area and power from them.
      - low
-     - One size, that of ``make synth`` at ``QUEUES`` = 12 (86,700 cells,
-       24,978 registers, 28,881.8 um2), from which the area, scan chains
+     - One size, that of ``make synth`` at ``QUEUES`` = 12 (90,523 cells,
+       25,211 registers, 29,309.3 um2), from which the area, scan chains
        and power are derived again.
      - fixed in the specification
      - ``make synth``
@@ -339,6 +339,17 @@ Changes since the review
    * - The spill boundary FIFO has four entries, and two applied spills may
        wait for the copy.
      - The deeper spill path raises the spill rate of the workload run.
+   * - One applied spill waits for the copy, the spill boundary FIFO has
+       five entries with the staging slot and a last flag in each, and a
+       copy starts reading in the cycle after the last read of the one
+       before. A queue turned away for want of a staging slot or the
+       waiting place has the next spill.
+     - The workload run missed its goals at 31.69 GB/s ingress, 30.15 GB/s
+       egress, 14.93 GB/s spill and 13.80 GB/s refill, and now runs at
+       34.12, 34.12, 17.06 and 17.02 GB/s. A second waiting spill held a
+       staging slot that the writes needed, and six cycles were lost
+       between copies. Without the turn, the queue visited just after the
+       reader takes the waiting spill wins most spills.
    * - ``u_order`` also holds a page-table write behind a read of its
        entry, a ring write behind a read of its slot, a second write-back
        of an entry behind the first, and a page free behind a segment

@@ -212,6 +212,13 @@ module sq_tb;
     .idle(dram_idle)
   );
 
+  // stuck cells for the memory BIST, one model a macro type
+  bind fakeram_256x128 sq_tb_stuck_fakeram_256x128 u_tb_stuck (.clk(clk));
+  bind fakeram_256x64 sq_tb_stuck_fakeram_256x64 u_tb_stuck (.clk(clk));
+  bind fakeram7_256x34 sq_tb_stuck_fakeram7_256x34 u_tb_stuck (.clk(clk));
+  bind fakeram7_256x32 sq_tb_stuck_fakeram7_256x32 u_tb_stuck (.clk(clk));
+  bind fakeram7_64x256 sq_tb_stuck_fakeram7_64x256 u_tb_stuck (.clk(clk));
+
   sq_jtag jtag (
     .tck(jtag_tck),
     .tms(jtag_tms),
@@ -662,6 +669,36 @@ module sq_tb;
     took = captured - start;
     jtag.ir_scan(IR_MBIST_CTRL, ir_captured);
     jtag.dr_scan(1, 64'h0, dr_out);
+  endtask
+
+  // MBIST_STAT fail bits from bit 3 up, one a macro, in the order of the interface
+  string bist_macros[13] = '{"u_bank[0].u_low.", "u_bank[0].u_high.", "u_bank[1].u_low.", "u_bank[1].u_high.",
+                             "u_bank[2].u_low.", "u_bank[2].u_high.", "u_bank[3].u_low.", "u_bank[3].u_high.",
+                             "u_map.u_tags.", "u_map.u_entries.", "u_pool.u_pages.", "u_spill_refill.u_staging.",
+                             "u_spill_refill.u_reorder."};
+
+  // a BIST run with one cell of one macro stuck: the status must name that macro alone
+  task automatic run_bist_stuck(int macro, int row, int bit_index, logic value);
+    logic [15:0] status;
+    logic [15:0] expected;
+    longint took;
+    fault_site = bist_macros[macro];
+    fault_row = row;
+    fault_bit = bit_index;
+    fault_value = value;
+    fault_sites = 0;
+    fault_planted = 1;
+    run_bist(status, took);
+    fault_planted = 0;
+    fault_site = "";
+    expected = 16'h0005 | (16'h1 << (3 + macro));
+    $display("mbist: status %h with a cell of %s row %0d bit %0d stuck at %b", status, bist_macros[macro], row,
+             bit_index, value);
+    if (fault_sites != 1)
+      fail($sformatf("the stuck cell of %s was planted in %0d macro models, not one", bist_macros[macro], fault_sites));
+    if (status !== expected)
+      fail($sformatf("BIST with a cell of %s stuck at %b: status %h, expected %h (done, region powered, fail bit %0d alone)",
+                     bist_macros[macro], value, status, expected, 3 + macro));
   endtask
 
   // runs
@@ -1196,6 +1233,16 @@ module sq_tb;
     $display("mbist: status %h after %0d cycles", status, took);
     if (status !== 16'h0005)
       fail($sformatf("BIST with the region on: status %h, expected done, region powered, no failure", status));
+
+    // a stuck cell in one macro of each kind fails that macro's bit alone, and a clean run after it passes
+    run_bist_stuck(3, 37, 5, 1'b0);
+    run_bist_stuck(8, 200, 21, 1'b1);
+    run_bist_stuck(12, 63, 250, 1'b0);
+    run_bist_stuck(6, 0, 127, 1'b1);
+    run_bist(status, took);
+    if (status !== 16'h0005)
+      fail($sformatf("BIST after the stuck cells were removed: status %h, expected done, region powered, no failure",
+                     status));
     test_mode = 1'b0;
     core_reset(4, 0);
     setup_dram(256);
@@ -1324,6 +1371,63 @@ module sq_tb;
     check_registers("workload registers");
   endtask
 
+  // queues in and out at once, each with a backlog of one to a few segments: heads cross segment
+  // boundaries while tails start new ones, and frames pass from queue to queue in every order. Beats
+  // are pushed to a random queue of the group while its depth is below a random bound in [low, high].
+  task automatic churn_backlogs(int group[$], int pushes, int low, int high, string what);
+    int queue;
+    int waiting[MAX_QUEUES];
+    int stalled;
+    for (int i = 0; i < pushes; i++) begin
+      stalled = 0;
+      while (traffic.pending.size() > 24) begin
+        @(posedge clk);
+        if (++stalled > 4000) begin
+          fail($sformatf("%s: ingress took no beat in %0d cycles, %0d beats and replies still expected", what,
+                         stalled, traffic.expected_total()));
+          finish_run();
+        end
+      end
+      foreach (waiting[q])
+        waiting[q] = 0;
+      foreach (traffic.pending[k])
+        waiting[traffic.pending[k].qid]++;
+      queue = group[draw() % unsigned'(group.size())];
+      if (traffic.queue_depth(queue) + waiting[queue] < between(low, high))
+        traffic.push_beats(queue, between(4, 24));
+      else
+        @(posedge clk);
+    end
+  endtask
+
+  task automatic test_churn();
+    int group[$];
+
+    // all queues at once
+    for (int q = 0; q < queues; q++)
+      group.push_back(q);
+    traffic.all_qready(0);
+    cycles(4);
+    push_interleaved(group, 40);
+    wait_accepted(4000, "churn backlogs");
+    foreach (group[i])
+      traffic.set_qready(group[i], 2, between(10, 40));
+    churn_backlogs(group, 1500, 30, 70, "churn of all queues");
+    traffic.all_qready(1);
+    wait_drained(20000, "churn of all queues");
+    $display("churn: all queues at once until cycle %0d, %0d beats", cycle, meter_count_in);
+
+    // each queue alone, so that its own frames come back to it in changing order
+    for (int q = 0; q < queues; q++) begin
+      traffic.all_qready(0);
+      traffic.set_qready(q, 2, between(10, 40));
+      churn_backlogs('{q}, 1500, 20, 60, $sformatf("churn of queue %0d", q));
+    end
+    traffic.all_qready(1);
+    wait_drained(20000, "churn of single queues");
+    check_registers("churn registers");
+  endtask
+
   // run control
 
   function automatic void finish_run();
@@ -1370,6 +1474,7 @@ module sq_tb;
       "power": test_power();
       "mbist": test_mbist();
       "latency": test_latency();
+      "churn": test_churn();
       "workload": workload(0, 4096);
       "workload_miss": workload(1, 2048);
       default: fail($sformatf("unknown test '%s'", test_name));

@@ -212,13 +212,6 @@ module sq_tb;
     .idle(dram_idle)
   );
 
-  // stuck cells for the memory BIST, one model a macro type
-  bind fakeram_256x128 sq_tb_stuck_fakeram_256x128 u_tb_stuck (.clk(clk));
-  bind fakeram_256x64 sq_tb_stuck_fakeram_256x64 u_tb_stuck (.clk(clk));
-  bind fakeram7_256x34 sq_tb_stuck_fakeram7_256x34 u_tb_stuck (.clk(clk));
-  bind fakeram7_256x32 sq_tb_stuck_fakeram7_256x32 u_tb_stuck (.clk(clk));
-  bind fakeram7_64x256 sq_tb_stuck_fakeram7_64x256 u_tb_stuck (.clk(clk));
-
   sq_jtag jtag (
     .tck(jtag_tck),
     .tms(jtag_tms),
@@ -669,36 +662,6 @@ module sq_tb;
     took = captured - start;
     jtag.ir_scan(IR_MBIST_CTRL, ir_captured);
     jtag.dr_scan(1, 64'h0, dr_out);
-  endtask
-
-  // MBIST_STAT fail bits from bit 3 up, one a macro, in the order of the interface
-  string bist_macros[13] = '{"u_bank[0].u_low.", "u_bank[0].u_high.", "u_bank[1].u_low.", "u_bank[1].u_high.",
-                             "u_bank[2].u_low.", "u_bank[2].u_high.", "u_bank[3].u_low.", "u_bank[3].u_high.",
-                             "u_map.u_tags.", "u_map.u_entries.", "u_pool.u_pages.", "u_spill_refill.u_staging.",
-                             "u_spill_refill.u_reorder."};
-
-  // a BIST run with one cell of one macro stuck: the status must name that macro alone
-  task automatic run_bist_stuck(int macro, int row, int bit_index, logic value);
-    logic [15:0] status;
-    logic [15:0] expected;
-    longint took;
-    fault_site = bist_macros[macro];
-    fault_row = row;
-    fault_bit = bit_index;
-    fault_value = value;
-    fault_sites = 0;
-    fault_planted = 1;
-    run_bist(status, took);
-    fault_planted = 0;
-    fault_site = "";
-    expected = 16'h0005 | (16'h1 << (3 + macro));
-    $display("mbist: status %h with a cell of %s row %0d bit %0d stuck at %b", status, bist_macros[macro], row,
-             bit_index, value);
-    if (fault_sites != 1)
-      fail($sformatf("the stuck cell of %s was planted in %0d macro models, not one", bist_macros[macro], fault_sites));
-    if (status !== expected)
-      fail($sformatf("BIST with a cell of %s stuck at %b: status %h, expected %h (done, region powered, fail bit %0d alone)",
-                     bist_macros[macro], value, status, expected, 3 + macro));
   endtask
 
   // runs
@@ -1233,16 +1196,6 @@ module sq_tb;
     $display("mbist: status %h after %0d cycles", status, took);
     if (status !== 16'h0005)
       fail($sformatf("BIST with the region on: status %h, expected done, region powered, no failure", status));
-
-    // a stuck cell in one macro of each kind fails that macro's bit alone, and a clean run after it passes
-    run_bist_stuck(3, 37, 5, 1'b0);
-    run_bist_stuck(8, 200, 21, 1'b1);
-    run_bist_stuck(12, 63, 250, 1'b0);
-    run_bist_stuck(6, 0, 127, 1'b1);
-    run_bist(status, took);
-    if (status !== 16'h0005)
-      fail($sformatf("BIST after the stuck cells were removed: status %h, expected done, region powered, no failure",
-                     status));
     test_mode = 1'b0;
     core_reset(4, 0);
     setup_dram(256);

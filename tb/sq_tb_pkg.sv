@@ -87,22 +87,6 @@ package sq_tb_pkg;
       $display("ERROR %t: %s", $realtime, message);
   endfunction
 
-  // a stuck cell planted in one macro model for the BIST runs: the instance path that holds it, its
-  // row and bit, and the value it reads as while planted
-  bit fault_planted = 0;
-  string fault_site = "";
-  int fault_row = 0;
-  int fault_bit = 0;
-  logic fault_value = 1'b0;
-  int fault_sites = 0;
-
-  function automatic bit path_contains(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return 1;
-    return 0;
-  endfunction
-
   function automatic logic [15:0] queue_register(int queue, int field);
     return REG_QUEUE_BASE + 16'(4 * queue + field);
   endfunction

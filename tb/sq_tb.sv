@@ -1188,15 +1188,29 @@ module sq_tb;
     jtag.reset_by_tms();
     check_idcode("IDCODE after a reset by TMS");
 
-    // BIST with the region on
+    // BIST with the region on, while queue 5 holds beats in the page buffer
     traffic.push_beats(1, 40);
     wait_drained(2000, "traffic before BIST");
+    traffic.qready_mode[5] = traffic.QREADY_OFF;
+    traffic.push_beats(5, 40);
+    cycles(300);
     test_mode = 1'b1;
     run_bist(status, took);
     $display("mbist: status %h after %0d cycles", status, took);
     if (status !== 16'h0005)
       fail($sformatf("BIST with the region on: status %h, expected done, region powered, no failure", status));
+
+    // March C- ends on r0, so beats that were in the banks come back as the background
     test_mode = 1'b0;
+    cycles(300);
+    traffic.background_beats = 0;
+    traffic.bist_background[5] = 1;
+    traffic.qready_mode[5] = traffic.QREADY_ON;
+    wait_drained(4000, "beats held across BIST");
+    traffic.bist_background[5] = 0;
+    $display("mbist: %0d of 40 held beats read as the background", traffic.background_beats);
+    if (traffic.background_beats == 0)
+      fail("no beat held in the page buffer across BIST was overwritten by it");
     core_reset(4, 0);
     setup_dram(256);
     fast_dram();

@@ -193,6 +193,46 @@ Runs
      - 0
      - 55%
      - `2026-12-22-vss-drop`_
+   * - layout_grid3
+     - QUEUES 12 of e84371e, M3 to M5 vias left out
+     - final database and GDS
+     - +39.70
+     - 0
+     - not timed
+     - not kept
+     - 0
+     - 55%
+     - `signoff`_ (97% drop in the channels between the banks)
+   * - layout_grid4
+     - QUEUES 12 of e84371e, M3 to M5 vias split at 0.5 um
+     - final database and GDS
+     - +43.58
+     - 0
+     - not timed
+     - not kept
+     - 0
+     - 55%
+     - `signoff`_
+   * - layout_tp
+     - QUEUES 12 of 6645fdb (spill copy), grid of 0639e56
+     - final database and GDS
+     - +31.48
+     - 0
+     - +0.8 at sign-off (run ``tp1``), setup -140 in ``mbist``
+     - not kept
+     - 0
+     - 55%
+     - `2026-12-22-spill-copy`_
+   * - layout_route5
+     - QUEUES 12 of 6645fdb, grid of aa297c0 (commit 2d85a88)
+     - final database and GDS
+     - +17.99
+     - 0
+     - see `signoff`_
+     - 663
+     - 0
+     - 55%
+     - `signoff`_
 
 The clock-tree runs (``layout_cts*``) were timed again on their global-route databases with the
 constraints as they stood at 07:02, after the change to the reset input delay, so that they
@@ -210,6 +250,8 @@ Records
 .. _2026-12-22-global-route-congestion: 2026-12-22-global-route-congestion.rst
 .. _2026-12-22-reset-synchronizer: 2026-12-22-reset-synchronizer.rst
 .. _2026-12-22-vss-drop: 2026-12-22-vss-drop.rst
+.. _signoff: signoff.rst
+.. _2026-12-22-spill-copy: 2026-12-22-spill-copy.rst
 .. _2026-12-22-first-route: 2026-12-22-first-route.rst
 
 * `2026-12-22-scan-enable-paths`_: the die size from the first real netlist, and the scan enable paths.
@@ -221,3 +263,4 @@ Records
 * `2026-12-22-first-route`_: the first detailed routes, and the region's straps at the die edge.
 * `2026-12-22-reset-synchronizer`_: one reset chain and a bypass select that synthesis keeps.
 * `2026-12-22-vss-drop`_: the region's VSS joined to the core's, and M5 straps on narrow macros.
+* `2026-12-22-spill-copy`_: the spill copy change that meets the workload goals.

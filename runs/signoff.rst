@@ -57,3 +57,38 @@ Not run
 ``layout_route2``, which removes the slew misses, has not been signed off. The mutant, DRC,
 clock and remaining checks of ``so_full2`` had not ended when this record was
 written, so their results are not recorded here.
+
+
+Whole run on layout_route4
+==========================
+
+Run ``full3`` is the whole sign-off command on ``layout_route4`` (commit ``343d675``: the reset
+synchronizer of ``e84371e`` and the power grid of ``0639e56``), with six cores. It took 96
+minutes, most of it in the port audit of ``scan_shift`` and ``mbist`` at the slow corner (about
+55 minutes each, against three for ``func``). Lines as printed, notes left out::
+
+  PASS  lock, placement, size, structure, design, equiv, grid, coverage, lvs, crossings, bench,
+        power, macros, parasitics, electrical, slack, corners, ir, routing, gatesim, rtl,
+        exceptions, clocks, constrained, sdc
+  FAIL  drc          3 of 4 items passed
+          fail rule/M4.W.2: 30 of 'Max. vertical width of M4 : 480nm' at (153.68, 113.03) ...
+  OPEN  mutants      1 of 2 items passed
+          fail all: 80 % (at least 85), 24 of 30 caught
+  OPEN  goals        1 of 5 items passed
+          fail bench_ingress_gbps: 31.69 (at least 34.1)
+  ERROR record       runs/signoff.csv has no row for dakara_sq: run once with --record, and commit it
+  SIGNOFF FAIL dakara_sq (not signed off): 25 passed; failed: drc, record; open: mutants, goals
+
+Figures: setup slack +46.0 ps and hold slack +1.7 ps over all modes and corners, 123.67 mW on
+the workload, 90,547 cells synthesized, 17,566 um2 of cells, 1.27 m of wire.
+
+The 30 DRC markers are M4 bars, 0.046 um wide and up to 173 um long, under every M3 strap: the
+grid joined each M3 strap to the M5 strap that lies on it with one via stack along the whole
+overlap. The stacks are now split at M4 into cuts on a 0.192 um pitch (commit ``aa297c0``).
+Removing the M3 to M5 connection instead took the cells in the channels between the banks off
+the grid (run ``grid3``, 97% drop at the cells there). With a 0.5 um split, run ``grid4`` passed
+DRC, and the drop was VDD 2.36%, VDD_SW 0.90% and VSS 2.38% against 2.4%, worst at a clock
+buffer in the channel west of bank 1.
+
+This was the first run in which DRC, the port audits, goals and the record check ran to the
+end. The mutant and goal misses are those of the bench and RTL before the spill copy change.

@@ -92,3 +92,65 @@ buffer in the channel west of bank 1.
 
 This was the first run in which DRC, the port audits, goals and the record check ran to the
 end. The mutant and goal misses are those of the bench and RTL before the spill copy change.
+
+
+Whole run from a clean checkout
+===============================
+
+Run ``so_clean`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``2d85a88``
+(``layout_route5``: the spill copy of ``6645fdb``, the split via stacks of ``aa297c0`` and the
+bench with the held-beat check), with an empty home folder. It rebuilt synthesis and the flow to
+GDS, ran every own check, then the whole sign-off command in all four modes, which took 53
+minutes. ``runs/signoff.csv`` holds the figures that ``--record`` wrote. Lines as printed, notes
+left out::
+
+  PASS  size, placement, structure, bench, design, grid, coverage, equiv, crossings, lvs,
+        gatesim, electrical, parasitics, corners, power, macros, drc, rtl, mutants, ir,
+        routing, exceptions, clocks, constrained, sdc, goals
+  FAIL  slack        91 of 96 items passed
+          fail hold/func/FF: -1.1e-05 ns (at least 0), axi_rdata[17] to u_iso.sw_rdata[17]$_DFFE_PP_/D
+          fail hold/func_sw_off/FF: -0.00044 ns (at least 0), axi_rdata[17] to u_iso.sw_rdata[17]$_DFFE_PP_/D
+          fail hold/scan_shift/FF: -1.1e-05 ns (at least 0), axi_rdata[17] to u_iso.sw_rdata[17]$_DFFE_PP_/D
+          fail setup/mbist/SS: -0.13731 ns (at least 0), rst_n to u_sched.op_segment[2]$_SDFFE_PP0P_/D;
+            1365 of 53146 endpoints miss, by 44.74 ns in all
+          fail hold/mbist/FF: -1.1e-05 ns (at least 0), axi_rdata[17] to u_iso.sw_rdata[17]$_DFFE_PP_/D
+  N/A   lock (no ../shared/lock beside a clone), frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF FAIL dakara_sq (not signed off): 26 passed; failed: slack
+
+================================  ==========================================
+figure                            ``so_clean``
+================================  ==========================================
+setup, ``func`` at SS             +35.3 ps
+setup, ``mbist`` at SS            -137.3 ps (``rst_n`` through the bypass)
+hold, worst                       -0.44 ps (``func_sw_off`` at FF)
+IR drop VDD, VDD_SW, VSS          1.86%, 0.90%, 2.36% (limit 2.4%)
+the same at 1.25 times power      2.32%, 1.13%, 2.95% (``make check-ir``, limit 3%)
+mutants                           26 of 30, 14 of 20 in control logic
+workload                          34.12 / 34.12 / 17.06 / 17.02 GB/s
+power on the workload             125.5 mW
+clock port skew, slew             32.8 ps at SS (limit 46.9), 45.6 ps at TT (limit 60)
+DRC, LVS                          clean
+================================  ==========================================
+
+Own checks in the same run: VDD_SW off on the RTL, synthesized, placed and final netlists with
+no unknown at an always-on register or block output, and the isolation-off input failing as it
+must; March C- on all 13 macros on the RTL, synthesized and final netlists, and the stuck-macro
+input failing; all 16 scan chains shifting 256 bits through with no mismatch on the final netlist
+(25,108 flops), and every chain failing with its length off by one; SLVT 4.4% of 116,656 cells;
+the clock report with no port register beyond 46.9 ps. The make target stops at the sign-off
+command's exit status, so ``make check-ir`` was run by hand on its report.
+
+The setup miss in ``mbist`` comes from the layout's constraints, which hold ``test_mode`` low, so
+that the path from ``rst_n`` through the bypass gates to the 7,000 registers with a synchronous
+reset is never repaired. It passed by about 5 ps in ``full3`` and missed by 140 ps in ``tp1``, on
+the same constraints. A trial (``fix1``) opened the bypass in the layout's constraints
+(``set_case_analysis 1`` on ``u_rst.u_bypass_and/A``): setup passed in every mode (+34.0 ps), and
+the hold miss went too, but ``rst_n`` then reached the synchronizer's clears early::
+
+  fail removal/scan_shift/SS: -0.029779 ns (at least 0), rst_n to u_rst.first_stage$_DFF_PN0_/RESETN
+
+That trial is not in the flow. The layout needs the bypass path repaired without speeding up the
+branch to ``u_rst``'s clears, for example by a delay cell on that branch in the clock-tree hook.
+
+A clean clone of the same commit passed the continuous-integration command (``.ci/run``, empty
+home folder) in 11 minutes 12 seconds.

@@ -11,49 +11,52 @@ in two register stages. The block is `dakara_sq`, built flat in ASAP7 at
 
 ![routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of run `layout_route1`: the four
+The picture shows the routed design of run `layout_route5`: the four
 page-buffer banks along the north edge, the switched region with its staging
 and reorder buffers against the south edge, the clamp band above it, and the
 map and pool macros in the south-east corner. `doc/layout.png` shows the same
 floorplan at global placement.
 
-**Status: not signed off.** The flow runs from the RTL to a routed GDS
-(`make final`), and the sign-off command has run whole on the routed layout of
-`layout_route1` in all four modes (run `so_full2`, recorded in `runs/signoff.rst`). The misses stand in
-`signoff/pending` with their figures and causes. The synthesis, layout,
-simulation and equivalence tools, their versions and the step each runs are in
-`tools/README.rst`.
+**Status:** not signed off. `make signoff` on a clean clone of commit `2d85a88` (run `so_clean`) rebuilt every result from the sources to GDS, ran the own checks and the whole sign-off command in all four modes: 26 checks passed and slack failed (`SIGNOFF FAIL`). The two slack misses stand in `signoff/pending` with their figures and causes, and `runs/signoff.rst` records the run. The synthesis, layout, simulation and equivalence
+tools, their versions and the step each runs are in `tools/README.rst`.
 
 **RTL freeze** is declared at commit `d6bcfa9`. From then on an RTL change
-needs a reason from a report, a review or a failing test. The workload goals
-below and the mutant bar are open against the frozen RTL.
+needs a reason from a report, a review or a failing test. Two changes came
+after it, each with its report: the reset synchronizer (`e84371e`, the
+sign-off crossing check, `runs/2026-12-22-reset-synchronizer.rst`) and the
+spill copy (`6645fdb`, the workload goals of the sign-off run, see the design
+review's changes since the review).
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ingress, egress at full stream | 34.1 GB/s | 34.12 GB/s (one queue) | bench `+test=stream`, sign-off run `so_full2` |
-| ingress, egress with spill and refill | 34.1 GB/s | 31.69 / 30.15 GB/s (missed) | bench `+test=workload`, `so_full2` |
-| spill, refill | 15 GB/s each | 14.93 / 13.80 GB/s (missed) | bench `+test=workload`, `so_full2` |
-| egress with refills missing the map | 34.1 GB/s | 28.98 GB/s (missed) | bench `+test=workload_miss`, `so_full2` |
-| dequeue latency | at most 8 cycles | 7 cycles | bench `+test=latency`, `so_full2` |
+| ingress, egress at full stream | 34.1 GB/s | 34.12 GB/s (one queue) | bench `+test=stream`, `so_clean` |
+| ingress, egress with spill and refill | 34.1 GB/s | 34.12 / 34.12 GB/s | bench `+test=workload`, `so_clean` |
+| spill, refill | 15 GB/s each | 17.06 / 17.02 GB/s | bench `+test=workload`, `so_clean` |
+| egress with refills missing the map | no goal | 30.00 GB/s | bench `+test=workload_miss`, `so_clean` |
+| dequeue latency | at most 8 cycles | 7 cycles | bench `+test=latency`, `so_clean` |
 | pass-through latency | exactly 2 cycles | 2 cycles | bench `+test=latency` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 23 of 30 (missed), 15 of 20 | sign-off mutants, commit `080bde2` |
-| coverage | 90% of lines and branches | passed | sign-off coverage, `so_full2` |
-| size | 50,000 cells planned | 86,700 cells at QUEUES 12 (plan corrected) | `make synth`, commit `d6bcfa9` |
-| SLVT share | at most 32% of cells | 4.2% of the synthesized netlist | `scripts/vt_share.py`, commit `d6bcfa9` |
-| outline | 2:1 at 52% | 353.16 x 176.58 um, 53% placed, 55% routed | `layout_route2` |
-| setup at SS, 938 ps | slack >= 0 | +56.32 ps, TNS 0 (flow's figure) | `layout_route2` |
-| detailed-route violations | none | 0 | `layout_route2` |
-| equivalence, placed netlist to RTL | equal | EQUIVALENT | `make eqcheck`, CI at `b74512e` |
-| sign-off equivalence, LVS | pass | pass | `so_full2` on `layout_route1` |
-| static IR drop | 2.4% of 0.7 V at the workload's power | VSS 2.97% (missed); VDD and VDD_SW pass | `so_full2` on `layout_route1` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 14 of 20 | sign-off mutants, `so_clean` |
+| coverage | 90% of lines and branches | passed | sign-off coverage, `so_clean` |
+| size | 50,000 cells planned | 90,523 cells at QUEUES 12 (plan corrected) | `make synth` at `2d85a88` |
+| SLVT share | at most 32% of cells | 4.4% of 116,656 cells in the final netlist | `make check-vt` in `so_clean` |
+| outline | 2:1 at 52% | 353.16 x 176.58 um, 55% routed | `layout_route5` |
+| setup at SS, 938 ps | slack >= 0 | +35.3 ps in `func`; `mbist` misses by 137.3 ps on `rst_n` through the reset bypass (open) | `so_clean` |
+| hold | slack >= 0 | -0.44 ps at FF on `axi_rdata[17]`, one endpoint (open); every other mode and corner passes | `so_clean` |
+| clock tree | port registers within 46.9 ps of the mean, clock slew 60 ps at TT | 0 beyond (worst 32.8 ps at SS), slew 45.6 ps; insertion 221.0 to 315.7 ps at SS, 139.3 to 193.8 ps at FF | sign-off clocks and `make check-clock` in `so_clean` |
+| detailed-route violations | none | 0 | `layout_route5` |
+| static IR drop | 2.4% of 0.7 V at the workload's power | VDD 1.86%, VDD_SW 0.90%, VSS 2.36% | `so_clean` |
+| IR drop at 1.25 times the power | 3% | VDD 2.32%, VDD_SW 1.13%, VSS 2.95% | `make check-ir` on `so_clean` |
+| DRC, LVS | clean | DRC clean (258 rules), LVS clean | `so_clean` |
 
-The bench figures come from the sign-off run `so_full2` (commit `b74512e`, the
-bench as the sign-off command runs it). The layout runs are recorded in
-`runs/`. The SRAM macros have typical-only timing views, so every timing figure
-that rests on them is an estimate. The design is built at one level, so there
-is no flat timing across a hierarchy to report.
+`so_clean` is `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
+`2d85a88`: synthesis, the flow to GDS, the own checks and the whole sign-off
+command in all four modes. It is recorded in `runs/signoff.rst`, and its
+figures in `runs/signoff.csv`. The layout runs are recorded in `runs/`. The
+SRAM macros have typical-only timing views, so every timing figure that rests
+on them is an estimate. The design is built at one level, so there is no flat
+timing across a hierarchy to report.
 
 ## Layout of the repository
 

@@ -165,8 +165,7 @@ ci: ci-bench place eqcheck early check-floorplan
 SIGNOFF_FLAGS ?=
 
 signoff: final check-own check-ir-bad
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) check-ir
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) check-ir && exit $$status
 
 SIGNOFF_REPORT ?= build/signoff/dakara_sq/report.json
 

@@ -137,8 +137,9 @@ no unknown at an always-on register or block output, and the isolation-off input
 must; March C- on all 13 macros on the RTL, synthesized and final netlists, and the stuck-macro
 input failing; all 16 scan chains shifting 256 bits through with no mismatch on the final netlist
 (25,108 flops), and every chain failing with its length off by one; SLVT 4.4% of 116,656 cells;
-the clock report with no port register beyond 46.9 ps. The make target stops at the sign-off
-command's exit status, so ``make check-ir`` was run by hand on its report.
+the clock report with no port register beyond 46.9 ps. In that run the make target stopped at the
+sign-off command's exit status, so ``make check-ir`` was run by hand on its report. It now runs
+after the command whatever its status.
 
 The setup miss in ``mbist`` comes from the layout's constraints, which hold ``test_mode`` low, so
 that the path from ``rst_n`` through the bypass gates to the 7,000 registers with a synchronous

@@ -7,6 +7,10 @@ source constraints/clocks.sdc
 # free so that the shift paths get their hold repaired.
 set_case_analysis 0 [get_ports test_mode]
 
+# The reset bypass is opened as in mbist, so that the path from rst_n through it to the registers'
+# synchronous resets is repaired as well as the one from the synchronizer's second stage.
+set_case_analysis 1 [get_pins u_rst.u_bypass_and/A]
+
 source constraints/boundary.sdc
 source constraints/reset.sdc
 

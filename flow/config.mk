@@ -66,7 +66,7 @@ export SQ_SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.json
 export PRE_CTS_TCL = $(FLOW_DIR)/clock/setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock/repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 export SQ_CLOCK_TREE_DEF = $(WORK_HOME)/clock_tree.def
 export SQ_CLOCK_TREE_NETLIST = $(WORK_HOME)/clock_tree.v
 

@@ -99,6 +99,22 @@ uplevel #0 [list source $::env(SQ_SDC)]
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# rst_n reaches the synchronizer's asynchronous clears through three buffers of its own. The
+# bypass path is repaired for mbist, and without them that repair releases the clears ahead of
+# the clock in scan_shift (removal).
+set clears [get_pins {u_rst.first_stage*/RESETN u_rst.second_stage*/RESETN}]
+if { [llength $clears] != 2 } {
+  utl::error FLW 813 "expected the two clears of the reset synchronizer, found [llength $clears]"
+}
+set loads $clears
+for { set stage 0 } { $stage < 3 } { incr stage } {
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -load_pins_on_diff_nets \
+    -buffer_name reset_clear_delay -net_name reset_clear_delay]
+  set loads [get_pins -of_objects [get_cells [get_full_name $buffer]] -filter "direction == input"]
+}
+utl::info FLW 814 "rst_n reaches the synchronizer's clears through three delay buffers"
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -233,6 +233,36 @@ Runs
      - 0
      - 55%
      - `signoff`_
+   * - layout_fix1
+     - as layout_route5, bypass opened in the layout's constraints
+     - final database and GDS
+     - +26.75
+     - 0
+     - removal -29.8 at sign-off
+     - not kept
+     - 0
+     - 55%
+     - `signoff`_
+   * - layout_fix2
+     - and delay buffers to the clears of u_rst
+     - final database and GDS
+     - +12.10
+     - 0
+     - -1.16 at sign-off
+     - not kept
+     - 0
+     - 55%
+     - `signoff`_
+   * - layout_fix3
+     - and a hold margin of 15 ps (commit 37b390f)
+     - final database and GDS
+     - +46.78
+     - 0
+     - +2.8 at sign-off
+     - not kept
+     - 0
+     - 55%
+     - `signoff`_
 
 The clock-tree runs (``layout_cts*``) were timed again on their global-route databases with the
 constraints as they stood at 07:02, after the change to the reset input delay, so that they

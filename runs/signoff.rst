@@ -141,17 +141,46 @@ the clock report with no port register beyond 46.9 ps. In that run the make targ
 sign-off command's exit status, so ``make check-ir`` was run by hand on its report. It now runs
 after the command whatever its status.
 
-The setup miss in ``mbist`` comes from the layout's constraints, which hold ``test_mode`` low, so
+The setup miss in ``mbist`` came from the layout's constraints, which held ``test_mode`` low, so
 that the path from ``rst_n`` through the bypass gates to the 7,000 registers with a synchronous
-reset is never repaired. It passed by about 5 ps in ``full3`` and missed by 140 ps in ``tp1``, on
-the same constraints. A trial (``fix1``) opened the bypass in the layout's constraints
-(``set_case_analysis 1`` on ``u_rst.u_bypass_and/A``): setup passed in every mode (+34.0 ps), and
-the hold miss went too, but ``rst_n`` then reached the synchronizer's clears early::
+reset was never repaired. It passed by about 5 ps in ``full3`` and missed by 140 ps in ``tp1``, on
+the same constraints.
 
-  fail removal/scan_shift/SS: -0.029779 ns (at least 0), rst_n to u_rst.first_stage$_DFF_PN0_/RESETN
 
-That trial is not in the flow. The layout needs the bypass path repaired without speeding up the
-branch to ``u_rst``'s clears, for example by a delay cell on that branch in the clock-tree hook.
+Slack after so_clean
+====================
+
+Three layouts of the same netlist, each with ``slack`` and ``electrical`` of the sign-off
+command:
+
+=========  ===================================================  ===========  ===========================
+run        change to the layout flow                            setup        hold, removal
+=========  ===================================================  ===========  ===========================
+``fix1``   bypass gate opened in the layout's constraints       +34.0 ps     removal -29.8 ps at SS
+           (``set_case_analysis 1`` on ``u_rst.u_bypass_and/A``)             (``rst_n`` to ``u_rst``)
+``fix2``   and three BUFx2 from ``rst_n`` to the clears of      +20.3 ps     hold -1.16 ps at FF
+           ``u_rst``, inserted after the repair in the                       (``pt_in[5]``)
+           clock-tree hook
+``fix3``   and ``HOLD_SLACK_MARGIN`` 15 ps in place of 10       +51.7 ps     +2.8 ps, all pass
+=========  ===================================================  ===========  ===========================
+
+Opening the bypass let the flow repair the ``rst_n`` path for ``mbist``, but the faster ``rst_n``
+net then released the synchronizer's clears ahead of the clock in ``scan_shift``. The clears now
+hang on a branch of their own with three buffers, which recovery can afford (+579 ps in
+``func`` at SS in ``so_clean``). A hold margin of 10 ps left one input port path about 1 ps short
+at sign-off in ``so_clean`` and ``fix2``, each time on another port, so the margin is 15 ps. The
+flow's setup slack was +46.78 ps on ``fix3``, with no detailed-route violation. Electrical passed
+25 of 25 items on all three. The change is commit ``37b390f``.
+
+Run ``fix3b`` took the layout checks on the same layout: structure, placement, grid, equiv,
+macros, crossings, lvs, routing, drc and ir all passed. IR drop: VDD 1.95%, VDD_SW 0.90%, VSS
+2.34% against 2.4% (at 1.25 times power 2.44%, 1.13% and 2.92% against 3%). Bench, coverage,
+mutants, gatesim, rtl, power, the timing audits and goals were not rerun on this layout. The
+netlist and bench are those of ``so_clean``, in which they passed, but a whole run on
+``37b390f`` has not been made.
+
+A clean clone of ``37b390f`` passed the continuous-integration command in 11 minutes 49
+seconds.
 
 A clean clone of the same commit passed the continuous-integration command (``.ci/run``, empty
 home folder) in 11 minutes 12 seconds.

@@ -17,8 +17,16 @@ and reorder buffers against the south edge, the clamp band above it, and the
 map and pool macros in the south-east corner. `doc/layout.png` shows the same
 floorplan at global placement.
 
-**Status:** not signed off. `make signoff` on a clean clone of commit `2d85a88` (run `so_clean`) rebuilt every result from the sources to GDS, ran the own checks and the whole sign-off command in all four modes: 26 checks passed and slack failed (`SIGNOFF FAIL`). The two slack misses stand in `signoff/pending` with their figures and causes, and `runs/signoff.rst` records the run. The synthesis, layout, simulation and equivalence
-tools, their versions and the step each runs are in `tools/README.rst`.
+**Status:** not signed off. `make signoff` on a clean clone of commit
+`2d85a88` (run `so_clean`) rebuilt every result from the sources to GDS, ran
+the own checks and the whole sign-off command in all four modes: 26 checks
+passed and slack failed (`SIGNOFF FAIL`), on setup in `mbist` through the
+reset bypass and on one port hold path at the fast corner. The layout flow was
+changed after that run (commit `37b390f`), and on its layout slack (96 of 96
+items) and electrical pass (run `fix3`), and so do DRC, LVS, IR, equivalence, routing, placement, grid, crossings, structure and macros (run `fix3b`). A whole run on it
+has not been made. `runs/signoff.rst` records the runs. The synthesis,
+layout, simulation and equivalence tools, their versions and the step each
+runs are in `tools/README.rst`.
 
 **RTL freeze** is declared at commit `d6bcfa9`. From then on an RTL change
 needs a reason from a report, a review or a failing test. Two changes came
@@ -42,8 +50,8 @@ review's changes since the review).
 | size | 50,000 cells planned | 90,523 cells at QUEUES 12 (plan corrected) | `make synth` at `2d85a88` |
 | SLVT share | at most 32% of cells | 4.4% of 116,656 cells in the final netlist | `make check-vt` in `so_clean` |
 | outline | 2:1 at 52% | 353.16 x 176.58 um, 55% routed | `layout_route5` |
-| setup at SS, 938 ps | slack >= 0 | +35.3 ps in `func`; `mbist` misses by 137.3 ps on `rst_n` through the reset bypass (open) | `so_clean` |
-| hold | slack >= 0 | -0.44 ps at FF on `axi_rdata[17]`, one endpoint (open); every other mode and corner passes | `so_clean` |
+| setup at SS, 938 ps | slack >= 0 | +51.7 ps over all modes (`fix3`); `so_clean` had +35.3 ps in `func` and -137.3 ps in `mbist` | `fix3` at `37b390f`, `so_clean` |
+| hold | slack >= 0 | +2.8 ps over all modes and corners (`fix3`); `so_clean` had -0.44 ps on one port path | `fix3` at `37b390f`, `so_clean` |
 | clock tree | port registers within 46.9 ps of the mean, clock slew 60 ps at TT | 0 beyond (worst 32.8 ps at SS), slew 45.6 ps; insertion 221.0 to 315.7 ps at SS, 139.3 to 193.8 ps at FF | sign-off clocks and `make check-clock` in `so_clean` |
 | detailed-route violations | none | 0 | `layout_route5` |
 | static IR drop | 2.4% of 0.7 V at the workload's power | VDD 1.86%, VDD_SW 0.90%, VSS 2.36% | `so_clean` |

@@ -670,17 +670,18 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released through ``u_rst``. All
 other registers reset synchronously from its output, because the kit's
-scan flops have no asynchronous reset. The port gates have flops of their
-own in ``u_rst``, one for ingress, one for egress and one for the AXI port,
-each loaded from the first stage alongside the second. Asserted
-asynchronously, they hold ``in_ready``, ``out_valid`` and all AXI valid and
+scan flops have no asynchronous reset. The synchronizer is one chain of two
+flops, and the ports are gated by its second stage. Cleared
+asynchronously, it holds ``in_ready``, ``out_valid`` and all AXI valid and
 ready outputs low, so no port takes a transfer from the first edge of reset
 to the first edge after its release.
 
 In test mode the registers take ``rst_n`` from the port, bypassing the
-synchronizer. The port gate flops are not bypassed and release the ports
-two edges after ``rst_n`` rises, as in functional mode, so that ``rst_n``
-reaches no output except through their asynchronous clear.
+synchronizer. The bypass select is built of kit cells (two AND2 and an
+OR2), so that ``rst_n`` is cut at a gate while ``test_mode`` is low. The
+port gate is not bypassed and releases the ports two edges after ``rst_n``
+rises, as in functional mode, so that ``rst_n`` reaches no output except
+through the second stage's asynchronous clear.
 
 Each clock domain can be reset alone.
 

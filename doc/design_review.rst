@@ -322,6 +322,18 @@ Changes since the review
 
    * - change
      - reason
+   * - The reset synchronizer is one chain of two flops, the port gates take
+       its second stage, and the test-mode bypass is built of kit AND2 and
+       OR2 cells.
+     - The sign-off crossing check allows a first stage to feed one flop
+       only, and synthesis had merged the bypass into a gate whose consensus
+       term let ``rst_n`` through with ``test_mode`` low.
+   * - The VSS straps of the switched region are joined to the core's on M8
+       and M9, narrow macros have M5 straps of their own, and the M3 to M5
+       via stacks are split at M4.
+     - The VSS drop was 3.10% against 2.4%, and the long M4 bars of the via
+       stacks broke the deck's M4 width rule (``runs/2026-12-22-vss-drop.rst``,
+       ``runs/signoff.rst``).
    * - Beat b of queue q lies in bank b[1:0] XOR h(q).
      - Queues fed in turn no longer meet on one bank and fill the write
        buffer (specification, Storage).

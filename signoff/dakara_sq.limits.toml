@@ -110,3 +110,9 @@ min = 15.0
 [[goal]]
 figure = "bench_dequeue_latency_cycles"
 max = 8
+
+# outline at RTL freeze: a 2:1 die at 52% starting utilization of the frozen netlist
+# (356.40 x 178.20 um, 63,510.5 um2 as placed in the whole run of commit 2d85a88)
+[[goal]]
+figure = "die_area_um2"
+max = 63520

@@ -25,8 +25,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export SQ_UTILIZATION = 52
-export SQ_ASPECT = 2
+# frozen outline, 2:1 at 52% of the netlist frozen with the rtl
+export SQ_DIE_WIDTH = 356.40
+export SQ_DIE_HEIGHT = 178.20
 export SQ_CORE_MARGIN = 2.16
 export SQ_CLAMP_BAND_DENSITY = 0.6
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan/outline.tcl

@@ -8,6 +8,7 @@ import re
 import sys
 from collections import defaultdict
 
+DIE = (356.40, 178.20)
 UTILIZATION = 52.0
 UTILIZATION_GROWTH = 8.0
 ASPECT = 2.0
@@ -27,8 +28,8 @@ MACRO_COUNTS = {
     "fakeram7_64x256": 2,
 }
 SETTINGS = {
-    "SQ_UTILIZATION": "52",
-    "SQ_ASPECT": "2",
+    "SQ_DIE_WIDTH": "%.2f" % DIE[0],
+    "SQ_DIE_HEIGHT": "%.2f" % DIE[1],
     "SQ_SCAN_CHAINS": "16",
     "SQ_SCAN_CHAINS_SW": "2",
     "MIN_ROUTING_LAYER": "M2",
@@ -203,6 +204,8 @@ def check_settings(settings, report):
 def check_outline(layout, report):
     die_width, die_height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
     aspect = die_width / die_height
+    report.check(abs(die_width - DIE[0]) < 0.005 and abs(die_height - DIE[1]) < 0.005,
+                 "die %.2f x %.2f um, the frozen outline %.2f x %.2f um" % (die_width, die_height, DIE[0], DIE[1]))
     report.check(abs(aspect - ASPECT) < 0.03, "die %.1f x %.1f um, aspect %.3f (target %.1f)" % (die_width, die_height, aspect, ASPECT))
     core = (min(row[0] for row in layout.rows), min(row[1] for row in layout.rows),
             max(row[2] for row in layout.rows), max(row[3] for row in layout.rows))

@@ -39,35 +39,27 @@ set site_width [expr { double([$site getWidth]) / $dbu }]
 set row_height [expr { double([$site getHeight]) / $dbu }]
 set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area [master_area $tap_master]
-set utilization [expr { $::env(SQ_UTILIZATION) / 100.0 }]
-set aspect $::env(SQ_ASPECT)
 
-# outline at the target utilization
-# The aspect ratio holds for the die, so the core is the margin's share wider than aspect times its
-# height. Taps depend on the outline, so it is settled in a few rounds.
+# frozen outline
+# The die was sized once from the netlist frozen with the RTL, at 52% and 2:1 (see the
+# specification's Sizes and margins), and stays fixed so that the pins and bump sites hold.
 set margin $::env(SQ_CORE_MARGIN)
-set margin_share [expr { 2.0 * $margin * ($aspect - 1.0) }]
-set tap_total 0.0
-for { set round 0 } { $round < 4 } { incr round } {
-  set core_area [expr { ($cell_area + $macro_area + $tap_total) / $utilization }]
-  set height [expr { (sqrt($margin_share * $margin_share + 4.0 * $aspect * $core_area) - $margin_share) / (2.0 * $aspect) }]
-  set width [expr { $aspect * $height + $margin_share }]
-  set rows [expr { int(ceil($height / $row_height)) }]
-  set tap_total [expr { $rows * (ceil($width / 25.0) + 2) * $tap_area }]
-}
+set die_width $::env(SQ_DIE_WIDTH)
+set die_height $::env(SQ_DIE_HEIGHT)
+set rows [expr { int(floor(($die_height - 2 * $margin) / $row_height + 1e-6)) }]
+set sites [expr { int(floor(($die_width - 2 * $margin) / $site_width + 1e-6)) }]
 set core_height [expr { $rows * $row_height }]
-set die_height [expr { $core_height + 2 * $margin }]
-set die_width [expr { $aspect * $die_height }]
-set sites [expr { int(floor(($die_width - 2 * $margin) / $site_width)) }]
 set core_width [expr { $sites * $site_width }]
+set tap_total [expr { $rows * (ceil($core_width / 25.0) + 2) * $tap_area }]
+set utilization [expr { 100.0 * ($cell_area + $macro_area + $tap_total) / ($core_width * $core_height) }]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
 
 puts [format "outline: cells %.0f um2 (%d flops at scan size), macros %.0f um2, taps %.0f um2" \
   $cell_area $flops $macro_area $tap_total]
-puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um at %s%%" \
-  $core_width $core_height $die_width $die_height $::env(SQ_UTILIZATION)]
+puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um, netlist at %.1f%%" \
+  $core_width $core_height $die_width $die_height $utilization]
 
 # region outputs are held before the floorplan's first repair
 source $::env(FLOW_DIR)/power/isolation_hold.tcl

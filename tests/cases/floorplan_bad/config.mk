@@ -1,7 +1,7 @@
 # flow settings that miss the floorplan targets, which scripts/check_floorplan.py must reject:
-# a square outline at 70%, three chains left in the region and signals let up to M9
-export SQ_UTILIZATION = 70
-export SQ_ASPECT = 1
+# a square outline off the frozen one, three chains left in the region and signals let up to M9
+export SQ_DIE_WIDTH = 252.00
+export SQ_DIE_HEIGHT = 252.00
 export SQ_SCAN_CHAINS = 16
 export SQ_SCAN_CHAINS_SW = 3
 export MIN_ROUTING_LAYER = M2

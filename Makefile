@@ -8,7 +8,7 @@ design = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.
 RTL := $(call design,["files"])
 TB := $(call design,["bench"]["files"])
 
-.PHONY: all synth place final eqcheck eqcheck-bad early check-floorplan check-floorplan-bad layout-picture \
+.PHONY: all synth place final equiv equiv-bad early check-floorplan check-floorplan-bad layout-picture \
   ci ci-bench signoff model bench clean FORCE
 .DELETE_ON_ERROR:
 
@@ -54,25 +54,25 @@ $(LAYOUT_RESULTS)/6_final.v: $(LAYOUT_RESULTS)/6_final.gds
 final: $(LAYOUT_RESULTS)/6_final.gds
 
 # placed netlist against the rtl
-build/eqcheck.sha: $(LAYOUT_RESULTS)/3_3_place_gp.odb FORCE
-	$(call stamp,build/layout/placed.v build/synth/hints/hints.lec tools/eqcheck.sh $(RTL),QUEUES=$(QUEUES))
+build/equiv.sha: $(LAYOUT_RESULTS)/3_3_place_gp.odb FORCE
+	$(call stamp,build/layout/placed.v build/synth/hints/hints.lec $(EQUIVALENCE_SCRIPT) $(RTL),QUEUES=$(QUEUES))
 
-build/eqcheck/pass: build/eqcheck.sha
-	rm -rf build/eqcheck
-	$(call prove_equivalence,build/layout/placed.v,build/synth/hints,build/eqcheck)
+build/equiv/pass: build/equiv.sha
+	rm -rf build/equiv
+	$(call prove_equivalence,build/layout/placed.v,build/synth/hints,build/equiv)
 	touch $@
 
-eqcheck: build/eqcheck/pass
+equiv: build/equiv/pass
 
 # the same check on a netlist with one pass-through inverter made a buffer, which must fail
-build/eqcheck_bad/dakara_sq.v: build/synth/dakara_sq.v
+build/equiv_bad/dakara_sq.v: build/synth/dakara_sq.v
 	mkdir -p $(@D)
 	sed '0,/INVx1_ASAP7_75t_R \\u_pt\./s//BUFx2_ASAP7_75t_R \\u_pt./' $< > $@
 	! cmp -s $< $@
 
-eqcheck-bad: build/eqcheck_bad/dakara_sq.v
-	rm -rf build/eqcheck_bad/run
-	$(call refute_equivalence,$<,build/synth/hints,build/eqcheck_bad/run)
+equiv-bad: build/equiv_bad/dakara_sq.v
+	rm -rf build/equiv_bad/run
+	$(call refute_equivalence,$<,build/synth/hints,build/equiv_bad/run)
 
 # constraints and taps on the placed layout
 early: $(LAYOUT_RESULTS)/3_3_place_gp.odb
@@ -158,7 +158,7 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
 
-ci: ci-bench place eqcheck early check-floorplan
+ci: ci-bench place equiv early check-floorplan
 
 # every stage from the sources, the own checks, then the whole sign-off and the drop at 1.25
 # times the workload's power, restated from its report
@@ -228,6 +228,6 @@ build/bench/simulator/%.pass: $(RTL) $(MACRO_MODELS) $(TB) FORCE
 comma := ,
 
 clean:
-	rm -rf build/synth build/layout build/eqcheck* build/bench build/own build/signoff
+	rm -rf build/synth build/layout build/equiv* build/bench build/own build/signoff
 
 FORCE:

@@ -12,15 +12,17 @@ $(GATESYN) --run-record $(1)/run.json tools/synth.tcl $(1) $(QUEUES) $(RTL) > $(
   || { tail -20 $(1)/synth.log; exit 1; }
 endef
 
+EQUIVALENCE_SCRIPT := tools/eqcheck.sh
+
 # equivalence of netlist $(1) with the rtl, given the synthesis hints $(2), in folder $(3)
 define prove_equivalence
-tools/eqcheck.sh $(1) $(2) $(3) $(QUEUES) $(RTL) > $(3).log 2>&1 \
+$(EQUIVALENCE_SCRIPT) $(1) $(2) $(3) $(QUEUES) $(RTL) > $(3).log 2>&1 \
   || { tail -20 $(3).log; exit 1; }
 endef
 
 # the same on a netlist that must fail: exit 1, a difference found
 define refute_equivalence
-tools/eqcheck.sh $(1) $(2) $(3) $(QUEUES) $(RTL) > $(3).log 2>&1; test $$? -eq 1 \
+$(EQUIVALENCE_SCRIPT) $(1) $(2) $(3) $(QUEUES) $(RTL) > $(3).log 2>&1; test $$? -eq 1 \
   || { tail -5 $(3).log; echo "the equivalence check did not find the fault"; exit 1; }
 endef
 

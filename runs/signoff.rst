@@ -101,8 +101,8 @@ Run ``so_clean`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 
 (``layout_route5``: the spill copy of ``6645fdb``, the split via stacks of ``aa297c0`` and the
 bench with the held-beat check), with an empty home folder. It rebuilt synthesis and the flow to
 GDS, ran every own check, then the whole sign-off command in all four modes, which took 53
-minutes. ``runs/signoff.csv`` holds the figures that ``--record`` wrote. Lines as printed, notes
-left out::
+minutes. ``runs/signoff.csv`` holds the figures that ``--record`` wrote. No lock folder stood beside the
+clone, so the lock check had nothing to compare. Lines as printed, notes left out::
 
   PASS  size, placement, structure, bench, design, grid, coverage, equiv, crossings, lvs,
         gatesim, electrical, parasitics, corners, power, macros, drc, rtl, mutants, ir,
@@ -114,7 +114,7 @@ left out::
           fail setup/mbist/SS: -0.13731 ns (at least 0), rst_n to u_sched.op_segment[2]$_SDFFE_PP0P_/D;
             1365 of 53146 endpoints miss, by 44.74 ns in all
           fail hold/mbist/FF: -1.1e-05 ns (at least 0), axi_rdata[17] to u_iso.sw_rdata[17]$_DFFE_PP_/D
-  N/A   lock (no ../shared/lock beside a clone), frozen, antenna, rebuilt, levels, faults, record
+  N/A   lock, frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF FAIL dakara_sq (not signed off): 26 passed; failed: slack
 
 ================================  ==========================================

@@ -912,7 +912,7 @@ M3       straps at a 21.6 um pitch
 M5       straps at a 5.4 um pitch, joining the macros' M4 pins
 M6       straps at a 10.8 um pitch
 M7       straps at a 5.4 um pitch
-M8, M9   2 um straps at an 8 um pitch for each net
+M8, M9   2 um straps at a 6 um pitch for each net, 1 um apart
 =======  ====================================================
 
 A 16 um bump pad thus always covers M8 and M9 straps of each net. The M6

@@ -47,10 +47,12 @@ export SQ_M3_PITCH = 21.6
 export SQ_M6_PITCH = 10.8
 export SQ_M7_PITCH = 5.4
 export SQ_TOP_WIDTH = 2.0
-export SQ_TOP_PITCH = 8
+# Top straps stand 1 um apart, the least the deck allows at their width, because the south-east
+# corner's ground is fed from bumps 55 and 73 um away.
+export SQ_TOP_PITCH = 6
 
 # placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.52
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan/stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/power/isolation_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place/global_place.tcl

@@ -47,9 +47,9 @@ reason = "scan flops are swapped and stitched in the layout, after synthesis"
 # bump feed points, written by python3 scripts/power_sources.py build/layout/placed.def
 [power]
 # feed points on M9 under each 16 um bump pad of the 50 um array, (25 + 50i, 25 + 50j) um
-sources.VDD = [["M9", 25.160, 19.000], ["M9", 25.160, 25.000], ["M9", 25.160, 31.000], ["M9", 25.160, 119.000], ["M9", 25.160, 125.000], ["M9", 25.160, 131.000], ["M9", 81.160, 69.000], ["M9", 81.160, 75.000], ["M9", 81.160, 81.000], ["M9", 73.160, 69.000], ["M9", 73.160, 75.000], ["M9", 73.160, 81.000], ["M9", 129.160, 119.000], ["M9", 129.160, 125.000], ["M9", 129.160, 131.000], ["M9", 121.160, 119.000], ["M9", 121.160, 125.000], ["M9", 121.160, 131.000], ["M9", 177.160, 69.000], ["M9", 177.160, 75.000], ["M9", 177.160, 81.000], ["M9", 169.160, 69.000], ["M9", 169.160, 75.000], ["M9", 169.160, 81.000], ["M9", 225.160, 119.000], ["M9", 225.160, 125.000], ["M9", 225.160, 131.000], ["M9", 281.160, 69.000], ["M9", 281.160, 75.000], ["M9", 281.160, 81.000], ["M9", 273.160, 69.000], ["M9", 273.160, 75.000], ["M9", 273.160, 81.000], ["M9", 329.160, 19.000], ["M9", 329.160, 25.000], ["M9", 329.160, 31.000], ["M9", 321.160, 19.000], ["M9", 321.160, 25.000], ["M9", 321.160, 31.000], ["M9", 329.160, 119.000], ["M9", 329.160, 125.000], ["M9", 329.160, 131.000], ["M9", 321.160, 119.000], ["M9", 321.160, 125.000], ["M9", 321.160, 131.000]]
-sources.VDD_SW = [["M9", 129.160, 19.000], ["M9", 129.160, 25.000], ["M9", 129.160, 31.000], ["M9", 121.160, 19.000], ["M9", 121.160, 25.000], ["M9", 121.160, 31.000], ["M9", 225.160, 19.000], ["M9", 225.160, 25.000], ["M9", 225.160, 31.000]]
-sources.VSS = [["M9", 29.160, 69.000], ["M9", 29.160, 75.000], ["M9", 29.160, 81.000], ["M9", 21.160, 69.000], ["M9", 21.160, 75.000], ["M9", 21.160, 81.000], ["M9", 77.160, 19.000], ["M9", 77.160, 25.000], ["M9", 77.160, 31.000], ["M9", 69.160, 19.000], ["M9", 69.160, 25.000], ["M9", 69.160, 31.000], ["M9", 77.160, 119.000], ["M9", 77.160, 125.000], ["M9", 77.160, 131.000], ["M9", 69.160, 119.000], ["M9", 69.160, 125.000], ["M9", 69.160, 131.000], ["M9", 125.160, 69.000], ["M9", 125.160, 75.000], ["M9", 125.160, 81.000], ["M9", 181.160, 19.000], ["M9", 181.160, 25.000], ["M9", 181.160, 31.000], ["M9", 173.160, 19.000], ["M9", 173.160, 25.000], ["M9", 173.160, 31.000], ["M9", 181.160, 119.000], ["M9", 181.160, 125.000], ["M9", 181.160, 131.000], ["M9", 173.160, 119.000], ["M9", 173.160, 125.000], ["M9", 173.160, 131.000], ["M9", 229.160, 69.000], ["M9", 229.160, 75.000], ["M9", 229.160, 81.000], ["M9", 221.160, 69.000], ["M9", 221.160, 75.000], ["M9", 221.160, 81.000], ["M9", 277.160, 19.000], ["M9", 277.160, 25.000], ["M9", 277.160, 31.000], ["M9", 269.160, 19.000], ["M9", 269.160, 25.000], ["M9", 269.160, 31.000], ["M9", 277.160, 119.000], ["M9", 277.160, 125.000], ["M9", 277.160, 131.000], ["M9", 269.160, 119.000], ["M9", 269.160, 125.000], ["M9", 269.160, 131.000], ["M9", 325.160, 69.000], ["M9", 325.160, 75.000], ["M9", 325.160, 81.000]]
+sources.VDD = [["M9", 26.160, 19.000], ["M9", 26.160, 25.000], ["M9", 26.160, 31.000], ["M9", 20.160, 19.000], ["M9", 20.160, 25.000], ["M9", 20.160, 31.000], ["M9", 26.160, 119.000], ["M9", 26.160, 125.000], ["M9", 26.160, 131.000], ["M9", 20.160, 119.000], ["M9", 20.160, 125.000], ["M9", 20.160, 131.000], ["M9", 80.160, 69.000], ["M9", 80.160, 75.000], ["M9", 80.160, 81.000], ["M9", 74.160, 69.000], ["M9", 74.160, 75.000], ["M9", 74.160, 81.000], ["M9", 68.160, 69.000], ["M9", 68.160, 75.000], ["M9", 68.160, 81.000], ["M9", 128.160, 119.000], ["M9", 128.160, 125.000], ["M9", 128.160, 131.000], ["M9", 122.160, 119.000], ["M9", 122.160, 125.000], ["M9", 122.160, 131.000], ["M9", 176.160, 69.000], ["M9", 176.160, 75.000], ["M9", 176.160, 81.000], ["M9", 170.160, 69.000], ["M9", 170.160, 75.000], ["M9", 170.160, 81.000], ["M9", 230.160, 119.000], ["M9", 230.160, 125.000], ["M9", 230.160, 131.000], ["M9", 224.160, 119.000], ["M9", 224.160, 125.000], ["M9", 224.160, 131.000], ["M9", 218.160, 119.000], ["M9", 218.160, 125.000], ["M9", 218.160, 131.000], ["M9", 278.160, 69.000], ["M9", 278.160, 75.000], ["M9", 278.160, 81.000], ["M9", 272.160, 69.000], ["M9", 272.160, 75.000], ["M9", 272.160, 81.000], ["M9", 326.160, 19.000], ["M9", 326.160, 25.000], ["M9", 326.160, 31.000], ["M9", 320.160, 19.000], ["M9", 320.160, 25.000], ["M9", 320.160, 31.000], ["M9", 326.160, 119.000], ["M9", 326.160, 125.000], ["M9", 326.160, 131.000], ["M9", 320.160, 119.000], ["M9", 320.160, 125.000], ["M9", 320.160, 131.000]]
+sources.VDD_SW = [["M9", 128.160, 19.000], ["M9", 128.160, 25.000], ["M9", 128.160, 31.000], ["M9", 122.160, 19.000], ["M9", 122.160, 25.000], ["M9", 122.160, 31.000], ["M9", 230.160, 19.000], ["M9", 230.160, 25.000], ["M9", 230.160, 31.000], ["M9", 224.160, 19.000], ["M9", 224.160, 25.000], ["M9", 224.160, 31.000], ["M9", 218.160, 19.000], ["M9", 218.160, 25.000], ["M9", 218.160, 31.000]]
+sources.VSS = [["M9", 29.160, 69.000], ["M9", 29.160, 75.000], ["M9", 29.160, 81.000], ["M9", 23.160, 69.000], ["M9", 23.160, 75.000], ["M9", 23.160, 81.000], ["M9", 77.160, 19.000], ["M9", 77.160, 25.000], ["M9", 77.160, 31.000], ["M9", 71.160, 19.000], ["M9", 71.160, 25.000], ["M9", 71.160, 31.000], ["M9", 77.160, 119.000], ["M9", 77.160, 125.000], ["M9", 77.160, 131.000], ["M9", 71.160, 119.000], ["M9", 71.160, 125.000], ["M9", 71.160, 131.000], ["M9", 131.160, 69.000], ["M9", 131.160, 75.000], ["M9", 131.160, 81.000], ["M9", 125.160, 69.000], ["M9", 125.160, 75.000], ["M9", 125.160, 81.000], ["M9", 119.160, 69.000], ["M9", 119.160, 75.000], ["M9", 119.160, 81.000], ["M9", 179.160, 19.000], ["M9", 179.160, 25.000], ["M9", 179.160, 31.000], ["M9", 173.160, 19.000], ["M9", 173.160, 25.000], ["M9", 173.160, 31.000], ["M9", 179.160, 119.000], ["M9", 179.160, 125.000], ["M9", 179.160, 131.000], ["M9", 173.160, 119.000], ["M9", 173.160, 125.000], ["M9", 173.160, 131.000], ["M9", 227.160, 69.000], ["M9", 227.160, 75.000], ["M9", 227.160, 81.000], ["M9", 221.160, 69.000], ["M9", 221.160, 75.000], ["M9", 221.160, 81.000], ["M9", 281.160, 19.000], ["M9", 281.160, 25.000], ["M9", 281.160, 31.000], ["M9", 275.160, 19.000], ["M9", 275.160, 25.000], ["M9", 275.160, 31.000], ["M9", 269.160, 19.000], ["M9", 269.160, 25.000], ["M9", 269.160, 31.000], ["M9", 281.160, 119.000], ["M9", 281.160, 125.000], ["M9", 281.160, 131.000], ["M9", 275.160, 119.000], ["M9", 275.160, 125.000], ["M9", 275.160, 131.000], ["M9", 269.160, 119.000], ["M9", 269.160, 125.000], ["M9", 269.160, 131.000], ["M9", 329.160, 69.000], ["M9", 329.160, 75.000], ["M9", 329.160, 81.000], ["M9", 323.160, 69.000], ["M9", 323.160, 75.000], ["M9", 323.160, 81.000]]
 
 # clock and reset crossings
 [[crossing]]

@@ -26,9 +26,10 @@ endef
 
 # layout flow up to target $(1), in build/layout
 LAYOUT_RESULTS := build/layout/results/asap7/dakara_sq/base
+LAYOUT_THREADS ?= 8
 define run_layout
 $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/layout \
-  NUM_CORES=8 OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/build/synth/dakara_sq.v \
+  NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/build/synth/dakara_sq.v \
   -o $(CURDIR)/$(LAYOUT_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(LAYOUT_RESULTS)/1_2_yosys.sdc $(1)
 endef
 

@@ -8,7 +8,7 @@ design = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.
 RTL := $(call design,["files"])
 TB := $(call design,["bench"]["files"])
 
-.PHONY: all synth place final eqcheck eqcheck-bad early check-floorplan check-floorplan-bad layout-picture \
+.PHONY: all synth place final eco eqcheck eqcheck-bad early check-floorplan check-floorplan-bad layout-picture \
   ci ci-bench signoff model bench clean FORCE
 .DELETE_ON_ERROR:
 
@@ -34,7 +34,7 @@ synth: build/synth/dakara_sq.v
 
 # layout through global placement
 build/layout/inputs.sha: build/synth/dakara_sq.v FORCE
-	$(call stamp,build/synth/dakara_sq.v constraints/*.sdc $(wildcard flow/*.mk flow/*/*.tcl flow/*/*.py upf/*.upf),$(LAYOUT_VERSION))
+	$(call stamp,build/synth/dakara_sq.v constraints/*.sdc $(filter-out flow/eco/%,$(wildcard flow/*.mk flow/*/*.tcl flow/*/*.py upf/*.upf)),$(LAYOUT_VERSION))
 
 $(LAYOUT_RESULTS)/3_3_place_gp.odb: build/layout/inputs.sha
 	rm -rf build/layout/results build/layout/logs build/layout/reports build/layout/objects
@@ -52,6 +52,25 @@ $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 $(LAYOUT_RESULTS)/6_final.v: $(LAYOUT_RESULTS)/6_final.gds
 
 final: $(LAYOUT_RESULTS)/6_final.gds
+
+# timing closure on the extracted routed layout, written as the flow variant eco, whose final
+# database, DEF, netlist, SPEF and GDS come from the flow's own final steps
+ECO_RESULTS := build/layout/results/asap7/dakara_sq/eco
+
+build/layout/eco.sha: $(LAYOUT_RESULTS)/6_final.gds FORCE
+	$(call stamp,$(LAYOUT_RESULTS)/5_route.odb $(wildcard flow/eco/*) constraints/*.sdc,$(LAYOUT_VERSION))
+
+$(ECO_RESULTS)/6_1_fill.odb: build/layout/eco.sha
+	rm -rf $(foreach kind,results logs reports objects,build/layout/$(kind)/asap7/dakara_sq/eco)
+	$(call run_layout,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco)
+	test -f $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(call run_layout,FLOW_VARIANT=eco do-6_report do-gds)
+
+$(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.gds
+
+eco: $(ECO_RESULTS)/6_final.gds
 
 # placed netlist against the rtl
 build/eqcheck.sha: $(LAYOUT_RESULTS)/3_3_place_gp.odb FORCE

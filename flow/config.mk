@@ -82,3 +82,6 @@ export SQ_GLOBAL_ROUTE_NETLIST = $(WORK_HOME)/global_route.v
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final/report.tcl
 export PWR_NETS_VOLTAGES = VDD 0.7 VDD_SW 0.7
 export GND_NETS_VOLTAGES = VSS 0
+
+# eco after detailed route, with settings of its own so that changing them leaves the stages before
+include $(PROJECT_DIR)/flow/eco/eco.mk

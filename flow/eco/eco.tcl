@@ -1,0 +1,182 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set start [clock seconds]
+set_thread_count $::env(NUM_CORES)
+set routed $::env(WORK_HOME)/results/$::env(PLATFORM)/$::env(DESIGN_NICKNAME)/$::env(SQ_ECO_FROM)
+
+# libraries of both corners, chosen by scene below
+foreach corner $::env(CORNERS) {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $file
+  }
+}
+read_db $routed/5_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_DIR)/route/setup.tcl
+source $::env(FLOW_DIR)/place/legalize.tcl
+
+# one scene for each mode and corner
+# The mode SDCs name their included files from the project root.
+set ::clock_tree_built 1
+cd $::env(PROJECT_DIR)
+set scenes {}
+foreach mode $::env(SQ_ECO_MODES) {
+  set_mode $mode
+  foreach corner $::env(CORNERS) {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
+    lappend scenes [list ${mode}_$corner $mode $corner]
+  }
+}
+
+proc report_scenes { step } {
+  foreach entry $::scenes {
+    lassign $entry scene mode corner
+    set line [format "eco %-10s %-12s %-5s setup %8.2f %10.2f  hold %8.2f %10.2f" $step $mode $corner \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    puts $line
+    puts $::timing_report $line
+  }
+  puts "eco $step at [expr { [clock seconds] - $::start }] s"
+}
+
+set timing_report [open $::env(REPORTS_DIR)/6_eco_timing.rpt w]
+puts $timing_report "step mode corner setup_wns setup_tns hold_wns hold_tns (ps)"
+
+# extraction, one spef for each corner
+proc extract { step } {
+  foreach {corner model} $::env(SQ_ECO_RC_MODELS) {
+    define_process_corner -ext_model_index $model $corner
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/6_eco_${step}_$corner.spef
+  }
+  foreach entry $::scenes {
+    lassign $entry scene mode corner
+    read_spef -corner $scene $::env(RESULTS_DIR)/6_eco_${step}_$corner.spef
+  }
+}
+
+# timing on the global routes and on the extracted routed wires
+# The port budgets of each mode are set from the clock arrivals of the extracted tree.
+extract routed
+foreach mode $::env(SQ_ECO_MODES) {
+  read_sdc -mode $mode constraints/$mode.sdc
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -global_routing
+report_scenes route
+extract routed
+report_scenes extracted
+
+# repair on the extracted wires
+# Cells in place are locked, so that only new and resized ones move when legalized.
+remove_fillers
+set block [ord::get_db_block]
+
+proc net_state { } {
+  set state {}
+  foreach net [$::block getNets] {
+    if { [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+set before [net_state]
+global_route -start_incremental
+
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+repair_timing -setup -setup_margin $::env(SQ_ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(SQ_ECO_HOLD_MARGIN) -verbose
+report_scenes repaired
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  if { [$inst getPlacementStatus] == "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# wires of every net whose pins changed or moved are routed again
+set after [net_state]
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [dict exists $after $name] && (![dict exists $before $name]
+       || [dict get $before $name] != [dict get $after $name]) } {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+utl::info FLW 901 "eco: $changed nets to route again"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+# The router can stop on pins without access (DRT-1231) of nets that the eco left alone. All
+# signal wires are then taken off and routed again along the kept guides.
+if { [catch { detailed_route {*}$route_args } message] } {
+  utl::warn FLW 904 "eco: detailed route stopped ($message), every signal net is routed again"
+  foreach net [$block getNets] {
+    if { [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+if { ![design_is_routed] } {
+  utl::error FLW 902 "eco: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract final
+report_scenes final
+close $timing_report
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+foreach name {6_1_fill.sdc 6_final.sdc} {
+  file copy -force $routed/5_route.sdc $::env(RESULTS_DIR)/$name
+}
+puts "eco done in [expr { [clock seconds] - $start }] s"
+
+# a miss left on the extracted wires stops the flow here, not at sign-off
+set misses {}
+foreach entry $scenes {
+  set scene [lindex $entry 0]
+  foreach side {max min} {
+    if { [worst_slack -$side -scene $scene] < 0 } {
+      lappend misses "$scene $side"
+    }
+  }
+}
+if { [llength $misses] > 0 } {
+  file delete $::env(RESULTS_DIR)/6_1_fill.odb
+  utl::error FLW 903 "eco: slack missed in [join $misses {, }]"
+}

@@ -66,7 +66,10 @@ export SQ_SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.json
 export PRE_CTS_TCL = $(FLOW_DIR)/clock/setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock/repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+# The tree and global-route repairs keep 5 ps of hold for the step from their estimates to the
+# routed wires (3.3 ps at FF on layout_fix3). The margin that sign-off needs is kept by the eco
+# on the extracted wires.
+export HOLD_SLACK_MARGIN = 5
 export SQ_CLOCK_TREE_DEF = $(WORK_HOME)/clock_tree.def
 export SQ_CLOCK_TREE_NETLIST = $(WORK_HOME)/clock_tree.v
 

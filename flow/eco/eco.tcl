@@ -160,12 +160,6 @@ extract final
 report_scenes final
 close $timing_report
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-foreach name {6_1_fill.sdc 6_final.sdc} {
-  file copy -force $routed/5_route.sdc $::env(RESULTS_DIR)/$name
-}
-puts "eco done in [expr { [clock seconds] - $start }] s"
-
 # a miss left on the extracted wires stops the flow here, not at sign-off
 set misses {}
 foreach entry $scenes {
@@ -177,6 +171,11 @@ foreach entry $scenes {
   }
 }
 if { [llength $misses] > 0 } {
-  file delete $::env(RESULTS_DIR)/6_1_fill.odb
   utl::error FLW 903 "eco: slack missed in [join $misses {, }]"
 }
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+foreach name {6_1_fill.sdc 6_final.sdc} {
+  file copy -force $routed/5_route.sdc $::env(RESULTS_DIR)/$name
+}
+puts "eco done in [expr { [clock seconds] - $start }] s"

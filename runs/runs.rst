@@ -263,6 +263,26 @@ Runs
      - 0
      - 55%
      - `signoff`_
+   * - eco_m15
+     - layout_fix3's routed database through the eco stage
+     - eco, final database and GDS
+     - +46.78 (+51.65 at sign-off)
+     - 0
+     - +13.32 (+13.20 at sign-off)
+     - not kept
+     - 0
+     - 56%
+     - `2026-12-23-eco-stage`_
+   * - eco5
+     - hold margin of 5 ps, then the eco stage
+     - eco, final database and GDS
+     - +44.64 (+49.31 at sign-off)
+     - 0
+     - +9.82 (+9.55 at sign-off)
+     - not kept
+     - 0
+     - 56%
+     - `2026-12-23-eco-stage`_
 
 The clock-tree runs (``layout_cts*``) were timed again on their global-route databases with the
 constraints as they stood at 07:02, after the change to the reset input delay, so that they
@@ -283,6 +303,7 @@ Records
 .. _signoff: signoff.rst
 .. _2026-12-22-spill-copy: 2026-12-22-spill-copy.rst
 .. _2026-12-22-first-route: 2026-12-22-first-route.rst
+.. _2026-12-23-eco-stage: 2026-12-23-eco-stage.rst
 
 * `2026-12-22-scan-enable-paths`_: the die size from the first real netlist, and the scan enable paths.
 * `2026-12-22-grid-study`_: static drop and routing cost of the power grid.
@@ -294,3 +315,4 @@ Records
 * `2026-12-22-reset-synchronizer`_: one reset chain and a bypass select that synthesis keeps.
 * `2026-12-22-vss-drop`_: the region's VSS joined to the core's, and M5 straps on narrow macros.
 * `2026-12-22-spill-copy`_: the spill copy change that meets the workload goals.
+* `2026-12-23-eco-stage`_: the eco stage on extracted wires, and its slack against sign-off's.

@@ -93,6 +93,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts at
 | `make bench` | every bench run in Verilator and in the simulator |
 | `make model` | the protocol models (needs rumur; outside CI) |
 | `make final` | the flow from synthesis to the routed database and GDS |
+| `make eco` | the eco stage on the routed database: extraction, setup and hold repair in every mode at both corners, incremental routing, and the final database, DEF, SPEF and GDS of flow variant `eco` |
 | `make check-own` | the own checks (VDD_SW off, MBIST, scan shift, SLVT share, clock tree), each also on a bad input |
 | `make signoff` | every result from the sources to GDS, the own checks, the whole sign-off run and the IR drop restated at 1.25 times the workload's power (`make check-ir`), outside CI |
 

@@ -51,7 +51,14 @@ database hashes up to ``3_5_place_dp``). Both ran at ``LAYOUT_THREADS=6``::
 ``[files]`` set to ``build/layout/results/asap7/dakara_sq/eco/6_final.def`` and
 ``6_final.gds`` (for ``so_eco_m15``, to a copy of them made before ``eco5``). In ``so_eco``
 slack passed 96 of 96 items, electrical 25 of 25 and routing 6 of 6 (no router violation).
-``so_eco_m15`` ran slack alone, and passed 96 of 96.
+``so_eco_m15`` ran slack alone, and passed 96 of 96. After the slack check of the script was
+moved ahead of writing the database (commit ``52e2875``), ``make eco`` ran again on ``eco5`` and
+gave the same ``6_final.def`` and ``6_final.v``.
+
+In the variant the flow's final report reads ``6_1_fill.odb`` and its SDC as in ``base``, and
+timed ``flow.sdc`` on its own extraction at 44.64 ps of setup and 9.82 ps of hold on ``eco5``.
+The GDS merge takes its KLayout technology from ``objects/.../eco``, with LEF paths counted from
+``results/.../eco``, and printed the same warnings as in ``base``.
 
 Correlation
 -----------
@@ -105,8 +112,8 @@ The cause was not looked into.
 Run time
 --------
 
-``make eco`` took 3 min 41 s of wall time on ``eco5`` at six threads, with a peak of 17.2 GB.
-The eco script took 192 s of it: about 120 s reading the four mode SDCs, whose port budgets
+``make eco`` took 3 min 41 s of wall time on ``eco5`` at six threads (3 min 30 s the second
+time), with a peak of 17.2 GB. The eco script took 192 s of it: about 120 s reading the four mode SDCs, whose port budgets
 time the clock arrival of every register in every scene, 3.5 s for each extraction, 30 s of
 repair, 7 s of detailed routing. The final report took 9 s and the GDS merge 15 s. Sign-off's
 slack check took 717 s (``so_eco``).

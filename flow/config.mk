@@ -25,8 +25,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export SQ_UTILIZATION = 52
-export SQ_ASPECT = 2
+# frozen outline, 2:1 at 52% of the netlist frozen with the rtl
+export SQ_DIE_WIDTH = 356.40
+export SQ_DIE_HEIGHT = 178.20
 export SQ_CORE_MARGIN = 2.16
 export SQ_CLAMP_BAND_DENSITY = 0.6
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan/outline.tcl
@@ -46,10 +47,12 @@ export SQ_M3_PITCH = 21.6
 export SQ_M6_PITCH = 10.8
 export SQ_M7_PITCH = 5.4
 export SQ_TOP_WIDTH = 2.0
-export SQ_TOP_PITCH = 8
+# Top straps stand 1 um apart, the least the deck allows at their width, because the south-east
+# corner's ground is fed from bumps 55 and 73 um away.
+export SQ_TOP_PITCH = 6
 
 # placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.52
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan/stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/power/isolation_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place/global_place.tcl

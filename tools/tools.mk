@@ -32,6 +32,13 @@ $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOM
   -o $(CURDIR)/$(LAYOUT_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(LAYOUT_RESULTS)/1_2_yosys.sdc $(1)
 endef
 
+# layout script $(1) in the flow's environment with four threads, its log named $(2), more variables in $(3)
+define run_view_script
+$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/views/flow \
+  NUM_CORES=4 OPENROAD_EXE=$(OPENROAD_EXE) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null \
+  || { tail -20 build/views/flow/logs/asap7/dakara_sq/base/$(2).log; exit 1; }
+endef
+
 # simulator of the project's own checks, which takes a file list as its last word
 OWN_SIMULATE = $(POPPY) sim --top tb --seed 1 --threads 2 -nospecify -f
 

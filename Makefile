@@ -33,8 +33,10 @@ build/synth/dakara_sq.v: build/synth/inputs.sha
 synth: build/synth/dakara_sq.v
 
 # layout through global placement
+# The views' scripts read the final database and are no input of the layout.
+LAYOUT_INPUTS = $(filter-out flow/views/%,$(wildcard flow/*.mk flow/*/*.tcl flow/*/*.py upf/*.upf))
 build/layout/inputs.sha: build/synth/dakara_sq.v FORCE
-	$(call stamp,build/synth/dakara_sq.v constraints/*.sdc $(wildcard flow/*.mk flow/*/*.tcl flow/*/*.py upf/*.upf),$(LAYOUT_VERSION))
+	$(call stamp,build/synth/dakara_sq.v constraints/*.sdc $(LAYOUT_INPUTS),$(LAYOUT_VERSION))
 
 $(LAYOUT_RESULTS)/3_3_place_gp.odb: build/layout/inputs.sha
 	rm -rf build/layout/results build/layout/logs build/layout/reports build/layout/objects
@@ -92,6 +94,64 @@ doc/layout.png: build/layout/placed.def
 
 doc/layout_routed.png: $(LAYOUT_RESULTS)/6_final.def
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
+
+# hand-off views of the final database
+FINAL_RESULTS ?= $(LAYOUT_RESULTS)
+VIEWS := build/views
+VIEW_MODES := func func_sw_off scan_shift mbist
+VIEW_CORNERS := slow fast typical
+FINAL_DATABASE := $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.gds
+VIEW_SETTINGS = FINAL_RESULTS=$(abspath $(FINAL_RESULTS)) VIEWS_DIR=$(CURDIR)/$(VIEWS) PROJECT_ROOT=$(CURDIR) \
+  SIGNOFF_CONFIG=$(CURDIR)/$(SIGNOFF_CONFIG)
+VIEW_FILES := $(VIEWS)/dakara_sq.gds $(VIEWS)/dakara_sq.v $(VIEWS)/dakara_sq_pg.v \
+  $(VIEWS)/dakara_sq_slow.spef $(VIEWS)/dakara_sq_fast.spef \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/sdc/$(mode).sdc $(VIEWS)/sdc/$(mode).same) \
+  $(VIEWS)/dakara_sq.lef
+.PHONY: views
+
+views: $(VIEW_FILES)
+
+# the signed-off stream itself, merged with the macros' layouts
+$(VIEWS)/dakara_sq.gds: $(FINAL_DATABASE)
+	@mkdir -p $(@D)
+	ln -sfn $(abspath $(FINAL_RESULTS))/6_final.gds $@
+
+$(VIEWS)/dakara_sq.v $(VIEWS)/dakara_sq_pg.v &: $(FINAL_DATABASE) flow/views/netlist.tcl flow/views/supply_pins.tcl \
+  $(SIGNOFF_CONFIG)
+	@mkdir -p $(@D)
+	$(call run_view_script,flow/views/netlist.tcl,views_netlist,$(VIEW_SETTINGS))
+
+$(VIEWS)/dakara_sq_slow.spef $(VIEWS)/dakara_sq_fast.spef &: $(FINAL_DATABASE) flow/views/parasitics.tcl
+	@mkdir -p $(@D)
+	$(call run_view_script,flow/views/parasitics.tcl,views_parasitics,$(VIEW_SETTINGS))
+
+$(VIEWS)/dakara_sq.lef: $(FINAL_DATABASE) flow/views/abstract.tcl flow/views/supply_pins.tcl $(SIGNOFF_CONFIG)
+	@mkdir -p $(@D)
+	$(call run_view_script,flow/views/abstract.tcl,views_abstract,$(VIEW_SETTINGS))
+
+# each mode's constraints written out, then timed from the original and from the copy
+$(VIEWS)/sdc/%.sdc: $(FINAL_DATABASE) $(VIEWS)/dakara_sq_slow.spef constraints/*.sdc flow/views/sdc.tcl
+	@mkdir -p $(@D)
+	$(call run_view_script,flow/views/sdc.tcl,views_sdc_$*,$(VIEW_SETTINGS) MODE=$*)
+
+$(VIEWS)/sdc/%.same: $(VIEWS)/sdc/%.sdc flow/views/slack.tcl
+	$(call run_view_script,flow/views/slack.tcl,views_slack_$*_original,$(VIEW_SETTINGS) \
+	  SLACK_SDC=constraints/$*.sdc SLACK_REPORT=$(VIEWS)/sdc/$*_original.rpt)
+	$(call run_view_script,flow/views/slack.tcl,views_slack_$*_written,$(VIEW_SETTINGS) \
+	  SLACK_SDC=$< SLACK_REPORT=$(VIEWS)/sdc/$*_written.rpt)
+	diff $(VIEWS)/sdc/$*_original.rpt $(VIEWS)/sdc/$*_written.rpt > $@
+
+# Liberty models at each corner, one session a corner
+# The extraction rules hold one model, so the typical corner reads the slow extraction.
+$(VIEWS)/dakara_sq_%.lib: $(FINAL_DATABASE) $(VIEWS)/dakara_sq_slow.spef $(VIEWS)/sdc/func.sdc flow/views/timing_model.tcl
+	$(call run_view_script,flow/views/timing_model.tcl,views_model_$*,$(VIEW_SETTINGS) CORNER=$* \
+	  MODEL_SPEF=$(CURDIR)/$(VIEWS)/dakara_sq_$(if $(filter fast,$*),fast,slow).spef)
+
+$(VIEWS)/dakara_sq.upf: $(VIEWS)/dakara_sq_pg.v upf/dakara_sq.upf scripts/upf_view.py
+	python3 scripts/upf_view.py upf/dakara_sq.upf $(VIEWS)/dakara_sq_pg.v > $@
+
+$(VIEWS)/dakara_sq_pins.rst: $(VIEWS)/dakara_sq.lef $(FINAL_DATABASE) scripts/pin_table.py
+	python3 scripts/pin_table.py $(VIEWS)/dakara_sq.lef $(FINAL_RESULTS)/6_final.def > $@
 
 # own simulation checks: isolation with VDD_SW off, memory test, scan shift
 OWN_CHECK = python3 scripts/$(1) --simulator '$(OWN_SIMULATE)' --work build/own/$(2)
@@ -164,7 +224,7 @@ ci: ci-bench place eqcheck early check-floorplan
 # times the workload's power, restated from its report
 SIGNOFF_FLAGS ?=
 
-signoff: final check-own check-ir-bad
+signoff: final views check-own check-ir-bad
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) check-ir && exit $$status
 
 SIGNOFF_REPORT ?= build/signoff/dakara_sq/report.json

@@ -106,7 +106,7 @@ VIEW_SETTINGS = FINAL_RESULTS=$(abspath $(FINAL_RESULTS)) VIEWS_DIR=$(CURDIR)/$(
 VIEW_FILES := $(VIEWS)/dakara_sq.gds $(VIEWS)/dakara_sq.v $(VIEWS)/dakara_sq_pg.v \
   $(VIEWS)/dakara_sq_slow.spef $(VIEWS)/dakara_sq_fast.spef \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/sdc/$(mode).sdc $(VIEWS)/sdc/$(mode).same) \
-  $(VIEWS)/dakara_sq.lef
+  $(VIEWS)/dakara_sq.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dakara_sq_$(corner).lib)
 .PHONY: views
 
 views: $(VIEW_FILES)

@@ -106,10 +106,11 @@ VIEW_SETTINGS = FINAL_RESULTS=$(abspath $(FINAL_RESULTS)) VIEWS_DIR=$(CURDIR)/$(
 VIEW_FILES := $(VIEWS)/dakara_sq.gds $(VIEWS)/dakara_sq.v $(VIEWS)/dakara_sq_pg.v \
   $(VIEWS)/dakara_sq_slow.spef $(VIEWS)/dakara_sq_fast.spef \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/sdc/$(mode).sdc $(VIEWS)/sdc/$(mode).same) \
-  $(VIEWS)/dakara_sq.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dakara_sq_$(corner).lib)
-.PHONY: views
+  $(VIEWS)/dakara_sq.upf $(VIEWS)/dakara_sq.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dakara_sq_$(corner).lib) \
+  $(VIEWS)/dakara_sq_pins.rst
+.PHONY: views views-bad
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) views-bad
 
 # the signed-off stream itself, merged with the macros' layouts
 $(VIEWS)/dakara_sq.gds: $(FINAL_DATABASE)
@@ -147,11 +148,22 @@ $(VIEWS)/dakara_sq_%.lib: $(FINAL_DATABASE) $(VIEWS)/dakara_sq_slow.spef $(VIEWS
 	$(call run_view_script,flow/views/timing_model.tcl,views_model_$*,$(VIEW_SETTINGS) CORNER=$* \
 	  MODEL_SPEF=$(CURDIR)/$(VIEWS)/dakara_sq_$(if $(filter fast,$*),fast,slow).spef)
 
-$(VIEWS)/dakara_sq.upf: $(VIEWS)/dakara_sq_pg.v upf/dakara_sq.upf scripts/upf_view.py
-	python3 scripts/upf_view.py upf/dakara_sq.upf $(VIEWS)/dakara_sq_pg.v > $@
+# the project's power intent with the domain's cells, clamped wires and clamp enable of the flat netlist
+$(VIEWS)/dakara_sq.upf: $(FINAL_DATABASE) upf/dakara_sq.upf flow/views/upf.tcl
+	@mkdir -p $(@D)
+	$(call run_view_script,flow/views/upf.tcl,views_upf,$(VIEW_SETTINGS))
 
+# pin table, once the abstract's pins agree with the layout's
 $(VIEWS)/dakara_sq_pins.rst: $(VIEWS)/dakara_sq.lef $(FINAL_DATABASE) scripts/pin_table.py
 	python3 scripts/pin_table.py $(VIEWS)/dakara_sq.lef $(FINAL_RESULTS)/6_final.def > $@
+
+# the same on an abstract with pass-through pin 0 moved, which must fail
+views-bad: $(VIEWS)/dakara_sq.lef
+	@mkdir -p $(VIEWS)/bad
+	sed '/^  PIN pt_out\[0\]$$/,/^  END/s/RECT  [0-9.]*/RECT  9.000/' $< > $(VIEWS)/bad/dakara_sq.lef
+	! cmp -s $< $(VIEWS)/bad/dakara_sq.lef
+	! python3 scripts/pin_table.py $(VIEWS)/bad/dakara_sq.lef $(FINAL_RESULTS)/6_final.def > /dev/null 2> $(VIEWS)/bad/pins.log
+	grep -q 'pt_in\[0\] and pt_out\[0\] lie at different x' $(VIEWS)/bad/pins.log
 
 # own simulation checks: isolation with VDD_SW off, memory test, scan shift
 OWN_CHECK = python3 scripts/$(1) --simulator '$(OWN_SIMULATE)' --work build/own/$(2)

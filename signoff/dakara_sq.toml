@@ -44,6 +44,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the layout, after synthesis"
 
+# hand-off views, committed from make views and compared with the ones it builds
+[[rebuilt]]
+committed = "views/dakara_sq.lef"
+built = "build/views/dakara_sq.lef"
+
+[[rebuilt]]
+committed = "views/dakara_sq_*.lib"
+built = "build/views/dakara_sq_*.lib"
+
+[[rebuilt]]
+committed = "views/dakara_sq_pins.rst"
+built = "build/views/dakara_sq_pins.rst"
+
 # bump feed points, written by python3 scripts/power_sources.py build/layout/placed.def
 [power]
 # feed points on M9 under each 16 um bump pad of the 50 um array, (25 + 50i, 25 + 50j) um

@@ -157,6 +157,23 @@ $(VIEWS)/dakara_sq.upf: $(FINAL_DATABASE) upf/dakara_sq.upf flow/views/upf.tcl
 $(VIEWS)/dakara_sq_pins.rst: $(VIEWS)/dakara_sq.lef $(FINAL_DATABASE) scripts/pin_table.py
 	python3 scripts/pin_table.py $(VIEWS)/dakara_sq.lef $(FINAL_RESULTS)/6_final.def > $@
 
+# port paths of the Liberty models, read by OpenSTA in a wrapper, against the flat design
+VIEW_PATHS := $(foreach corner,slow fast,$(VIEWS)/compare/flat_$(corner).rpt $(VIEWS)/compare/model_$(corner).rpt)
+.PHONY: views-paths
+
+views-paths: $(VIEW_PATHS)
+	paste $(VIEWS)/compare/flat_slow.rpt $(VIEWS)/compare/model_slow.rpt $(VIEWS)/compare/flat_fast.rpt \
+	  $(VIEWS)/compare/model_fast.rpt | awk '{ print $$1, $$2, $$3, $$6, $$9, $$12 }' | column -t
+
+$(VIEWS)/compare/flat_%.rpt: $(VIEWS)/dakara_sq_%.lib flow/views/port_paths.tcl
+	@mkdir -p $(@D)
+	$(call run_view_script,flow/views/port_paths.tcl,views_paths_flat_$*,$(VIEW_SETTINGS) SIDE=flat CORNER=$*)
+
+$(VIEWS)/compare/model_%.rpt: $(VIEWS)/dakara_sq_%.lib $(VIEWS)/dakara_sq.v flow/views/port_paths.tcl
+	@mkdir -p $(@D)
+	VIEWS_DIR=$(CURDIR)/$(VIEWS) SIDE=model CORNER=$* sta -no_init -no_splash -exit -threads 4 flow/views/port_paths.tcl \
+	  > $(VIEWS)/compare/model_$*.log 2>&1 || { tail $(VIEWS)/compare/model_$*.log; exit 1; }
+
 # the same on an abstract with pass-through pin 0 moved, which must fail
 views-bad: $(VIEWS)/dakara_sq.lef
 	@mkdir -p $(VIEWS)/bad

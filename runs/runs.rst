@@ -283,6 +283,7 @@ Records
 .. _signoff: signoff.rst
 .. _2026-12-22-spill-copy: 2026-12-22-spill-copy.rst
 .. _2026-12-22-first-route: 2026-12-22-first-route.rst
+.. _2026-12-23-views: 2026-12-23-views.rst
 
 * `2026-12-22-scan-enable-paths`_: the die size from the first real netlist, and the scan enable paths.
 * `2026-12-22-grid-study`_: static drop and routing cost of the power grid.
@@ -294,3 +295,4 @@ Records
 * `2026-12-22-reset-synchronizer`_: one reset chain and a bypass select that synthesis keeps.
 * `2026-12-22-vss-drop`_: the region's VSS joined to the core's, and M5 straps on narrow macros.
 * `2026-12-22-spill-copy`_: the spill copy change that meets the workload goals.
+* `2026-12-23-views`_: the hand-off views of the final database and how they compare with it.

@@ -78,6 +78,7 @@ timing across a hierarchy to report.
 | `scripts/` | the project's own checks |
 | `upf/` | power intent |
 | `signoff/` | sign-off configuration and the specification's locked limits |
+| `views/` | the hand-off views that are committed, written by `make views` |
 | `doc/` | specification, interface, design review |
 | `runs/` | the run table and run records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -93,6 +94,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts at
 | `make bench` | every bench run in Verilator and in the simulator |
 | `make model` | the protocol models (needs rumur; outside CI) |
 | `make final` | the flow from synthesis to the routed database and GDS |
+| `make views` | the hand-off views of the final database in `build/views/` (GDS, netlists, SPEF, SDC, UPF, LEF, Liberty, pin table); LEF, Liberty and pin table are committed in `views/` |
 | `make check-own` | the own checks (VDD_SW off, MBIST, scan shift, SLVT share, clock tree), each also on a bad input |
 | `make signoff` | every result from the sources to GDS, the own checks, the whole sign-off run and the IR drop restated at 1.25 times the workload's power (`make check-ir`), outside CI |
 

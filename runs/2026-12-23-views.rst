@@ -101,11 +101,14 @@ view on the final database with no error and made ``PD_SW`` of 12,905 elements a
 LEF abstract
 ------------
 
-``write_abstract_lef -bloat_occupied_layers`` gives the outline (356.4 x 178.2 um), the 2,287
-signal pins and one obstruction over the whole block on each of M1 to M9. The implant layers that
-it also blocked are taken out. The supply pins are added before it runs, one square of strap
-width (2 um) on each bump feed point of ``[power]`` in ``signoff/dakara_sq.toml``, found on its
-M9 strap by query: 45 for ``VDD``, 9 for ``VDD_SW`` and 54 for ``VSS``.
+``write_abstract_lef -bloat_occupied_layers`` gives the outline (356.4 x 178.2 um) and the 2,287
+signal pins. Its obstructions cover the whole block on every layer in use, the pins and the
+implant layers included, so the script writes its own: on each of M1 to M9, the block less every
+pin grown by the layer's spacing. A script check of the LEF found no obstruction over a pin, and
+the obstructions cover 100% of M1 to M3 and M8, 99.99% of M4 to M7 and 99.26% of M9. The supply
+pins are added before the writer runs, one square of strap width (2 um) on each bump feed point
+of ``[power]`` in ``signoff/dakara_sq.toml``, found on its M9 strap by query: 45 for ``VDD``, 9
+for ``VDD_SW`` and 54 for ``VSS``.
 
 ``scripts/pin_table.py`` reads the LEF's pins against the DEF's before it writes the table. All
 2,287 signal pins agree in name, direction, layer and rectangle, to the nanometre, and each
@@ -204,9 +207,8 @@ Not compared
 - The SDC copies were timed with both corners loaded, where the reference register is chosen
   over both corners. Sign-off reads one corner a session and may choose another register nearest
   the mean of that corner alone. The difference on port slacks was not measured.
-- The LEF blocks the whole block on M1 to M9, pins included, so a top can neither route over it
-  nor reach a pin from inside the outline. No tool read the LEF in a top, and sign-off's ``lef``
-  check does not apply to blocks.
+- The LEF blocks M1 to M9 over the whole block but the pins, so a top cannot route over it. No
+  tool has read the LEF in a top, and sign-off's ``lef`` check does not apply to blocks.
 - The UPF was read only by the layout tool's ``read_upf``, which runs it as Tcl. No simulator or
   equivalence tool has read it with the netlist, and the clamp check follows buffers and inverters
   named ``BUF``, ``HB``, ``INV`` and ``CKINV`` alone.

@@ -205,8 +205,14 @@ Not compared
 - The typical model has no flat figures beside it, and no model was compared with the flat
   design at the SDC's real budgets, only at zero port delays.
 - The SDC copies were timed with both corners loaded, where the reference register is chosen
-  over both corners. Sign-off reads one corner a session and may choose another register nearest
-  the mean of that corner alone. The difference on port slacks was not measured.
+  over both corners. Sign-off reads one corner a session, where the original SDC chooses the
+  register nearest the mean of that corner alone. Timed so (``flow/views/slack.tcl`` run by hand
+  with ``SLACK_CORNERS=slow``, then ``fast``, on ``func``), the worst port slacks of the original
+  and of the copy differed by up to 31.3 ps at SS (``pwr_ack`` setup 103.7 against 72.5 ps,
+  ``scan_out[14]``) and 9.5 ps at FF, in either direction (``out_data[17]`` 91.9 against 99.1 ps).
+  The clock path that the reference register shares with each port's register changes, and with
+  it the pessimism removed. Internal paths moved by under 1 ps. The copy therefore times port
+  paths as the original does in a session with both corners, not as sign-off does.
 - The LEF blocks M1 to M9 over the whole block but the pins, so a top cannot route over it. No
   tool has read the LEF in a top, and sign-off's ``lef`` check does not apply to blocks.
 - The UPF was read only by the layout tool's ``read_upf``, which runs it as Tcl. No simulator or

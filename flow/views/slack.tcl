@@ -1,4 +1,4 @@
-set corners { slow fast }
+set corners [expr { [info exists ::env(SLACK_CORNERS)] ? $::env(SLACK_CORNERS) : { slow fast } }]
 define_corners {*}$corners
 foreach corner $corners {
   foreach library $::env([string toupper $corner]_LIB_FILES) {

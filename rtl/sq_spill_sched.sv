@@ -352,6 +352,7 @@ module sq_spill_sched
   logic                        near_allowed;
   logic                        spill_room;
   logic                        spill_candidate;
+  logic                        far_offered;
   logic                        turn_valid;
   logic [4:0]                  turn_queue;
   logic                        turn_other;
@@ -576,6 +577,7 @@ module sq_spill_sched
   assign spill_candidate = high_go || place_go || low_go;
   assign spill_go = frames_short && dram_enable && !drain && spill_room && !turn_other;
   assign place_segment = place_far ? far_segment : near_segment;
+  assign far_offered = (high_go && high_far) || (place_go && place_far) || (low_go && low_far);
 
   always_ff @(posedge clk) begin
     if (state == S_WEIGH) begin
@@ -784,11 +786,16 @@ module sq_spill_sched
             state <= S_IDLE;
           end
 
-          // nearer segments may spill after a whole round found no far one
+          // nearer segments may spill after a whole round found no far one. A far candidate held back for want
+          // of a staging slot or the waiting place restarts the round, since near segments would otherwise
+          // spill ahead of it
           if (!frames_short) begin
             idle_scans <= '0;
             near_allowed <= 1'b0;
             fallback <= 1'b0;
+          end else if (op == OP_SCAN && far_offered) begin
+            idle_scans <= '0;
+            near_allowed <= 1'b0;
           end else if (op == OP_SCAN) begin
             if (idle_scans == 5'(QUEUES)) begin
               near_allowed <= 1'b1;

@@ -506,7 +506,9 @@ module dakara_sq
     .read_count_out        (read_count_out)
   );
 
-  sq_frame_table u_frames (
+  sq_frame_table #(
+    .QUEUES (QUEUES)
+  ) u_frames (
     .clk                   (clk),
     .rst_n_sync            (rst_n_sync),
     .ingress_frame_valid   (ingress_frame_valid),

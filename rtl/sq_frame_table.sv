@@ -1,6 +1,8 @@
 module sq_frame_table
   import sq_pkg::*;
-(
+#(
+  parameter int QUEUES = 16
+) (
   input  logic                       clk,
   input  logic                       rst_n_sync,
 
@@ -157,8 +159,12 @@ module sq_frame_table
     end
   end
 
+  // A queue of three frames offers no segment to spill, so ingress must be able to take more than three
+  // frames a queue. At 20 queues this leaves three frames for refill instead of four.
+  localparam int RESERVE = FRAMES - 1 - 3 * QUEUES < REFILL_RESERVE ? FRAMES - 1 - 3 * QUEUES : REFILL_RESERVE;
+
   assign ingress_frame = ingress_fifo[0];
-  assign ingress_frame_valid = (ingress_count != 2'd0) & (free_count > 7'(REFILL_RESERVE));
+  assign ingress_frame_valid = (ingress_count != 2'd0) & (free_count > 7'(RESERVE));
 
   // free frame count, prefetched frames included
   always_ff @(posedge clk) begin

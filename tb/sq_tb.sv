@@ -1,4 +1,6 @@
-module sq_tb;
+module sq_tb #(
+  parameter int QUEUES = 12
+);
   import sq_tb_pkg::*;
 
   // ports
@@ -75,7 +77,9 @@ module sq_tb;
   int error_responses;
   longint last_segment_write_edge;
 
-  dakara_sq dut (
+  dakara_sq #(
+    .QUEUES(QUEUES)
+  ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(in_valid),
@@ -952,6 +956,7 @@ module sq_tb;
     wait_drained(60000, "drain of twelve queues");
     wait_quiet(20000, "spill");
     check_registers("spill registers");
+    three_frames_each();
 
     // reset in mid-traffic with the map in use, then write-backs may name only entries made after it
     shared_set_fill(500);
@@ -969,6 +974,23 @@ module sq_tb;
     $display("spill: %0d write-backs and %0d map misses after reset", table_writes, table_reads);
     if (table_writes == 0)
       fail("spill: no write-back after the reset");
+  endtask
+
+  // Every queue takes three frames, then more beats. A queue of three frames offers nothing to spill,
+  // so at 20 queues ingress goes on only if it may take a 61st frame.
+  task automatic three_frames_each();
+    int group[$];
+    traffic.all_qready(0);
+    for (int q = 0; q < queues; q++)
+      group.push_back(q);
+    push_interleaved(group, 33);
+    wait_accepted(20000, "three frames in every queue");
+    push_interleaved(group, 64);
+    wait_accepted(60000, "ingress beyond three frames in every queue");
+    traffic.all_qready(1);
+    wait_drained(60000, "drain of three frames a queue");
+    wait_quiet(20000, "three frames a queue");
+    check_registers("registers after three frames a queue");
   endtask
 
   task automatic test_mapset();
@@ -1395,6 +1417,75 @@ module sq_tb;
     check_registers("churn registers");
   endtask
 
+  // spilled segments as the W channel shows them: a 16-beat burst is a segment, and its first beat
+  // names the queue and position
+  bit spill_watch = 0;
+  int spill_burst_beats = 0;
+  logic [255:0] spill_first_beat;
+  int spills_seen[MAX_QUEUES];
+
+  always @(posedge clk) begin
+    if (rst_n && axi_wvalid && axi_wready) begin
+      if (spill_burst_beats == 0)
+        spill_first_beat = axi_wdata;
+      spill_burst_beats++;
+      if (axi_wlast) begin
+        if (spill_watch && spill_burst_beats == 16)
+          spills_seen[beat_queue(spill_first_beat)]++;
+        spill_burst_beats = 0;
+      end
+    end
+  end
+
+  // Queue 0 streams in at full rate and out at a tenth of it with a lookahead of 4. Its spill window
+  // then grows faster than its head moves, so once frames are short it always offers a far segment.
+  // Queues 1 to 8 hold six segments each with a lookahead of 15, all of them near, and none of these
+  // may spill while queue 0 streams. Slow write responses keep the staging slots busy, so that many
+  // visits find no room, and queue 0's refills make it give up its spill turn.
+  task automatic test_far_first();
+    int near_queues[$];
+    int near_spills;
+    setup_dram(512);
+    fast_dram();
+    memory.b_delay_min = 100;
+    memory.b_delay_max = 300;
+    traffic.all_qready(0);
+    write_register(queue_register(0, FIELD_QCONFIG), 64'h0000_0401);
+    for (int q = 1; q <= 8; q++) begin
+      write_register(queue_register(q, FIELD_QCONFIG), 64'h0000_0f01);
+      near_queues.push_back(q);
+    end
+    cycles(4);
+    push_interleaved(near_queues, 96);
+    wait_accepted(8000, "six segments in queues 1 to 8");
+
+    // queue 0 streams while the spills are watched
+    traffic.out_ready_percent = 10;
+    traffic.set_qready(0, 1, 0);
+    for (int q = 0; q < MAX_QUEUES; q++)
+      spills_seen[q] = 0;
+    spill_watch = 1;
+    traffic.push_beats(0, 6000);
+    wait_accepted(60000, "queue 0 streaming");
+    spill_watch = 0;
+    near_spills = 0;
+    foreach (near_queues[i])
+      near_spills += spills_seen[near_queues[i]];
+    $display("far_first: %0d segments of queue 0 spilled, %0d of queues 1 to 8", spills_seen[0], near_spills);
+    if (spills_seen[0] == 0)
+      fail("far_first: queue 0 never spilled");
+    if (near_spills != 0)
+      fail($sformatf("far_first: %0d near segments of queues 1 to 8 spilled while queue 0 held far ones", near_spills));
+
+    traffic.out_ready_percent = 100;
+    traffic.all_qready(1);
+    wait_drained(60000, "far_first drain");
+    wait_quiet(20000, "far_first");
+    for (int q = 0; q <= 8; q++)
+      write_register(queue_register(q, FIELD_QCONFIG), 64'h0000_0801);
+    check_registers("far_first registers");
+  endtask
+
   // run control
 
   function automatic void finish_run();
@@ -1442,6 +1533,7 @@ module sq_tb;
       "mbist": test_mbist();
       "latency": test_latency();
       "churn": test_churn();
+      "far_first": test_far_first();
       "workload": workload(0, 4096);
       "workload_miss": workload(1, 2048);
       default: fail($sformatf("unknown test '%s'", test_name));

@@ -9,7 +9,7 @@ RTL := $(call design,["files"])
 TB := $(call design,["bench"]["files"])
 
 .PHONY: all synth place final eqcheck eqcheck-bad early check-floorplan check-floorplan-bad layout-picture \
-  ci ci-bench signoff model bench clean FORCE
+  ci ci-bench signoff model bench bench-q20 clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -227,7 +227,24 @@ build/bench/simulator/%.pass: $(RTL) $(MACRO_MODELS) $(TB) FORCE
 
 comma := ,
 
+# spill, churn and random runs at 20 queues, outside sign-off
+BENCH_Q20_RUNS := +test=spill +test=churn +test=random,+seed=1
+BENCH_JOBS ?= 4
+
+bench-q20: $(foreach run,$(BENCH_Q20_RUNS),build/bench_q20/$(run).pass)
+
+build/bench_q20/sq_tb: $(RTL) $(MACRO_MODELS) $(TB)
+	mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) --top-module sq_tb \
+	  -GQUEUES=20 --Mdir build/bench_q20/obj -o ../sq_tb $(SIMULATION_SOURCES) > build/bench_q20/build.log 2>&1 \
+	  || { tail build/bench_q20/build.log; exit 1; }
+
+build/bench_q20/%.pass: build/bench_q20/sq_tb FORCE
+	build/bench_q20/sq_tb $(subst $(comma), ,$*) +period_ns=$(PERIOD_NS) > $(@:.pass=.log) 2> $(@:.pass=.err) || true
+	$(call bench_check,$(@:.pass=.log),$(@:.pass=.err))
+	touch $@
+
 clean:
-	rm -rf build/synth build/layout build/eqcheck* build/bench build/own build/signoff
+	rm -rf build/synth build/layout build/eqcheck* build/bench build/bench_q20 build/own build/signoff
 
 FORCE:

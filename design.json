@@ -82,8 +82,7 @@
       "+test=latency",
       "+test=workload",
       "+test=workload_miss",
-      "+test=churn",
-      "+test=far_first"
+      "+test=churn"
     ],
     "timescale": "1ns/1ps"
   },

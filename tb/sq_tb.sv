@@ -1,6 +1,4 @@
-module sq_tb #(
-  parameter int QUEUES = 12
-);
+module sq_tb;
   import sq_tb_pkg::*;
 
   // ports
@@ -77,9 +75,7 @@ module sq_tb #(
   int error_responses;
   longint last_segment_write_edge;
 
-  dakara_sq #(
-    .QUEUES(QUEUES)
-  ) dut (
+  dakara_sq dut (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(in_valid),
@@ -957,6 +953,7 @@ module sq_tb #(
     wait_quiet(20000, "spill");
     check_registers("spill registers");
     three_frames_each();
+    far_first();
 
     // reset in mid-traffic with the map in use, then write-backs may name only entries made after it
     shared_set_fill(500);
@@ -1442,13 +1439,22 @@ module sq_tb #(
   // Queues 1 to 8 hold six segments each with a lookahead of 15, all of them near, and none of these
   // may spill while queue 0 streams. Slow write responses keep the staging slots busy, so that many
   // visits find no room, and queue 0's refills make it give up its spill turn.
-  task automatic test_far_first();
+  task automatic far_first();
     int near_queues[$];
     int near_spills;
-    setup_dram(512);
-    fast_dram();
+    int b_delay_min;
+    int b_delay_max;
+    b_delay_min = memory.b_delay_min;
+    b_delay_max = memory.b_delay_max;
     memory.b_delay_min = 100;
     memory.b_delay_max = 300;
+
+    // every queue ends on a segment boundary, so that none keeps a frame
+    traffic.all_qready(1);
+    for (int q = 0; q < queues; q++)
+      traffic.push_beats(q, (16 - int'(traffic.appended[q] % 16)) % 16);
+    wait_drained(20000, "queues to segment boundaries");
+
     traffic.all_qready(0);
     write_register(queue_register(0, FIELD_QCONFIG), 64'h0000_0401);
     for (int q = 1; q <= 8; q++) begin
@@ -1484,6 +1490,8 @@ module sq_tb #(
     for (int q = 0; q <= 8; q++)
       write_register(queue_register(q, FIELD_QCONFIG), 64'h0000_0801);
     check_registers("far_first registers");
+    memory.b_delay_min = b_delay_min;
+    memory.b_delay_max = b_delay_max;
   endtask
 
   // run control
@@ -1533,7 +1541,11 @@ module sq_tb #(
       "mbist": test_mbist();
       "latency": test_latency();
       "churn": test_churn();
-      "far_first": test_far_first();
+      "far_first": begin
+        setup_dram(512);
+        fast_dram();
+        far_first();
+      end
       "workload": workload(0, 4096);
       "workload_miss": workload(1, 2048);
       default: fail($sformatf("unknown test '%s'", test_name));

@@ -199,8 +199,8 @@ protocol models, and sign-off and the flow give the remaining figures.
        visits has applied no spill, any complete middle segment adjoining a
        spill window may spill, at either end and at any distance beyond the
        segment after the head. From then until frames recover, refill
-       brings back only each queue's next segment. This holds at
-       ``QUEUES`` = 12, and the case is still open at 20 queues (F1).
+       brings back only each queue's next segment. At 20 queues the
+       refill reserve is three frames (F1).
      - ``spill`` (twelve queues of five segments, then more ingress,
        failing on a hang), deadlock check of the message model (its
        variant without near spills hangs)
@@ -247,10 +247,14 @@ Findings in the RTL
        twenty queues of three frames hold all 60 frames that ingress may
        take, and no segment may spill.
      - high at 20 queues, none at 12
-     - Limit ``QUEUES`` to 19 by a check at elaboration, or let the
-       segment after the head spill as a near segment.
-     - open, the RTL has no elaboration check
-     - none, the testbench runs at ``QUEUES`` = 12 only
+     - The refill reserve is 64 - 1 - 3 x ``QUEUES`` frames where that is
+       less than four, three at 20 queues. Ingress can then take 61 frames,
+       so one queue holds four and offers a segment to spill.
+     - fixed in the RTL (``sq_frame_table``), unchanged at 12 to 19 queues
+     - ``make bench-q20`` (``spill``, ``churn`` and ``random`` at 20
+       queues, with every queue at three frames and then more ingress in
+       ``spill``). ``spill`` and ``random`` pass, ``churn`` fails (see
+       ``runs/2026-12-23-scheduler-findings.rst``)
    * - F2
      - The message model spares only the head and tail segments from
        spill and has neither the margin of the segment after the head nor
@@ -267,9 +271,11 @@ Findings in the RTL
        the waiting spills. Near segments can then spill while far ones
        exist, and refill is cut back to each queue's next segment.
      - medium
-     - Count only visits whose queue offered no far candidate.
-     - open
-     - none
+     - Count only visits whose queue offered no far candidate. A visit
+       whose queue offers one clears the count and the permission.
+     - fixed in the RTL (``sq_spill_sched``)
+     - ``far_first`` block of ``spill`` (also ``+test=far_first``), which
+       fails before the fix with 24 near segments spilled
    * - F4
      - Refill may fetch again a segment that was just spilled.
      - low
@@ -372,6 +378,14 @@ Changes since the review
      - The bypass in test mode made paths from ``rst_n`` to the outputs,
        which failed placed timing. ``rst_n`` now reaches the outputs only
        through the flops' asynchronous clear.
+   * - A visit whose queue offers a far candidate clears the count of
+       visits that allows near spills, and the permission.
+     - F3. Visits held back for want of a staging slot or the waiting
+       place were counted, and near segments spilled while far ones waited
+       (``runs/2026-12-23-scheduler-findings.rst``).
+   * - The refill reserve is three frames at 20 queues.
+     - F1. Twenty queues of three frames held all 60 frames that ingress
+       could take, and none offered a segment to spill.
    * - ``QUEUES`` is 12, and the die is 353.16 x 176.58 um.
      - 12 was the count nearest the planned 50,000 cells at the first
        synthesis, and the die is sized from its netlist at 52%.

@@ -6,7 +6,7 @@ stream in, a beat stream out, an AXI4 manager port, a power handshake, a
 pass-through bus, a JTAG port and the scan ports. Everything but the TAP is
 clocked by the rising edge of ``clk``. This page gives what is needed to
 verify the block from its ports. ``QUEUES`` is the number of logical queues
-(12 in this build, and at most 19).
+(12 in this build, and 12 to 20 in all).
 
 Ports
 -----

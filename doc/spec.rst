@@ -15,10 +15,9 @@ The block is implemented flat in ASAP7 as one sign-off level at 1.066 GHz
 inside it. ``QUEUES`` is 12 in this build. The first synthesis gave 87,803,
 92,421 and 97,925 cells at 12, 16 and 20 queues, and 12 was chosen as the
 count nearest the planned 50,000 cells, so the planned size is corrected to
-about 87,000 cells (see Units). The RTL elaborates with 12 to 20 queues, but
-more than 19 are not supported, because 20 queues can stop ingress with
-nothing to spill (see Storage). The RTL does not check this limit at
-elaboration. Ports, registers, configuration packets, the DRAM layout and the
+about 87,000 cells (see Units). The RTL elaborates with 12 to 20 queues. At
+20 queues the testbench's churn run still stops ingress (design review F1),
+so more than 19 queues are not yet verified. Ports, registers, configuration packets, the DRAM layout and the
 AXI transfers are specified in *Dakara-SQ interface*, which this document
 does not repeat. Edge numbers below count rising edges of ``clk``.
 
@@ -75,9 +74,9 @@ and a copy of its link are kept in the descriptor.
 Frames are allocated under these rules.
 
 * A queue's head segment and tail segment are never spilled.
-* Four frames are reserved for refill. Ingress takes a new frame only while
-  more than four frames are free, and frames count as short while fewer
-  than eight are free.
+* Four frames are reserved for refill, three at 20 queues. Ingress takes a
+  new frame only while more frames than the reserve are free, and frames
+  count as short while fewer than eight are free.
 * Egress frees a frame one cycle after it picks the frame's beat 15. The
   read of that beat reaches the macro before the frame can pass to a new
   owner. A spill frees its frame once the staging buffer has accepted all
@@ -88,11 +87,14 @@ Frames are allocated under these rules.
   holds no frame.
 
 Spill needs a complete middle segment at least two segments beyond the
-head (see Spill), so a queue with three frames or fewer offers none.
-Ingress stops on the reserve once 60 frames are taken, and a spill is then
-possible as long as 3 x ``QUEUES`` < 60. This holds up to 19 queues. At 20
-queues, twenty queues of three frames each would stop ingress with nothing
-to spill.
+head (see Spill), so a queue with three frames or fewer offers none, and
+one with four resident frames and no refill in flight always offers one.
+Ingress stops on the reserve, and a spill is then possible as long as
+3 x ``QUEUES`` is less than the 64 frames less the reserve. The reserve is
+therefore 64 - 1 - 3 x ``QUEUES`` where that is less than four, which gives
+three at 20 queues, and ingress can take 61 frames. One reserve frame is
+enough for refill to make progress (see Protocol models), and three still
+let three refills be in flight while ingress waits.
 
 Data flow
 ---------
@@ -110,8 +112,8 @@ Ingress writes each beat from the port into a 2-entry input FIFO.
 ``in_ready`` is a register, and it is low after an edge at which the FIFO
 holds two beats. The oldest beat in the FIFO is handled at the earliest
 in the cycle after it was taken. A data beat waits while the write buffer is full, or,
-at beat 0 of a segment, until a free frame is offered and more than four
-frames are free. A configuration beat or a dropped beat (a queue that does
+at beat 0 of a segment, until a free frame is offered and more frames than
+the reserve are free. A configuration beat or a dropped beat (a queue that does
 not exist or is disabled) goes to ``u_config`` and waits while the reply
 FIFO is full.
 
@@ -219,11 +221,14 @@ open, refill cursor at ``spill_lo``      ``spill_lo`` - 1                       
 
 A candidate at least ``lookahead`` segments beyond the head is far, and any
 other is near. Far candidates are taken as found. Near ones are taken only
-after a round of visits that applied no spill. Each visit made while frames
-are short and ending without a spill is counted, and after ``QUEUES`` + 1
-such visits in a row near candidates are allowed from the next visit on. An
-applied spill, or frames that are no longer short, clear the count and the
-permission. The near rule keeps ingress from stopping with DRAM empty when
+after a round of visits that found no far candidate. Each visit made while
+frames are short whose queue offers no far candidate is counted, and after
+``QUEUES`` + 1 such visits in a row near candidates are allowed from the
+next visit on. A visit whose queue offers a far candidate clears the count
+and the permission, whether or not that spill can be applied (for example
+for want of a staging slot), so that no near segment spills while a far
+one waits. An applied spill, or frames that are no longer short, also clear
+them. The near rule keeps ingress from stopping with DRAM empty when
 many short queues fill the buffer with segments that are all within their
 lookahead. The margin of two segments keeps each spilled segment clear of
 the segment that egress reads and of the link that it follows next. An empty
@@ -1146,8 +1151,8 @@ checker then failed. The interlock's compare against the update stage is
 covered by the port stall and is kept for safety. With its one reserve
 frame the message model needs more than 2 x ``QUEUES`` + 1 frames, and it
 passes with 6 and hangs with DRAM empty at 5. The design also spares the
-segment after the head and needs more than 3 x ``QUEUES`` + 4 frames (see
-Storage).
+segment after the head and needs more than 3 x ``QUEUES`` frames beyond its
+reserve (see Storage).
 
 ========================================================  =============================================================
 counterexample                                            test

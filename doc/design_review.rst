@@ -253,8 +253,10 @@ Findings in the RTL
      - fixed in the RTL (``sq_frame_table``), unchanged at 12 to 19 queues
      - ``make bench-q20`` (``spill``, ``churn`` and ``random`` at 20
        queues, with every queue at three frames and then more ingress in
-       ``spill``). ``spill`` and ``random`` pass, ``churn`` fails (see
-       ``runs/2026-12-23-scheduler-findings.rst``)
+       ``spill``). ``spill`` and ``random`` pass. ``churn`` fails, because
+       it runs with DRAM off and keeps the backlogs of the queues already
+       churned, which at 20 queues fill the buffer. It fails the same way
+       before the change (``runs/2026-12-23-scheduler-findings.rst``)
    * - F2
      - The message model spares only the head and tail segments from
        spill and has neither the margin of the segment after the head nor

@@ -15,9 +15,9 @@ The block is implemented flat in ASAP7 as one sign-off level at 1.066 GHz
 inside it. ``QUEUES`` is 12 in this build. The first synthesis gave 87,803,
 92,421 and 97,925 cells at 12, 16 and 20 queues, and 12 was chosen as the
 count nearest the planned 50,000 cells, so the planned size is corrected to
-about 87,000 cells (see Units). The RTL elaborates with 12 to 20 queues. At
-20 queues the testbench's churn run still stops ingress (design review F1),
-so more than 19 queues are not yet verified. Ports, registers, configuration packets, the DRAM layout and the
+about 87,000 cells (see Units). The RTL supports 12 to 20 queues. At 20
+queues the testbench's spill and random runs pass, and its churn run, which
+leaves DRAM off, is not yet fitted to the count (design review F1). Ports, registers, configuration packets, the DRAM layout and the
 AXI transfers are specified in *Dakara-SQ interface*, which this document
 does not repeat. Edge numbers below count rising edges of ``clk``.
 

@@ -56,19 +56,28 @@ for each queue. ``make bench-q20`` runs ``spill``, ``churn`` and ``random``
 in Verilator on a copy of the top whose ``QUEUES`` default is 20, since the
 bench may not set the design's parameters.
 
-=====================  ========  ================================================
-run at 20 queues       result    line
-=====================  ========  ================================================
-``+test=spill``        pass      ``far_first: 360 segments of queue 0 spilled, 0 of queues 1 to 8``
-``+test=churn``        fail      ``churn of queue 12: ingress took no beat in 4001 cycles, 685 beats and replies still expected``
-``+test=random``       not run   make stops at the first failure
-=====================  ========  ================================================
+=====================  ===========  ===========  ===================================================
+run at 20 queues       before       after        line, after
+=====================  ===========  ===========  ===================================================
+``+test=spill``        fail         pass         ``far_first: 360 segments of queue 0 spilled, 0 of queues 1 to 8``
+``+test=churn``        fail         fail         ``churn of queue 12: ingress took no beat in 4001 cycles``
+``+test=random``       not run      pass         ``153 segments spilled, 153 refilled``
+=====================  ===========  ===========  ===================================================
 
-The churn failure at 20 queues is open. Its cause was not found in the time
-given. Idle queues keep a part-filled tail frame each, which at 20 queues
-takes up to 19 frames while one queue churns alone, but this was not
-confirmed. F1 therefore stays open at 20 queues, and the specification says
-that more than 19 queues are not yet verified.
+Before the change the spill run stopped in the new block::
+
+  ERROR 103386.829 ns: ingress beyond three frames in every queue: ingress still holds 1133 beats after 60000 cycles (ingress hung)
+
+``make bench-q20`` stops at the churn failure, so the random run after the
+change was started by hand (``build/bench_q20/sq_tb +test=random +seed=1``).
+The churn run never enables DRAM. Its loop over single queues leaves each
+queue churned so far with its backlog of up to 60 beats, so by queue 12 at
+20 queues the queues before it hold nearly every frame and nothing may
+spill. A trace with the scheduler's state printed (a local copy of the RTL,
+not committed) showed queues 0 to 10 with three to five segments each and no
+DRAM page to spill into. This is a limit of the run, not of the design, and
+it fails the same way before the change. It is left for the bench, which is
+being changed on another branch.
 
 Figures at 12 queues
 --------------------

@@ -85,7 +85,7 @@ Figures at 12 queues
 =====================================  ====================  ====================
 item                                   before (``5fab7ae``)  after
 =====================================  ====================  ====================
-bench, both parts of sign-off          pass                  pass, 16 of 16 items
+bench in both simulators               pass                  pass, 16 of 16 items
 coverage                               pass                  pass, 3 of 3 items
 ingress, egress (workload)             34.12 / 34.12 GB/s    34.12 / 34.12 GB/s
 spill, refill (workload)               17.06 / 17.02 GB/s    17.06 / 17.02 GB/s
@@ -108,6 +108,10 @@ What was run:
   on both the old and the new RTL. The old RTL gave exactly the 90,523 cells
   and 29,309.3 um2 of ``make synth``. ``make synth`` itself was not run.
 
-The bench of the sign-off command runs in Verilator. The second simulator
-(``make bench``) was not run on these changes. The layout, equivalence and
-timing were not run either.
+* The 12 bench runs of ``design.json`` in the second simulator, with the
+  command of ``make bench`` at seed 1 and two threads: all 12 printed
+  ``BENCH PASS``, ``spill`` with ``far_first: 361 segments of queue 0
+  spilled, 0 of queues 1 to 8``.
+
+The bench of the sign-off command runs in Verilator. The layout,
+equivalence and timing were not run.

@@ -9,7 +9,7 @@ RTL := $(call design,["files"])
 TB := $(call design,["bench"]["files"])
 
 .PHONY: all synth place final eco equiv equiv-bad early check-floorplan check-floorplan-bad layout-picture \
-  ci ci-bench signoff model bench clean FORCE
+  ci ci-bench signoff model bench bench-q20 clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -334,6 +334,28 @@ build/bench/simulator/%.pass: $(RTL) $(MACRO_MODELS) $(TB) FORCE
 	touch $@
 
 comma := ,
+
+# spill, churn and random runs at 20 queues, outside sign-off. The bench may not set the design's
+# parameters, so it runs on a copy of the top whose default is 20, made at build time.
+BENCH_Q20_RUNS := +test=spill +test=churn +test=random,+seed=1
+BENCH_JOBS ?= 4
+
+bench-q20: $(foreach run,$(BENCH_Q20_RUNS),build/bench_q20/$(run).pass)
+
+build/bench_q20/dakara_sq.sv: rtl/dakara_sq.sv
+	mkdir -p $(@D)
+	sed 's/parameter int QUEUES = 12$$/parameter int QUEUES = 20/' $< > $@
+	! cmp -s $< $@
+
+build/bench_q20/sq_tb: build/bench_q20/dakara_sq.sv $(RTL) $(MACRO_MODELS) $(TB)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) --top-module sq_tb \
+	  --Mdir build/bench_q20/obj -o ../sq_tb $(subst rtl/dakara_sq.sv,$<,$(SIMULATION_SOURCES)) \
+	  > build/bench_q20/build.log 2>&1 || { tail build/bench_q20/build.log; exit 1; }
+
+build/bench_q20/%.pass: build/bench_q20/sq_tb FORCE
+	build/bench_q20/sq_tb $(subst $(comma), ,$*) +period_ns=$(PERIOD_NS) > $(@:.pass=.log) 2> $(@:.pass=.err) || true
+	$(call bench_check,$(@:.pass=.log),$(@:.pass=.err))
+	touch $@
 
 clean:
 	rm -rf build/synth build/layout build/equiv* build/bench build/own build/signoff

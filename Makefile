@@ -72,7 +72,13 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 
 $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.gds
 
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.gds
+
 eco: $(ECO_RESULTS)/6_final.gds
+
+# the database that is signed off and handed off
+FINAL_RESULTS := $(ECO_RESULTS)
+FINAL_VARIANT := eco
 
 # placed netlist against the rtl
 build/equiv.sha: $(LAYOUT_RESULTS)/3_3_place_gp.odb FORCE
@@ -111,11 +117,10 @@ layout-picture: doc/layout.png doc/layout_routed.png
 doc/layout.png: build/layout/placed.def
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
 
-doc/layout_routed.png: $(LAYOUT_RESULTS)/6_final.def
+doc/layout_routed.png: $(FINAL_RESULTS)/6_final.def
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
 
 # hand-off views of the final database
-FINAL_RESULTS ?= $(LAYOUT_RESULTS)
 VIEWS := build/views
 VIEW_MODES := func func_sw_off scan_shift mbist
 VIEW_CORNERS := slow fast typical
@@ -203,7 +208,7 @@ views-bad: $(VIEWS)/dakara_sq.lef
 
 # own simulation checks: isolation with VDD_SW off, memory test, scan shift
 OWN_CHECK = python3 scripts/$(1) --simulator '$(OWN_SIMULATE)' --work build/own/$(2)
-FINAL_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
+FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 OWN_CHECKS := check-sw-off check-sw-off-netlist check-sw-off-placed check-sw-off-final check-sw-off-bad \
   check-mbist check-mbist-netlist check-mbist-final check-mbist-bad check-scan check-scan-bad \
   check-vt check-vt-bad check-clock
@@ -219,7 +224,7 @@ check-sw-off-placed: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	$(call OWN_CHECK,sw_off_check.py,sw_off_placed) --netlist build/layout/placed.v --def build/layout/placed.def
 
 check-sw-off-final: $(FINAL_NETLIST)
-	$(call OWN_CHECK,sw_off_check.py,sw_off_final) --netlist $(FINAL_NETLIST) --def $(LAYOUT_RESULTS)/6_final.def
+	$(call OWN_CHECK,sw_off_check.py,sw_off_final) --netlist $(FINAL_NETLIST) --def $(FINAL_RESULTS)/6_final.def
 
 check-sw-off-bad:
 	$(call OWN_CHECK,sw_off_check.py,sw_off_bad) --isolation-off
@@ -252,11 +257,11 @@ check-vt-bad:
 	grep -q 'SLVT 66.7% against 32%: FAIL' build/own/vt_bad.log
 
 # insertion delay, skew and port registers of the routed clock tree, one corner a session
-check-clock: $(LAYOUT_RESULTS)/6_final.gds
-	$(call run_layout,run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CLOCK_STAGE=6_final CORNERS=slow \
-	  CLOCK_SPEF=$(CURDIR)/$(LAYOUT_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=clock_slow)
-	$(call run_layout,run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CLOCK_STAGE=6_final CORNERS=fast \
-	  CLOCK_SPEF=$(CURDIR)/$(LAYOUT_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=clock_fast)
+check-clock: $(FINAL_RESULTS)/6_final.gds
+	$(call run_layout,run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CLOCK_STAGE=6_final CORNERS=slow FLOW_VARIANT=$(FINAL_VARIANT) \
+	  CLOCK_SPEF=$(CURDIR)/$(FINAL_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=clock_slow)
+	$(call run_layout,run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CLOCK_STAGE=6_final CORNERS=fast FLOW_VARIANT=$(FINAL_VARIANT) \
+	  CLOCK_SPEF=$(CURDIR)/$(FINAL_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=clock_fast)
 
 check-own: $(OWN_CHECKS)
 
@@ -272,7 +277,7 @@ ci: ci-bench place equiv early check-floorplan
 # times the workload's power, restated from its report
 SIGNOFF_FLAGS ?=
 
-signoff: final views check-own check-ir-bad
+signoff: eco views check-own check-ir-bad
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) check-ir && exit $$status
 
 SIGNOFF_REPORT ?= build/signoff/dakara_sq/report.json

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/dakara_sq.v"
-def = "build/layout/results/asap7/dakara_sq/base/6_final.def"
-gds = "build/layout/results/asap7/dakara_sq/base/6_final.gds"
+def = "build/layout/results/asap7/dakara_sq/eco/6_final.def"
+gds = "build/layout/results/asap7/dakara_sq/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -60,6 +60,12 @@ timed ``flow.sdc`` on its own extraction at 44.64 ps of setup and 9.82 ps of hol
 The GDS merge takes its KLayout technology from ``objects/.../eco``, with LEF paths counted from
 ``results/.../eco``, and printed the same warnings as in ``base``.
 
+``eco_main`` is ``make eco LAYOUT_THREADS=6`` on the merge of main into this branch (commit
+``b87ddc6``, with the frozen outline and the grid of ``fc5b22e``), from the floorplan on, and
+``so_eco_main`` its sign-off run with the same three checks on a copy of the merged
+``signoff/dakara_sq.toml``. There slack passed 96 of 96 items and routing 6 of 6, and
+electrical failed one item (see the open items).
+
 Correlation
 -----------
 
@@ -94,13 +100,32 @@ scan_shift          slow    754.59         754.63     754.63     756.15    19.13
 scan_shift          fast    851.89         851.99     851.99     852.70    7.96          4.66       13.32      13.20
 ==================  ======  =============  =========  =========  ========  ============  =========  =========  ========
 
-The eco's hold at FF is within 0.3 ps of sign-off's in both runs, and the global routes read 2.7
-to 3.3 ps more. At SS sign-off reads about 5 ps more setup and 1 to 5 ps less hold than the
-eco. Sign-off's extraction sets the via resistance of each cut layer, which the eco's does not
-(see ``parasitics/SS.tcl`` of a sign-off run), and sign-off also times the typical corner
-(``so_eco``: 182.7 ps of setup and 15.5 ps of hold in ``func``), which the flow does not.
-Neither run had a sign-off slack miss, so the aim of seeing every miss first in the eco is met
-on these two layouts only.
+And for ``eco_main`` against ``so_eco_main``, where the extracted wires met hold before the
+eco (6.71 ps at FF). The eco padded the ends under its margin of 6 ps with 1,841 hold buffers
+and routed 3,680 nets again:
+
+============  ======  =============  =========  =========  ========  ============  =========  =========  ========
+mode          corner  setup, global  extracted  after eco  sign-off  hold, global  extracted  after eco  sign-off
+============  ======  =============  =========  =========  ========  ============  =========  =========  ========
+func          slow    8.31           30.93      30.93      37.20     20.95         20.79      25.98      25.21
+func          fast    228.06         230.41     230.30     231.45    7.47          6.71       9.85       9.28
+func_sw_off   slow    8.31           30.93      30.93      37.20     20.95         20.79      25.98      25.21
+func_sw_off   fast    229.28         230.45     230.28     233.08    7.47          6.71       9.85       9.28
+scan_shift    slow    748.57         749.35     749.35     750.96    20.95         20.79      25.98      25.21
+scan_shift    fast    850.09         850.28     850.28     851.03    7.47          6.71       9.85       9.28
+mbist         slow    8.31           30.93      30.93      37.20     20.95         20.79      25.98      25.21
+mbist         fast    229.28         230.45     230.28     231.45    7.47          6.71       9.85       9.28
+============  ======  =============  =========  =========  ========  ============  =========  =========  ========
+
+The eco's hold at FF is within 0.6 ps of sign-off's in all three runs, and the global routes
+read 0.8 to 3.3 ps more than the extracted wires. Sign-off reads 4.9 to 6.3 ps more setup at SS
+and up to 8.8 ps more at FF, and 0.8 to 5.1 ps less hold at SS. Sign-off's extraction sets the
+via resistance of each cut layer, which the eco's does not (see ``parasitics/SS.tcl`` of a
+sign-off run), and sign-off also times the typical corner (``so_eco``: 182.7 ps of setup and
+15.5 ps of hold in ``func``), which the flow does not. The lower setup slack of ``eco_main``
+comes with the new floorplan and grid, ahead of the eco, which changed no setup figure.
+No run had a sign-off slack miss, so the aim of seeing every miss first in the eco is met on
+these three layouts only.
 
 On ``eco5`` the repair found 82 ends under 0 and inserted 2,776 hold buffers and resized 79
 cells. 5,442 nets were routed again and the router ended with no violation and no antenna
@@ -113,23 +138,28 @@ Run time
 --------
 
 ``make eco`` took 3 min 41 s of wall time on ``eco5`` at six threads (3 min 30 s the second
-time), with a peak of 17.2 GB. The eco script took 192 s of it: about 120 s reading the four mode SDCs, whose port budgets
-time the clock arrival of every register in every scene, 3.5 s for each extraction, 30 s of
-repair, 7 s of detailed routing. The final report took 9 s and the GDS merge 15 s. Sign-off's
-slack check took 717 s (``so_eco``).
+time), with a peak of 17.2 GB. The eco script took 192 s of it: about 120 s reading the four
+mode SDCs, whose port budgets time the clock arrival of every register in every scene, 3.5 s
+for each extraction, 30 s of repair and 7 s of detailed routing. The final report took 9 s
+and the GDS merge 15 s. Sign-off's slack check took 717 s (``so_eco``). On ``eco_main`` the whole ``make eco`` from the floorplan
+took 7 min 22 s at six threads, the eco script 159 s of it.
 
 Open items
 ----------
 
-* ``so_eco`` ran slack, electrical and routing only. DRC, LVS, IR, clocks and the other checks
-  were not run on ``eco5``.
+* ``so_eco_main`` failed electrical on one port: ``in_data[203]`` drives an inverter and an
+  AO32 of ``u_ingress`` with no buffer between (``port_buffers``). The routed netlist of the
+  flow's ``base`` variant has the same two loads on the port, so the repairs ahead of the eco
+  split it, and the eco left it as it was. ``so_eco`` (before the merge) passed electrical.
+* ``so_eco`` and ``so_eco_main`` ran slack, electrical and routing only. DRC, LVS, IR, clocks
+  and the other checks were not run on the eco's layouts.
 * The eco chooses each port budget's reference register over all eight scenes of the session.
   Sign-off chooses it in one mode and corner at a time. The port paths agreed here, but the two
   choices can differ.
 * ``flow/eco/eco.tcl`` routes every signal net again if the detailed route stops (the DRT-1231
-  trap of untouched nets). Neither run reached that branch, so it is untested.
-* The stamps of ``build/`` were brought up to date by hand for these runs (the stamp files
-  rewritten and the routed results touched), because both reused a routed database. A clean
-  ``make eco`` after the change of ``flow/config.mk`` reruns the flow from the floorplan.
+  trap of untouched nets). No run reached that branch, so it is untested.
+* The stamps of ``build/`` were brought up to date by hand for ``eco_m15`` and ``eco5`` (the
+  stamp files rewritten and the routed results touched), because both reused a routed
+  database. ``eco_main`` ran from the floorplan through ``make eco`` alone.
 * ``FLW-903`` was seen to stop the eco on a bad input: a hold margin of -20 ps, which leaves
   the misses of ``eco5``'s routed database in place (run ``eco_bad``).

@@ -283,6 +283,16 @@ Runs
      - 0
      - 56%
      - `2026-12-23-eco-stage`_
+   * - eco_main
+     - the frozen outline and grid of fc5b22e, hold margin of 5 ps, then the eco stage
+     - eco, final database and GDS
+     - +30.93 (+37.20 at sign-off)
+     - 0
+     - +9.85 (+9.28 at sign-off)
+     - not kept
+     - 0
+     - 55%
+     - `2026-12-23-eco-stage`_
 
 The clock-tree runs (``layout_cts*``) were timed again on their global-route databases with the
 constraints as they stood at 07:02, after the change to the reset input delay, so that they

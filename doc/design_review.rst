@@ -146,7 +146,7 @@ protocol models, and sign-off and the flow give the remaining figures.
      - medium
      - The outline is sized from the synthesized netlist, and three delay
        cells are allowed on each SRAM input. At ``QUEUES`` = 12 the netlist
-       has 90,523 cells and the die is 353.16 x 176.58 um.
+       has 90,537 cells, and the die is frozen at 356.40 x 178.20 um.
      - area of ``make synth``, utilization in the floorplan check
    * - B3
      - The workload's spill and refill floor of 8.5 GB/s was half their
@@ -388,6 +388,7 @@ Changes since the review
    * - The refill reserve is three frames at 20 queues.
      - F1. Twenty queues of three frames held all 60 frames that ingress
        could take, and none offered a segment to spill.
-   * - ``QUEUES`` is 12, and the die is 353.16 x 176.58 um.
+   * - ``QUEUES`` is 12, and the die is frozen at 356.40 x 178.20 um.
      - 12 was the count nearest the planned 50,000 cells at the first
-       synthesis, and the die is sized from its netlist at 52%.
+       synthesis, and the die was sized from the netlist of ``so_clean`` at
+       52% and then fixed.

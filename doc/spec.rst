@@ -839,9 +839,9 @@ and a capture comes at least three test clocks after any reset.
 Floorplan
 ---------
 
-The die is a 2:1 rectangle, long side east-west, sized from the
-synthesized netlist at 52% utilization (353.16 x 176.58 um, see Sizes
-and margins). The core lies 2.16 um inside the die. Coordinates below are in
+The die is a 2:1 rectangle, long side east-west, of 356.40 x 178.20 um,
+sized once from the netlist frozen with the RTL at 52% utilization and fixed
+since (see Sizes and margins). The core lies 2.16 um inside the die. Coordinates below are in
 um from the die's lower-left corner, and W and H are the die's width and
 height.
 
@@ -934,32 +934,34 @@ Sizes and margins
 Area and die
 ~~~~~~~~~~~~
 
-The outline is computed from the synthesized netlist at ``QUEUES`` = 12 (see
-Units), whose standard cells take 28,881.8 - 15,439.8 = 13,442.0 um2 once
-the macros' Liberty area is taken off. A scan flop (SDFHx1, 1.35 x 0.27 um)
-is 0.073 um2 larger than the flop that synthesis gives (DFFHQNx1, 1.08 x
-0.27 um), and the cells are counted with their 24,927 scanned flops at scan
-size. Only the 51 flops of the TAP and the reset synchronizer stay as they
-are. Taps stand one per 25 um of row. The macros take 8 x 1,404.5 + 375.1 +
-702.2 + 351.1 + 2 x 1,556.1 = 15,776 um2.
+The outline was sized once, from the netlist of the whole run ``so_clean``
+(commit ``2d85a88``, ``QUEUES`` = 12), and is frozen in ``flow/config.mk`` so
+that a later netlist or an ECO moves neither the die, the pins nor the bump
+sites. The cells are counted with every scanned flop at the size of its scan
+twin (SDFHx1, 1.35 x 0.27 um, against 1.08 x 0.27 um for the DFFHQNx1 that
+synthesis gives). Only the 51 flops of the TAP and the reset synchronizer stay
+as they are. Taps stand one per 25 um of row. The macros take 8 x 1,404.5 +
+375.1 + 702.2 + 351.1 + 2 x 1,556.1 = 15,776 um2. The figures are those that
+``flow/floorplan/outline.tcl`` prints.
 
-=====================================  =======
-item                                   um2
-=====================================  =======
-cells, flops at scan size              15,262
-taps                                   298
-macros                                 15,776
-total                                  31,336
-=====================================  =======
+=====================================  ==============  ===============
+item (um2)                             ``so_clean``    ``layout_eco1``
+=====================================  ==============  ===============
+cells, 25,163 flops at scan size       15,704          15,711
+taps                                   319             319
+macros                                 15,776          15,776
+total                                  31,799          31,806
+=====================================  ==============  ===============
 
-The core is 348.84 x 172.26 um (60,091 um2), sized for 52%, and the netlist
-fills 31,336 / 60,091 = 52.1% of it. The core lies 2.16 um inside a 2:1 die
-of 353.16 x 176.58 um. The hold delay cells (at most three on each of the
-1,792 SRAM inputs, 5,376 cells or 310 um2), the clock tree and the repair
-buffers take space beyond this, and after global placement the cells and
-macros cover 31,912 um2 (53%). The planned 50,000 cells would have needed
-about 310 x 155 um. The bank row, 8 x 16.72 + 3 x 14 = 175.8 um long, ends
-at x 246, which leaves the east band about 107 um wide.
+At 52% the total asks for a core of 61,152 um2. With the die at 2:1 and the
+core 2.16 um inside it, that gives 644 rows of 0.27 um and 6,520 sites of
+0.054 um, a core of 352.08 x 173.88 um (61,219.7 um2) and a die of 356.40 x
+178.20 um (63,510.5 um2). The specification's limit on the die is 63,520 um2.
+The netlist of ``layout_eco1`` (commit ``174c7ca`` and after, 90,537 cells)
+fills 52.0% of the frozen core. The hold delay cells, the clock tree and the
+repair buffers take space beyond this. The planned 50,000 cells would have
+needed about 310 x 155 um. The bank row, 8 x 16.72 + 3 x 14 = 175.8 um long,
+ends at x 246, which leaves the east band about 108 um wide.
 
 The switched region is 140 x 50 = 7,000 um2. Its macros with their 2 um
 halos take about 3,525 um2. Its 9,735 standard cells take 1,516 um2 in
@@ -976,11 +978,11 @@ gives 1 / 0.096 + 1 / 0.128 = 18.2 pins per um on each edge.
 =====  ===========  =======================================  =====  ==================  ===========
 edge   length (um)  pins                                     count  densest span (um)   pins per um
 =====  ===========  =======================================  =====  ==================  ===========
-west   177          ingress 263, JTAG 5                      268    y 30 to 173         1.8
-east   177          egress 263, ``out_qready`` 12            275    y 66 to 173         2.6
-north  353          ``pt_in`` 512, clock and reset 2,        544    x 2 to 68           7.8
+west   178          ingress 263, JTAG 5                      268    y 30 to 173         1.8
+east   178          egress 263, ``out_qready`` 12            275    y 66 to 173         2.6
+north  356          ``pt_in`` 512, clock and reset 2,        544    x 2 to 68           7.8
                     test 30
-south  353          ``pt_out`` 512, AXI 682, region chain    1,200  x 2 to 68           7.8
+south  356          ``pt_out`` 512, AXI 682, region chain    1,200  x 2 to 68           7.8
                     ends 4, handshake 2
 south                                                               x 101 to 239 (AXI)  4.9
 =====  ===========  =======================================  =====  ==================  ===========

@@ -867,6 +867,8 @@ module sq_tb;
              traffic.rr_worst, traffic.after_fall_worst, segment_writes, segment_reads, table_reads, table_writes);
     if (segment_writes == 0 || segment_reads == 0)
       fail("random: no segment was spilled and refilled");
+    stalled_reads();
+    check_registers("registers after the read stalls");
   endtask
 
   task automatic test_spill();
@@ -969,6 +971,8 @@ module sq_tb;
     $display("spill: %0d write-backs and %0d map misses after reset", table_writes, table_reads);
     if (table_writes == 0)
       fail("spill: no write-back after the reset");
+    refill_at_crossing();
+    check_registers("registers after refills at the crossing");
   endtask
 
   task automatic test_mapset();
@@ -1246,6 +1250,7 @@ module sq_tb;
     traffic.push_beats(3, 17);
     wait_drained(4000, "traffic after aborted BIST");
     check_registers("registers after aborted BIST");
+    bist_aborts();
   endtask
 
   task automatic test_latency();
@@ -1393,6 +1398,77 @@ module sq_tb;
     traffic.all_qready(1);
     wait_drained(20000, "churn of single queues");
     check_registers("churn registers");
+  endtask
+
+  // Runs stopped by jtag_trst_n in a read element of each polarity, on a read and on a write, report no
+  // failing macro. The TAP sequence starts on a clock edge, so every offset lands on the same operation
+  // in both simulators.
+  task automatic bist_aborts();
+    logic [15:0] status;
+    logic [3:0] captured;
+    int offsets[$] = '{300, 301, 1000, 1001};
+    foreach (offsets[i]) begin
+      test_mode = 1'b1;
+      jtag.ir_scan(IR_MBIST_CTRL, captured);
+      cycles(1);
+      jtag.dr_scan(1, 64'h1, dr_out);
+      cycles(offsets[i]);
+      jtag.assert_trst(30.0);
+      jtag.release_trst();
+      read_bist_status(status);
+      if (status[1] !== 1'b0 || status[15:3] !== '0)
+        fail($sformatf("BIST stopped %0d cycles after its start: status %h, expected no failing macro",
+                       offsets[i], status));
+    end
+    test_mode = 1'b0;
+    core_reset(4, 0);
+    traffic.push_beats(6, 40);
+    wait_drained(4000, "traffic after the stopped runs");
+  endtask
+
+  // Heads cross into segments that refill links in the same cycle. A queue with a lookahead of 2 and a
+  // deep window is read at rates from 8% to 40% of cycles, so that the time to read a segment sweeps
+  // across the time to refill the next one, and the crossing falls at every cycle around the link.
+  task automatic refill_at_crossing();
+    fast_dram();
+    write_register(queue_register(4, FIELD_QCONFIG), 64'h0000_0201);
+    traffic.all_qready(0);
+    cycles(4);
+    traffic.push_beats(4, 4096);
+    wait_accepted(40000, "deep window of queue 4");
+    traffic.set_qready(4, 1, 0);
+    for (int percent = 8; percent <= 40; percent += 2) begin
+      traffic.out_ready_percent = percent;
+      cycles(19200 / percent);
+    end
+    traffic.out_ready_percent = 100;
+    wait_drained(40000, "refills at the crossing");
+    write_register(queue_register(4, FIELD_QCONFIG), 64'h0000_0801);
+    wait_quiet(20000, "refills at the crossing");
+  endtask
+
+  // The read address channel is held off for long stretches while one queue refills and the others
+  // spill. A refill read then blocks the order tracker, and each copy that starts meanwhile finds the
+  // segment request register full.
+  task automatic stalled_reads();
+    fast_dram();
+    traffic.all_qready(0);
+    cycles(4);
+    push_interleaved('{0, 1, 2, 3}, 300);
+    wait_accepted(20000, "backlog before the read stalls");
+    for (int round = 0; round < 8; round++) begin
+      traffic.set_qready(round % 4, 1, 0);
+      push_interleaved('{0, 1, 2, 3}, 60);
+      cycles(between(30, 120));
+      memory.ar_ready_percent = 0;
+      cycles(between(200, 300));
+      memory.ar_ready_percent = 100;
+      cycles(100);
+      traffic.set_qready(round % 4, 0, 0);
+    end
+    traffic.all_qready(1);
+    wait_drained(40000, "traffic after the read stalls");
+    wait_quiet(20000, "read stalls");
   endtask
 
   // run control

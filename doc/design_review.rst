@@ -259,8 +259,10 @@ Findings in the RTL
      - medium
      - Add the margin and the refill limit to the model and give it 8
        frames.
-     - open
-     - message model, as it stands
+     - fixed in the model, which passes with 8 frames and hangs with DRAM
+       empty at 6 and 7
+     - message model (``make model``), queues of three segments at 7
+       frames (F1, no testbench run at ``QUEUES`` = 12)
    * - F3
      - The count of visits that allows near spills takes in visits that
        found a far candidate but had no staging slot or no free place among

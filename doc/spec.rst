@@ -1111,7 +1111,7 @@ which all three stages can be busy at once.
 ================  =========  ==========================
 model             states     time (2 threads)
 ================  =========  ==========================
-message           416,221    17 s
+message           4,204,110  206 s
 map pipeline      5,066,880  126 s
 ================  =========  ==========================
 
@@ -1119,14 +1119,11 @@ The message model leaves out beats, banks, the write buffer, the next-page
 lookup, power-down, reset, BIST, the AXI ID limit, ``dram_enable`` and
 error responses, so the tail frame kept for a beat in the write buffer is
 checked by the testbench alone. Its pool takes a page from the ring only
-when empty, and its map has one entry. It spares only the head and tail
-segments from spill, without the margin of the segment after the head, and
-it allows near spills whenever frames are short instead of after a round
-of visits. While frames are short it refills only a queue whose head
-segment is in DRAM, which differs from the limit to the next segment that
-the RTL applies after a near spill. It finds states in which no rule is
-enabled, but not cycles of spills and refills that keep ingress from
-finishing.
+when empty, and its map has one entry. It keeps the margin of the
+segment after the head and the limit of refill to the next segment after
+a near spill, but it allows near spills whenever frames are short instead
+of after a round of visits. It finds states in which no rule is enabled,
+but not cycles of spills and refills that keep ingress from finishing.
 
 The map pipeline model leaves out the clear sweep, BIST, reset, the set
 hash and the bit fields of tags and entries, and it names entries by
@@ -1144,10 +1141,9 @@ read, the invalid spill page after a window empties, and the spill of a
 near segment when frames are short. Each rule was removed once, and the
 checker then failed. The interlock's compare against the update stage is
 covered by the port stall and is kept for safety. With its one reserve
-frame the message model needs more than 2 x ``QUEUES`` + 1 frames, and it
-passes with 6 and hangs with DRAM empty at 5. The design also spares the
-segment after the head and needs more than 3 x ``QUEUES`` + 4 frames (see
-Storage).
+frame the message model needs more than 3 x ``QUEUES`` + 1 frames, and it
+passes with 8 and hangs with DRAM empty at 6 and 7, as the design needs
+more than 3 x ``QUEUES`` + 4 (see Storage).
 
 ========================================================  =============================================================
 counterexample                                            test

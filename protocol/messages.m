@@ -1,10 +1,11 @@
 const
   QUEUE_COUNT : 2;
-  FRAME_COUNT : 6;
+  FRAME_COUNT : 8;
   FRAME_RESERVE : 1;
   SPILL_BELOW : 2;
-  LOOKAHEAD : 2;
-  SEGMENT_COUNT : 4;
+  LOOKAHEAD : 3;
+  REFILL_AFTER_NEAR : 2;
+  SEGMENT_COUNT : 5;
   PAGE_SEGMENTS : 2;
   LOGICAL_PAGES : 3;
   PAGE_COUNT : 2;
@@ -117,16 +118,16 @@ var
   page_of : array [queue_id] of array [logical_page] of page_id;
 
   consumer_stopped : boolean;
+  fallback : boolean;
 
--- a queue starts in the second segment of a logical page
 function logical_of(index : segment) : logical_page;
 begin
-  return (index + 1) / PAGE_SEGMENTS;
+  return index / PAGE_SEGMENTS;
 end;
 
 function slot_of(index : segment) : page_slot;
 begin
-  return (index + 1) % PAGE_SEGMENTS;
+  return index % PAGE_SEGMENTS;
 end;
 
 function used_frames() : 0..QUEUE_COUNT * SEGMENT_COUNT;
@@ -272,26 +273,34 @@ end;
 
 -- spill
 
--- a complete middle segment that adjoins the window, or any one when the window is empty
+-- a complete middle segment beyond the margin that adjoins the window, or any one when the window is empty
 function spill_candidate(q : queue_id; index : segment) : boolean;
 begin
-  return queues[q].head < index & index + 1 < queues[q].tail
-    & (window_empty(q) | index = queues[q].spill_hi
-       | (index + 1 = queues[q].spill_lo & logical_of(index) = logical_of(queues[q].spill_lo) & !refill_starting(q)))
+  return queues[q].head + 2 <= index & index + 1 < queues[q].tail
+    & (window_empty(q) | index = queues[q].spill_hi | (index + 1 = queues[q].spill_lo & !refill_starting(q)))
     & (SPILL_NEAR_HEAD | index >= queues[q].head + LOOKAHEAD);
 end;
 
--- a page is taken when the spill starts a logical page or the spill page is invalid
+-- a page is taken when the spill starts a logical page or the spill page is invalid, and below the
+-- window when spill_lo is the first segment of its page
+function below_window(q : queue_id; index : segment) : boolean;
+begin
+  return !window_empty(q) & index + 1 = queues[q].spill_lo;
+end;
+
 function needs_page(q : queue_id; index : segment) : boolean;
 begin
-  if !window_empty(q) & index + 1 = queues[q].spill_lo then
-    return false;
+  if below_window(q, index) then
+    return slot_of(queues[q].spill_lo) = 0;
   end;
   return isundefined(queues[q].spill_page) | slot_of(index) = 0;
 end;
 
 procedure spill(q : queue_id; index : segment; p : page_id);
 begin
+  if index < queues[q].head + LOOKAHEAD then
+    fallback := true;
+  end;
   assert pages[p].place = in_use & pages[p].queue = q & pages[p].logical = logical_of(index) "spill into a page the queue does not own";
   staging.busy := true;
   staging.queue := q;
@@ -347,7 +356,9 @@ ruleset q : queue_id; index : segment do
     pages[p].queue := q;
     pages[p].logical := logical;
     page_of[q][logical] := p;
-    queues[q].spill_page := p;
+    if !below_window(q, index) then
+      queues[q].spill_page := p;
+    end;
 
     evict();
     map.phase := map_valid;
@@ -365,7 +376,7 @@ end;
 ruleset q : queue_id do
   rule "start refill"
     !window_empty(q) & !refill_starting(q) & refills_outstanding() < REORDER_SLOTS & free_frames() > 0
-    & (queues[q].spill_lo = queues[q].head | (!frames_short() & queues[q].spill_lo < queues[q].head + LOOKAHEAD))
+    & queues[q].spill_lo < queues[q].head + (fallback ? REFILL_AFTER_NEAR : LOOKAHEAD)
   ==>
   begin
     where[q][queues[q].spill_lo] := lookup;
@@ -478,6 +489,14 @@ ruleset p : page_id do
     pages[p].place := in_ring;
     ring_used := ring_used + 1;
   end;
+end;
+
+-- refill is limited to the next segment after a near spill until frames recover
+rule "frames recovered"
+  fallback & !frames_short()
+==>
+begin
+  fallback := false;
 end;
 
 -- DRAM responses, in any order
@@ -636,6 +655,7 @@ ruleset stopped : boolean do
     ring_used := PAGE_COUNT;
 
     consumer_stopped := stopped;
+    fallback := false;
   end;
 end;
 

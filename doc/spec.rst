@@ -1111,8 +1111,8 @@ which all three stages can be busy at once.
 ================  =========  ==========================
 model             states     time (2 threads)
 ================  =========  ==========================
-message           4,204,110  206 s
-map pipeline      5,066,880  126 s
+message           4,204,110  195 s
+map pipeline      5,066,880  81 s
 ================  =========  ==========================
 
 The message model leaves out beats, banks, the write buffer, the next-page

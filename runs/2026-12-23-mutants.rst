@@ -80,8 +80,15 @@ mutant      change                                         reason
 The reasons for 0, 90, 92, 100 and 106 are arguments from the RTL, not proofs. No equivalence
 proof of a mutated module was run, since each needs an assumption on its environment (a reset
 of two edges or more, AXI's rule on response IDs, the four-cycle filter of the power
-controller). For 106 a test with one-edge resets through the test-mode bypass, timed from the
-first spill write after a reset, was planned but not written. For 109 a test was not found.
+controller). For 106 a probe was written in ``resets``: one-edge resets through the test-mode bypass,
+timed one cycle apart around the map insert of the first spill after a fresh reset, with ingress
+running. It failed on the unmutated design, so it was not kept and 106 was not run against it.
+After the first such reset the bench reported ``bready 0 rready 0 out of reset`` for two cycles,
+because its reset monitor closes the reset window at the first edge after the release in test
+mode while the port gate opens one edge later, and queue 0 then returned the data of
+earlier beats at its beats 1 to 3.
+Traffic with ``test_mode`` at 1 is outside functional use, and neither report was analysed
+further. For 109 a test was not found.
 
 Result
 ------

@@ -78,7 +78,7 @@ timing across a hierarchy to report.
 | `scripts/` | the project's own checks |
 | `upf/` | power intent |
 | `signoff/` | sign-off configuration and the specification's locked limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table and run records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 

@@ -3,9 +3,9 @@ Dakara-SQ integration
 
 Dakara-SQ (top module ``dakara_sq``) is delivered as one hard block, built
 flat in ASAP7 at 1.066 GHz. Its always-on logic runs on VDD. The AXI manager
-and its staging and reorder buffers run on VDD_SW, which the chip's regulator
-switches off while LPDDR is in self-refresh, in a fenced region against the
-south edge. This page gives what the chip needs to place, supply, clock,
+and its staging and reorder buffers lie in a fenced region against the south
+edge and run on VDD_SW, which the chip's regulator turns off while LPDDR is
+in self-refresh. This page gives what the chip needs to place, supply, clock,
 time and test the block. What is seen at the ports is specified in
 *Dakara-SQ interface*, and the design in *Dakara-SQ specification*.
 
@@ -26,7 +26,8 @@ north. The drop analysis under Supplies holds for R0 and for the bump sites
 given there.
 
 Signals use M1 to M7, and M8 and M9 carry the block's power mesh over its
-whole area, so no chip wire can cross the block. North and south pins are on
+whole area. The abstract blocks every layer from M1 to M9 over the whole
+block, so no chip wire can cross it. North and south pins are on
 M5 and M7, east and west pins on M4 and M6, all on the die edge. The
 switched region is the fence from x 100 to 240 and y 1.08 to 50.22, and no
 always-on cell lies in it.
@@ -82,7 +83,7 @@ file                           corner or mode          use
 ``dakara_sq_fast.spef``        FF                      parasitics for timing at the fast corner
 ``sdc/func.sdc``               ``func``                constraints with both rails on
 ``sdc/func_sw_off.sdc``        ``func_sw_off``         constraints with VDD_SW off
-``sdc/scan_shift.sdc``         ``scan_shift``          constraints of scan shift at 10 ns
+``sdc/scan_shift.sdc``         ``scan_shift``          constraints of scan shift
 ``sdc/mbist.sdc``              ``mbist``               constraints of memory BIST at speed
 ``dakara_sq.upf``                                      power intent
 ``dakara_sq_ss.lib``           SS, 0.63 V, 100 C       timing model for the chip's setup timing
@@ -197,17 +198,17 @@ region clock stopped, region reset, ``pwr_ack`` high     one edge after isolatio
                                                          a + 6 at the earliest
 =======================================================  ==============================
 
-The drain is idle once nothing is outstanding on AXI, the staging and reorder
-buffers are empty and no applied spill waits to be handed to the region. Its
-length depends on the DRAM's response time, and the block sets no upper
+The block counts as idle once nothing is outstanding on AXI, the staging and
+reorder buffers are empty and no applied spill waits to be handed to the
+region. The drain's length depends on the DRAM's response time, and the block sets no upper
 bound on it. In the bench's power run (``+test=power``, seed 1, DRAM reads
 answered after 60 to 100 cycles) a request made with spills, refills and
 page-table write-backs in flight was acknowledged 98 edges after edge a. If
-``pwr_req`` falls before ``pwr_ack`` rises, the block leaves the drain at
-a + 1 and carries on.
+``pwr_req`` falls before ``pwr_ack`` rises, the block leaves the drain one
+edge after it samples the fall and carries on.
 
-During the drain, ingress and egress go on as usual. A spill that was
-applied before edge a still finishes its copy and its AXI write, so AW and W
+During the drain, ingress and egress go on as usual. A spill already
+applied still finishes its copy and its AXI write, so AW and W
 requests can leave the port after ``pwr_req`` rises. Once the region is
 isolated, every AXI valid is low and ``axi_bready`` and ``axi_rready`` stay
 high.
@@ -300,8 +301,8 @@ Each clock domain can be reset alone.
    * - ``jtag_trst_n``
      - The TAP, which returns to Test-Logic-Reset with IDCODE selected, and
        the run bit. A BIST in progress stops, and the map is cleared again.
-     - Everything on ``clk``. Queues, configuration and DRAM state are
-       kept, but after a stopped BIST the memories' contents are undefined.
+     - Everything on ``clk`` while no BIST runs. After a stopped BIST the
+       memories' contents are undefined, and the block needs ``rst_n``.
 
 ``rst_n`` is asserted asynchronously. As soon as it falls, ``in_ready``,
 ``out_valid``, every AXI valid and ``axi_bready`` and ``axi_rready`` go low.
@@ -321,6 +322,7 @@ AXI requests            only after software sets ``dram_enable``, the region is
                         powered and the map has cleared (``STATUS`` bits 0 and 1)
 ``pwr_req``             sampled at every edge, in reset too
 ``pt_in``               every edge, with no reset
+JTAG                    not affected by ``rst_n``
 ======================  ==============================================================
 
 ``jtag_trst_n`` is asserted asynchronously and must be released with
@@ -366,23 +368,22 @@ output, must take at most the budget at SS and at least 0 ps at FF. For an
 output, the chip's path from the pin to its capturing register, including
 that register's setup, must take at most the budget. The output can change
 as early as the reference edge, so that path must also cover the capturing
-register's hold. The chip must
-count any difference between its own clock arrival and the block's mean in
-its budget. The block meets the rest of the period with 5% on-chip variation
+register's hold. The chip must count any difference between its own clock
+arrival and the block's mean in its budget. The block meets the rest of the period with 5% on-chip variation
 each way and 10 fF on every output, so an output pin must not be loaded with
 more.
 
 ``rst_n`` is not timed as a synchronous input while ``test_mode`` is 0. Its
 wire to the reset synchronizer is held to one ``clk`` period. With
 ``test_mode`` at 1 it bypasses the synchronizer and reaches the registers'
-synchronous resets directly (``constraints/reset.sdc``). It then has the 4 ns
-budget in scan shift, and in ``mbist`` its path is held to one ``clk``
-period from the pin, so the tester must change it as a synchronous input or
-with ``clk`` stopped.
+synchronous resets directly (``constraints/reset.sdc``). In ``scan_shift``
+it is then timed like every other ``clk`` port, and in ``mbist`` its path is
+held to one ``clk`` period from the pin, so the tester must change it as a
+synchronous input or with ``clk`` stopped.
 
 ``test_mode`` and ``scan_en`` must be held at 0 in functional use, because
 the functional modes are timed with both at 0. ``scan_en`` is timed in scan
-shift alone, at the 10 ns period.
+shift alone.
 
 Test
 ----
@@ -391,8 +392,8 @@ Scan
 ~~~~
 
 Every register but those of the TAP and the reset synchronizer is a scan
-flop, 25,108 in all in ``so_clean``. Scan shifts at 100 MHz on the ``clk``
-pin with ``test_mode`` and ``scan_en`` at 1. ``scan_in[i]`` and
+flop, 25,108 in all in ``so_clean``. Scan shifts on the ``clk`` pin with
+``test_mode`` and ``scan_en`` at 1. ``scan_in[i]`` and
 ``scan_out[i]`` are the ends of chain i.
 
 ========  ======  ====================  ==========================================
@@ -409,10 +410,11 @@ each layout, and patterns must be generated on the delivered netlist.
 ``test_mode`` bypasses the reset synchronizer and opens every clamp, so
 VDD_SW must be on, with ``pwr_ack`` low, before ``test_mode`` rises and for
 as long as it stays high. Every clock gate, the region's included, takes
-``scan_en`` as its test enable, so all registers shift. Capture with
-``test_mode`` high is timed at the 938 ps period in the ``mbist`` mode.
-Because ``scan_en`` is timed at 10 ns alone, it must settle within one
-shift period before the capture edge.
+``scan_en`` as its test enable, so all registers shift. The pass-through
+registers lie in the chains, so ``pt_out`` does not follow ``pt_in`` during
+shift. Capture with ``test_mode`` high is timed at the functional period in
+the ``mbist`` mode. Because ``scan_en`` is timed at the shift period alone,
+it must settle within one shift period before the capture edge.
 
 TAP
 ~~~
@@ -460,7 +462,7 @@ macro paths inside the Liberty models included, is an estimate.
 
 The macros' power is not characterized. Sign-off takes it from fixed
 estimates (``[power.macro_mw]`` in ``signoff/dakara_sq.limits.toml``), and
-it made up 86.3 mW of the 125.5 mW in ``so_clean``. The power and the drop
+it made up 86.3 mW of the workload's power in ``so_clean``. The power and the drop
 figures above are estimates to that extent.
 
 The kit's extraction rules hold one model, so the slow and fast parasitics

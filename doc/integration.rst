@@ -16,7 +16,8 @@ Outline
 -------
 
 The block is a 2:1 rectangle with its long side east-west, 356.40 x
-178.20 um (63,510.5 um2, ``so_clean``). The floorplan holds this outline
+178.20 um (63,510.5 um2 in ``so_clean``, against a goal of at most
+63,520 um2 in ``signoff/dakara_sq.limits.toml``). The floorplan holds this outline
 fixed (``flow/config.mk``). The core lies 2.16 um inside each edge of the
 die. Coordinates on this page are in um from the die's lower-left corner.
 
@@ -409,8 +410,8 @@ placement after the first global placement, so their order can change with
 each layout, and patterns must be generated on the delivered netlist.
 ``test_mode`` bypasses the reset synchronizer and opens every clamp, so
 VDD_SW must be on, with ``pwr_ack`` low, before ``test_mode`` rises and for
-as long as it stays high. Every clock gate, the region's included, takes
-``scan_en`` as its test enable, so all registers shift. The pass-through
+as long as it stays high. Every clock gate outside the TAP, the region's included, takes ``scan_en``
+as its test enable, so every scan flop shifts. The pass-through
 registers lie in the chains, so ``pt_out`` does not follow ``pt_in`` during
 shift. Capture with ``test_mode`` high is timed at the functional period in
 the ``mbist`` mode. Because ``scan_en`` is timed at the shift period alone,
@@ -433,8 +434,9 @@ is run through the TAP as follows.
 #. Stop functional traffic: no ingress beats, ``dram_enable`` at 0 and no
    AXI transfer outstanding. Keep VDD_SW on if the staging and reorder
    buffers are to be tested.
-#. Set ``test_mode`` to 1, as the ``mbist`` mode is timed, and keep
-   ``rst_n`` high.
+#. With VDD_SW on, set ``test_mode`` to 1, as the ``mbist`` mode is timed,
+   and keep ``rst_n`` high. With VDD_SW off, ``test_mode`` must stay at 0,
+   and the run is then timed by the ``func`` mode.
 #. Select MBIST_CTRL and shift in 1. The run bit is set at Update-DR, on the
    falling edge of ``jtag_tck``.
 #. Select MBIST_STAT and shift out its 16 bits until done (bit 0) is set. A

@@ -436,7 +436,7 @@ is run through the TAP as follows.
    buffers are to be tested.
 #. With VDD_SW on, set ``test_mode`` to 1, as the ``mbist`` mode is timed,
    and keep ``rst_n`` high. With VDD_SW off, ``test_mode`` must stay at 0,
-   and the run is then timed by the ``func`` mode.
+   and the run is then timed by the ``func_sw_off`` mode.
 #. Select MBIST_CTRL and shift in 1. The run bit is set at Update-DR, on the
    falling edge of ``jtag_tck``.
 #. Select MBIST_STAT and shift out its 16 bits until done (bit 0) is set. A

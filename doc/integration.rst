@@ -67,7 +67,9 @@ Views
 
 ``make views`` writes the hand-off views from the final routed database into
 ``build/views/``. The abstract, the timing models and the pin order table
-are also committed under ``views/``.
+are also committed under ``views/``. Each mode's constraints are written out
+and timed once from the original files and once from the copy, and the two
+reports must agree.
 
 =============================  ======================  ===============================================
 file                           corner or mode          use
@@ -87,9 +89,13 @@ file                           corner or mode          use
 ``sdc/scan_shift.sdc``         ``scan_shift``          constraints of scan shift
 ``sdc/mbist.sdc``              ``mbist``               constraints of memory BIST at speed
 ``dakara_sq.upf``                                      power intent
-``dakara_sq_ss.lib``           SS, 0.63 V, 100 C       timing model for the chip's setup timing
-``dakara_sq_ff.lib``           FF, 0.77 V, 0 C         timing model for the chip's hold timing
-``dakara_sq_pins.csv``                                 pin order table
+``dakara_sq_slow.lib``         SS, 0.63 V, 100 C       timing model of the ``func`` mode, for the
+                                                       chip's setup timing
+``dakara_sq_fast.lib``         FF, 0.77 V, 0 C         timing model of the ``func`` mode, for the
+                                                       chip's hold timing
+``dakara_sq_typical.lib``      TT, 0.7 V, 25 C         timing model of the ``func`` mode, on the
+                                                       slow extraction
+``dakara_sq_pins.rst``                                 pin order table
 =============================  ======================  ===============================================
 
 Supplies

@@ -380,6 +380,12 @@ arrival and the block's mean in its budget. The block meets the rest of the peri
 each way and 10 fF on every output, so an output pin must not be loaded with
 more.
 
+The Liberty models give the same ports relative to the ``clk`` pin, with the
+block's clock tree inside them. An input's hold requirement at the pin is
+therefore about as long as the insertion delay, and its setup requirement
+short, and the chip times the models from its own clock arrival at the
+``clk`` pin.
+
 ``rst_n`` is not timed as a synchronous input while ``test_mode`` is 0. Its
 wire to the reset synchronizer is held to one ``clk`` period. With
 ``test_mode`` at 1 it bypasses the synchronizer and reaches the registers'

@@ -376,9 +376,9 @@ output, the chip's path from the pin to its capturing register, including
 that register's setup, must take at most the budget. The output can change
 as early as the reference edge, so that path must also cover the capturing
 register's hold. The chip must count any difference between its own clock
-arrival and the block's mean in its budget. The block meets the rest of the period with 5% on-chip variation
-each way and 10 fF on every output, so an output pin must not be loaded with
-more.
+arrival and the block's mean in its budget. The block meets the rest of the
+period with 5% on-chip variation each way and 10 fF on every output, so an
+output pin must not be loaded with more.
 
 The Liberty models give the same ports relative to the ``clk`` pin, with the
 block's clock tree inside them. An input's hold requirement at the pin is

@@ -15,11 +15,11 @@ sign-off run, recorded in ``runs/signoff.rst``.
 Outline
 -------
 
-The block is a 2:1 rectangle with its long side east-west, 356.40 x
-178.20 um (63,510.5 um2 in ``so_clean``, against a goal of at most
-63,520 um2 in ``signoff/dakara_sq.limits.toml``). The floorplan holds this outline
-fixed (``flow/config.mk``). The core lies 2.16 um inside each edge of the
-die. Coordinates on this page are in um from the die's lower-left corner.
+The block is a 2:1 rectangle with its long side east-west, 356.40 x 178.20 um
+(63,510.5 um2 in ``so_clean``, against a goal of at most 63,520 um2 in
+``signoff/dakara_sq.limits.toml``). The floorplan holds this outline fixed
+(``flow/config.mk``). The core lies 2.16 um inside each edge of the die.
+Coordinates on this page are in um from the die's lower-left corner.
 
 The views describe the block in R0, with ingress on the west edge, egress on
 the east, the AXI port on the south and the pass-through bus entering on the
@@ -207,12 +207,12 @@ region clock stopped, region reset, ``pwr_ack`` high     one edge after isolatio
 
 The block counts as idle once nothing is outstanding on AXI, the staging and
 reorder buffers are empty and no applied spill waits to be handed to the
-region. The drain's length depends on the DRAM's response time, and the block sets no upper
-bound on it. In the bench's power run (``+test=power``, seed 1, DRAM reads
-answered after 60 to 100 cycles) a request made with spills, refills and
-page-table write-backs in flight was acknowledged 98 edges after edge a. If
-``pwr_req`` falls before ``pwr_ack`` rises, the block leaves the drain one
-edge after it samples the fall and carries on.
+region. The drain's length depends on the DRAM's response time, and the block
+sets no upper bound on it. In the bench's power run (``+test=power``, seed 1,
+DRAM reads answered after 60 to 100 cycles) a request made with spills,
+refills and page-table write-backs in flight was acknowledged 98 edges after
+edge a. If ``pwr_req`` falls before ``pwr_ack`` rises, the block leaves the
+drain one edge after it samples the fall and carries on.
 
 During the drain, ingress and egress go on as usual. A spill already
 applied still finishes its copy and its AXI write, so AW and W
@@ -417,17 +417,17 @@ chains    supply  flops per chain       ends
                                         clamp
 ========  ======  ====================  ==========================================
 
-The chain lengths are those of ``so_clean``. Chains are stitched by
-placement after the first global placement, so their order can change with
-each layout, and patterns must be generated on the delivered netlist.
-``test_mode`` bypasses the reset synchronizer and opens every clamp, so
-VDD_SW must be on, with ``pwr_ack`` low, before ``test_mode`` rises and for
-as long as it stays high. Every clock gate outside the TAP, the region's included, takes ``scan_en``
-as its test enable, so every scan flop shifts. The pass-through
+The chain lengths are those of ``so_clean``. Chains are stitched by placement
+after the first global placement, so their order can change with each layout,
+and patterns must be generated on the delivered netlist. ``test_mode``
+bypasses the reset synchronizer and opens every clamp, so VDD_SW must be on,
+with ``pwr_ack`` low, before ``test_mode`` rises and for as long as it stays
+high. Every clock gate outside the TAP, the region's included, takes
+``scan_en`` as its test enable, so every scan flop shifts. The pass-through
 registers lie in the chains, so ``pt_out`` does not follow ``pt_in`` during
 shift. Capture with ``test_mode`` high is timed at the functional period in
-the ``mbist`` mode. Because ``scan_en`` is timed at the shift period alone,
-it must settle within one shift period before the capture edge.
+the ``mbist`` mode. Because ``scan_en`` is timed at the shift period alone, it
+must settle within one shift period before the capture edge.
 
 TAP
 ~~~
@@ -474,9 +474,9 @@ The SRAM macros have typical-only timing views. Timing derates them by 10%
 each way at SS and FF, so every timing figure that rests on them, the
 macro paths inside the Liberty models included, is an estimate.
 
-The macros' power is not characterized. Sign-off takes it from fixed
-estimates (``[power.macro_mw]`` in ``signoff/dakara_sq.limits.toml``), and
-it made up 86.3 mW of the workload's power in ``so_clean``. The power and the drop
+The macros' power is not characterized. Sign-off takes it from fixed estimates
+(``[power.macro_mw]`` in ``signoff/dakara_sq.limits.toml``), and it made up
+86.3 mW of the workload's power in ``so_clean``. The power and the drop
 figures above are estimates to that extent.
 
 The kit's extraction rules hold one model, so the slow and fast parasitics

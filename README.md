@@ -79,7 +79,7 @@ timing across a hierarchy to report.
 | `upf/` | power intent |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `views/` | the hand-off views that are committed, written by `make views` |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table and run records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 

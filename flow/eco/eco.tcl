@@ -74,7 +74,6 @@ extract routed
 report_scenes extracted
 
 # repair on the extracted wires
-# Cells in place are locked, so that only new and resized ones move when legalized.
 remove_fillers
 set block [ord::get_db_block]
 
@@ -97,17 +96,30 @@ proc net_state { } {
 set before [net_state]
 global_route -start_incremental
 
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Sign-off's extraction adds the resistance of each cut, which this one leaves out, so slew and
+# load are repaired to limits with a margin, once more after the hold buffers.
+repair_design -slew_margin $::env(SQ_ECO_SLEW_MARGIN) -cap_margin $::env(SQ_ECO_CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(SQ_ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(SQ_ECO_HOLD_MARGIN) -verbose
+repair_design -slew_margin $::env(SQ_ECO_SLEW_MARGIN) -cap_margin $::env(SQ_ECO_CAP_MARGIN) -verbose
+report_scenes repaired
+
+# Cells that kept their place and size are locked while the new and resized ones are legalized.
+# Locking them before the repairs would bar resizing.
 set locked {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" } {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name]
+       && [dict get $masters $name] == [[$inst getMaster] getName] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-
-repair_timing -setup -setup_margin $::env(SQ_ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(SQ_ECO_HOLD_MARGIN) -verbose
-report_scenes repaired
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -169,6 +181,11 @@ foreach entry $scenes {
       lappend misses "$scene $side"
     }
   }
+}
+set slews [sta::max_slew_violation_count]
+if { $slews > 0 } {
+  report_check_types -max_slew -violators
+  lappend misses "slew at $slews pins"
 }
 if { [llength $misses] > 0 } {
   utl::error FLW 903 "eco: slack missed in [join $misses {, }]"

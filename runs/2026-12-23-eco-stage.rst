@@ -144,6 +144,26 @@ for each extraction, 30 s of repair and 7 s of detailed routing. The final repor
 and the GDS merge 15 s. Sign-off's slack check took 717 s (``so_eco``). On ``eco_main`` the whole ``make eco`` from the floorplan
 took 7 min 22 s at six threads, the eco script 159 s of it.
 
+Slew on extracted wires
+-----------------------
+
+On the merged floorplan, grid and RTL (``layout_eco1``, commit ``174c7ca``), sign-off's slack
+check passed 96 of 96 items (setup +56.5 ps, hold +10.1 ps) and electrical failed 4 of 25, on
+seven pins over the slow library's 320 ps slew in every mode::
+
+  fail slew/func/SS: 7 pins over; worst rebuffer31797/A 0.3692 ns (at most 0.32),
+    u_pbuf.u_bank[2].u_low._1095_/B2 0.3662 ns (at most 0.32)
+
+The eco repaired timing only, and its extraction leaves out the resistance of each cut, which
+sign-off's adds. It now also runs ``repair_design`` with a slew margin of 15% and a load margin
+of 10%, before the repairs of setup and hold and again after the hold buffers, and stops on any
+slew violation left on its final extraction. The first try of that (``layout_eco2``) still
+stopped, with 12 pins over on the final extraction (``u_sched._14204_/Y`` at 339 ps among them):
+every placed cell had been locked before the repairs, so ``repair_design`` could add buffers but
+resize no driver. The cells are now locked only around legalization, and only those whose place
+and size the repairs left alone. ``layout_eco3`` then found 10 violations, resized 7 cells and
+added 6 buffers, and ended with no slew violation.
+
 Open items
 ----------
 

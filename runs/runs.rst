@@ -293,6 +293,76 @@ Runs
      - 0
      - 55%
      - `2026-12-23-eco-stage`_
+   * - d52
+     - QUEUES 12, placement density 0.52
+     - final database and GDS
+     - +34.1 at global route, +57.3 final
+     - 0
+     - n/a
+     - 574
+     - 0
+     - 55%
+     - `2026-12-23-margins`_
+   * - d45
+     - placement density 0.45
+     - final database and GDS
+     - -29.9 at global route, +33.8 final
+     - n/a
+     - n/a
+     - 997
+     - n/a
+     - 55%
+     - `2026-12-23-margins`_
+   * - d52pad1
+     - density 0.52, one site of padding in global placement
+     - final database and GDS
+     - +7.9 at global route, +24.3 final
+     - 0
+     - n/a
+     - 696
+     - n/a
+     - 55%
+     - `2026-12-23-margins`_
+   * - d62pad1
+     - density 0.62, one site of padding
+     - final database and GDS
+     - +19.1 at global route, +28.9 final
+     - 0
+     - n/a
+     - 500
+     - n/a
+     - 55%
+     - `2026-12-23-margins`_
+   * - top6
+     - density 0.52, M8 and M9 straps on a 6 um pitch (fc5b22e)
+     - final database and GDS
+     - +14.7 at global route, +23.5 final
+     - 0
+     - n/a
+     - 571
+     - 0
+     - 55%
+     - `2026-12-23-margins`_
+   * - layout_eco1
+     - the F1 and F3 RTL of 174c7ca, then the eco stage
+     - eco, final database and GDS
+     - +53.07 (+56.5 at sign-off)
+     - 0
+     - +10.25 (+10.1 at sign-off)
+     - 509
+     - 0
+     - 56%
+     - `2026-12-23-eco-stage`_
+   * - layout_eco3
+     - slew repair in the eco (this commit's flow)
+     - eco, final database and GDS
+     - +53.01
+     - 0
+     - +10.13
+     - 509
+     - 0
+     - 56%
+     - `2026-12-23-eco-stage`_
 
 The clock-tree runs (``layout_cts*``) were timed again on their global-route databases with the
 constraints as they stood at 07:02, after the change to the reset input delay, so that they
@@ -315,6 +385,9 @@ Records
 .. _2026-12-22-first-route: 2026-12-22-first-route.rst
 .. _2026-12-23-eco-stage: 2026-12-23-eco-stage.rst
 .. _2026-12-23-views: 2026-12-23-views.rst
+.. _2026-12-23-margins: 2026-12-23-margins.rst
+.. _2026-12-23-scheduler-findings: 2026-12-23-scheduler-findings.rst
+.. _2026-12-23-mutants: 2026-12-23-mutants.rst
 
 * `2026-12-22-scan-enable-paths`_: the die size from the first real netlist, and the scan enable paths.
 * `2026-12-22-grid-study`_: static drop and routing cost of the power grid.
@@ -328,3 +401,6 @@ Records
 * `2026-12-22-spill-copy`_: the spill copy change that meets the workload goals.
 * `2026-12-23-eco-stage`_: the eco stage on extracted wires, and its slack against sign-off's.
 * `2026-12-23-views`_: the hand-off views of the final database and how they compare with it.
+* `2026-12-23-margins`_: the VSS drop at the south-east corner and the global-route overflow.
+* `2026-12-23-scheduler-findings`_: review findings F1 and F3 fixed in the scheduler and frame table.
+* `2026-12-23-mutants`_: tests for the surviving mutants, and the reasons of those left.

@@ -184,3 +184,57 @@ seconds.
 
 A clean clone of the same commit passed the continuous-integration command (``.ci/run``, empty
 home folder) in 11 minutes 12 seconds.
+
+Whole run ``so_final``
+======================
+
+Run ``so_final`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``7bc7e7b``
+placed beside the lock folder, with an empty home folder. It rebuilt synthesis, the flow to the
+routed database, the eco stage and the hand-off views, ran every own check, then the whole
+sign-off command in all four modes at every corner, and restated the drop at 1.25 times the
+workload's power. The sign-off command took 74 minutes, most of it in the timing audits of
+the clocks, SDC and exceptions. Its final DEF and the views equal those of the same commit
+built in ``/work``'s own build folder (``layout_eco3``), byte for byte. ``runs/signoff.csv``
+holds the 20 figures that ``--record`` wrote, and ``runs/signoff_excerpt.rst`` the check lines,
+the verdict and the three worst setup and hold paths of each mode, written by
+``scripts/signoff_excerpt.py`` from the run's report::
+
+  PASS  lock, rebuilt, size, placement, structure, design, bench, coverage, equiv, crossings,
+        grid, lvs, parasitics, electrical, gatesim, slack, corners, macros, drc, rtl, mutants,
+        power, ir, routing, exceptions, constrained, clocks, sdc, goals
+  N/A   frozen, antenna, levels, faults, record
+  SIGNOFF PASS dakara_sq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+A first attempt with ``SIGNOFF_FLAGS="--record --release"`` stopped before any check with
+``SIGNOFF ERROR``, because a release run compares its figures with the record, which must be
+written in a run of its own.
+
+=====================================  ====================================================
+figure                                 ``so_final``
+=====================================  ====================================================
+setup, every mode at SS                +56.4 ps (``func``, ``func_sw_off``, ``mbist``),
+                                       +750.1 ps (``scan_shift``)
+hold, every mode                       +10.1 ps at FF, +17.2 ps at TT, +27.7 ps at SS
+IR drop at the workload (2.4%)         VDD 1.67%, VDD_SW 0.77%, VSS 1.84%
+IR drop at 1.25 times (3%)             VDD 2.09%, VDD_SW 0.96%, VSS 2.29% (``make check-ir``)
+power at the workload, TT              126.1 mW, 86.4 mW of it in the macros
+clock port registers                   29.8 ps from the mean at SS (limit 46.9 ps)
+clock slew at TT                       28.2 ps (limit 60 ps)
+mutants                                28 of 30, 15 of 20 in control logic
+coverage                               98.9% of lines, 97.5% of branches
+workload                               34.12 / 34.12 / 17.06 / 17.02 GB/s, latency 7 cycles
+cells                                  90,524 in synthesis, 117,829 placed, 55.7% of the core
+die                                    356.40 x 178.20 um, 63,510.5 um2
+DRC, LVS                               clean (258 rules, 130 of 648 windows), clean
+=====================================  ====================================================
+
+The own checks of the same make run passed: VDD_SW off with no unknown at an always-on register
+or block output on the RTL, the synthesized, placed and final netlists; March C- on all 13
+macros on the RTL, the synthesized and the final netlist; scan shift through all 16 chains of
+the final netlist (25,108 flops); SLVT 6.4% of 117,829 cells; the clock report with insertion
+317.0 to 406.2 ps at SS and 170.4 to 225.4 ps at FF and no port register beyond 46.9 ps; and the
+IR restatement. Each bad input failed as it must.
+
+The eco stage's own figures on the same layout were setup +53.0 ps at SS and hold +10.1 ps at
+FF, against sign-off's +56.4 and +10.1 ps. A clean clone of ``7bc7e7b`` passed the
+continuous-integration command in 11 minutes 2 seconds.

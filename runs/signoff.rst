@@ -193,8 +193,8 @@ placed beside the lock folder, with an empty home folder. It rebuilt synthesis, 
 routed database, the eco stage and the hand-off views, ran every own check, then the whole
 sign-off command in all four modes at every corner, and restated the drop at 1.25 times the
 workload's power. The sign-off command took 74 minutes, most of it in the timing audits of
-the clocks, SDC and exceptions. Its final DEF and the views equal those of the same commit
-built in ``/work``'s own build folder (``layout_eco3``), byte for byte. ``runs/signoff.csv``
+the clocks, SDC and exceptions. Its final DEF and views equal those of ``layout_eco3``, built
+from the same sources in the development build, byte for byte. ``runs/signoff.csv``
 holds the 20 figures that ``--record`` wrote, and ``runs/signoff_excerpt.rst`` the check lines,
 the verdict and the three worst setup and hold paths of each mode, written by
 ``scripts/signoff_excerpt.py`` from the run's report::

@@ -11,60 +11,101 @@ in two register stages. The block is `dakara_sq`, built flat in ASAP7 at
 
 ![routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of run `layout_route5`: the four
-page-buffer banks along the north edge, the switched region with its staging
-and reorder buffers against the south edge, the clamp band above it, and the
-map and pool macros in the south-east corner. `doc/layout.png` shows the same
-floorplan at global placement.
+The picture shows the routed design of run `layout_eco3` (commit `7bc7e7b`,
+the eco stage's final database): the four page-buffer banks along the north
+edge, the switched region with its staging and reorder buffers against the
+south edge, the clamp band above it, and the map and pool macros in the
+south-east corner. `doc/layout.png` shows the same floorplan at global
+placement.
 
-**Status:** not signed off. `make signoff` on a clean clone of commit
-`2d85a88` (run `so_clean`) rebuilt every result from the sources to GDS, ran
-the own checks and the whole sign-off command in all four modes: 26 checks
-passed and slack failed (`SIGNOFF FAIL`), on setup in `mbist` through the
-reset bypass and on one port hold path at the fast corner. The layout flow was
-changed after that run (commit `37b390f`), and on its layout slack (96 of 96
-items) and electrical pass (run `fix3`), and so do DRC, LVS, IR, equivalence, routing, placement, grid, crossings, structure and macros (run `fix3b`). A whole run on it
-has not been made. `runs/signoff.rst` records the runs. The synthesis,
-layout, simulation and equivalence tools, their versions and the step each
-runs are in `tools/README.rst`.
+**Status: signed off, release 1.0.** `make signoff SIGNOFF_FLAGS=--record` on
+a clean clone of commit `7bc7e7b` beside the lock folder (run `so_final`)
+rebuilt every result from the sources to GDS and the hand-off views, passed
+every own check, and ended in `SIGNOFF PASS` at `dakara_sq` in all four modes
+(`func`, `func_sw_off`, `scan_shift`, `mbist`) at every corner: 29 checks
+passed, and frozen, antenna, levels, faults and record had nothing to judge.
+`runs/signoff.rst` records the run, `runs/signoff_excerpt.rst` its check lines
+and worst paths, and `runs/signoff.csv` its figures. The figures below come
+from `so_final` unless a run is named. The synthesis, layout, simulation and
+equivalence tools, their versions and the step each runs are in
+`tools/README.rst`.
 
 **RTL freeze** is declared at commit `d6bcfa9`. From then on an RTL change
-needs a reason from a report, a review or a failing test. Two changes came
-after it, each with its report: the reset synchronizer (`e84371e`, the
-sign-off crossing check, `runs/2026-12-22-reset-synchronizer.rst`) and the
-spill copy (`6645fdb`, the workload goals of the sign-off run, see the design
-review's changes since the review).
+needs a reason from a report, a review or a failing test. Four changes came
+after it, each with its reason: the reset synchronizer (`e84371e`, the
+sign-off crossing check, `runs/2026-12-22-reset-synchronizer.rst`), the spill
+copy (`6645fdb`, the workload goals), and the near-spill count and refill
+reserve (`0fb692d` and `53db6cb`, review findings F3 and F1,
+`runs/2026-12-23-scheduler-findings.rst`).
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ingress, egress at full stream | 34.1 GB/s | 34.12 GB/s (one queue) | bench `+test=stream`, `so_clean` |
-| ingress, egress with spill and refill | 34.1 GB/s | 34.12 / 34.12 GB/s | bench `+test=workload`, `so_clean` |
-| spill, refill | 15 GB/s each | 17.06 / 17.02 GB/s | bench `+test=workload`, `so_clean` |
-| egress with refills missing the map | no goal | 30.00 GB/s | bench `+test=workload_miss`, `so_clean` |
-| dequeue latency | at most 8 cycles | 7 cycles | bench `+test=latency`, `so_clean` |
-| pass-through latency | exactly 2 cycles | 2 cycles | bench `+test=latency` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 14 of 20 | sign-off mutants, `so_clean` |
-| coverage | 90% of lines and branches | passed | sign-off coverage, `so_clean` |
-| size | 50,000 cells planned | 90,523 cells at QUEUES 12 (plan corrected) | `make synth` at `2d85a88` |
-| SLVT share | at most 32% of cells | 4.4% of 116,656 cells in the final netlist | `make check-vt` in `so_clean` |
-| outline | 2:1 at 52% | 353.16 x 176.58 um, 55% routed | `layout_route5` |
-| setup at SS, 938 ps | slack >= 0 | +51.7 ps over all modes (`fix3`); `so_clean` had +35.3 ps in `func` and -137.3 ps in `mbist` | `fix3` at `37b390f`, `so_clean` |
-| hold | slack >= 0 | +2.8 ps over all modes and corners (`fix3`); `so_clean` had -0.44 ps on one port path | `fix3` at `37b390f`, `so_clean` |
-| clock tree | port registers within 46.9 ps of the mean, clock slew 60 ps at TT | 0 beyond (worst 32.8 ps at SS), slew 45.6 ps; insertion 221.0 to 315.7 ps at SS, 139.3 to 193.8 ps at FF | sign-off clocks and `make check-clock` in `so_clean` |
-| detailed-route violations | none | 0 | `layout_route5` |
-| static IR drop | 2.4% of 0.7 V at the workload's power | VDD 1.86%, VDD_SW 0.90%, VSS 2.36% | `so_clean` |
-| IR drop at 1.25 times the power | 3% | VDD 2.32%, VDD_SW 1.13%, VSS 2.95% | `make check-ir` on `so_clean` |
-| DRC, LVS | clean | DRC clean (258 rules), LVS clean | `so_clean` |
+| ingress, egress at full stream | 34.1 GB/s | 34.12 GB/s (one queue) | bench `+test=stream`, `so_final` |
+| ingress, egress with spill and refill | 34.1 GB/s | 34.12 / 34.12 GB/s | bench `+test=workload`, `so_final` |
+| spill, refill | 15 GB/s each | 17.06 / 17.02 GB/s | bench `+test=workload`, `so_final` |
+| egress with refills missing the map | no goal | 30.00 GB/s | bench `+test=workload_miss`, `so_final` |
+| dequeue latency | at most 8 cycles | 7 cycles | bench `+test=latency`, `so_final` |
+| pass-through latency | exactly 2 cycles | 2 cycles | bench `+test=latency`, `so_final` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 15 of 20 | sign-off mutants, `so_final` |
+| coverage | 90% of lines and branches | 98.9% of lines, 97.5% of branches | sign-off coverage, `so_final` |
+| size | 50,000 cells planned | 90,524 cells at QUEUES 12 (plan corrected) | sign-off size, `so_final` |
+| SLVT share | at most 32% of cells | 6.4% of 117,829 cells in the final netlist | `make check-vt` in `so_final` |
+| outline | 2:1 at 52%, die at most 63,520 um2 | 356.40 x 178.20 um (63,510.5 um2), frozen; 55.7% routed | `so_final` |
+| setup at SS, 938 ps | slack >= 0 | +56.4 ps in `func`, `func_sw_off` and `mbist`, +750.1 ps in `scan_shift` | `so_final` |
+| hold | slack >= 0 | +10.1 ps at FF in every mode | `so_final` |
+| clock tree | port registers within 46.9 ps of the mean, clock slew 60 ps at TT | 29.8 ps at SS, slew 28.2 ps; insertion 317.0 to 406.2 ps at SS, 170.4 to 225.4 ps at FF | sign-off clocks and `make check-clock` in `so_final` |
+| detailed-route violations | none | 0 | `so_final` |
+| global-route overflow | none, or near it | 509 tracks, every edge with free tracks (open) | `layout_eco3` |
+| static IR drop | 2.4% of 0.7 V at the workload's power | VDD 1.67%, VDD_SW 0.77%, VSS 1.84% | `so_final` |
+| IR drop at 1.25 times the power | 3% | VDD 2.09%, VDD_SW 0.96%, VSS 2.29% | `make check-ir` in `so_final` |
+| power at the workload | estimate | 126.1 mW at TT, 86.4 mW of it in the macros | sign-off power, `so_final` |
+| DRC, LVS | clean | DRC clean (258 rules), LVS clean | `so_final` |
 
-`so_clean` is `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
-`2d85a88`: synthesis, the flow to GDS, the own checks and the whole sign-off
-command in all four modes. It is recorded in `runs/signoff.rst`, and its
-figures in `runs/signoff.csv`. The layout runs are recorded in `runs/`. The
-SRAM macros have typical-only timing views, so every timing figure that rests
-on them is an estimate. The design is built at one level, so there is no flat
-timing across a hierarchy to report.
+## Exit criteria
+
+| criterion | result | run |
+|---|---|---|
+| sign-off in all four modes | `SIGNOFF PASS`, 29 checks, slack 96 of 96 items, electrical 25 of 25 | `so_final` at `7bc7e7b` |
+| VDD_SW-off four-state simulation | no unknown at an always-on register or block output, on the RTL and on the synthesized, placed and final netlists | `make check-sw-off*` in `so_final` at `7bc7e7b` |
+| MBIST on the final netlist in simulation | March C- passes on all 13 macros | `make check-mbist-final` in `so_final` at `7bc7e7b` |
+| IR drop on all three rails | VDD 1.67%, VDD_SW 0.77%, VSS 1.84% against 2.4%; 2.09%, 0.96%, 2.29% against 3% at 1.25 times | `so_final` at `7bc7e7b` |
+
+## Release 1.0
+
+Release 1.0 is commit `7bc7e7b`, the sources of `so_final`, with its records
+in the commits that follow it. The hand-off views are built by `make views`
+and described in `doc/integration.rst`. `signoff run signoff/dakara_sq.toml
+--release` on the same clone is recorded in `runs/signoff.rst`.
+
+Closed in this release:
+
+* the frozen outline, with the die, pins and bump sites fixed in the floorplan;
+* the eco stage on the routed database (`make eco`), which repairs setup, hold
+  and slew on extracted wires in every mode at both corners, with the hold
+  margin of the earlier stages back at 5 ps (`runs/2026-12-23-eco-stage.rst`);
+* the VSS drop at the south-east corner, from 2.34% to 1.84%
+  (`runs/2026-12-23-margins.rst`);
+* review findings F1, F2, F3 and F5 (`doc/design_review.rst`);
+* tests for three surviving mutants (`runs/2026-12-23-mutants.rst`);
+* the hand-off views and the integration notes.
+
+Open:
+
+* global-route overflow of 509 tracks in the corridor between the clamp band
+  and the bank row; detailed routing ends clean, and the cause lies in the
+  floorplan (`runs/2026-12-23-margins.rst`);
+* the bench's churn run fails at 20 queues (`make bench-q20`), before and
+  after the F1 change, because it keeps the backlogs of earlier queues with
+  DRAM off (F1 in `doc/design_review.rst`);
+* seven surviving mutants, each with its reason in
+  `runs/2026-12-23-mutants.rst`, of which five rest on an argument, not a
+  proof;
+* review findings F4 and F8, judged not to need a change;
+* the SRAM macros have typical-only timing and no power of their own beyond
+  Liberty, so every timing, power and drop figure that rests on them is an
+  estimate.
 
 ## Layout of the repository
 

@@ -133,6 +133,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts at
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, synthesis, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout and the floorplan check |
 | `make bench` | every bench run in Verilator and in the simulator |
+| `make bench-q20` | the bench's spill, churn and random runs at 20 queues, outside sign-off (churn fails, see Open) |
 | `make model` | the protocol models (needs rumur; outside CI) |
 | `make final` | the flow from synthesis to the routed database and GDS |
 | `make eco` | the eco stage on the routed database: extraction, setup and hold repair in every mode at both corners, incremental routing, and the final database, DEF, SPEF and GDS of flow variant `eco` |

@@ -293,9 +293,11 @@ Findings in the RTL
      - medium
      - Measure the power from the workload run's activity and judge the
        grid at that power.
-     - open
-     - grid study (``runs/2026-12-22-grid-study.rst``), sign-off IR drop
-       not yet run
+     - closed. The workload run's activity gives 126.1 mW at TT, and the
+       sign-off drop at that power is VDD 1.67%, VDD_SW 0.77% and VSS 1.84%
+       (12.8 mV), against 2.4%. At 1.25 times (157.6 mW) VSS is 2.29%
+       against 3%.
+     - sign-off ir and power in ``so_final``, ``make check-ir``
    * - F6
      - The specification gave 1, 2, 3 and 4 as queues with equal bank
        hashes. By h(q) = q[1:0] XOR q[3:2] XOR {0, q[4]}, the queues of

@@ -9,14 +9,14 @@ in self-refresh. This page gives what the chip needs to place, supply, clock,
 time and test the block. What is seen at the ports is specified in
 *Dakara-SQ interface*, and the design in *Dakara-SQ specification*.
 
-Figures name the run that made them. ``so_clean`` is the last whole
-sign-off run, recorded in ``runs/signoff.rst``.
+Figures name the run that made them. ``so_final`` is the whole sign-off run
+of release 1.0 (commit ``7bc7e7b``), recorded in ``runs/signoff.rst``.
 
 Outline
 -------
 
 The block is a 2:1 rectangle with its long side east-west, 356.40 x 178.20 um
-(63,510.5 um2 in ``so_clean``, against a goal of at most 63,520 um2 in
+(63,510.5 um2 in ``so_final``, against a goal of at most 63,520 um2 in
 ``signoff/dakara_sq.limits.toml``). The floorplan holds this outline fixed
 (``flow/config.mk``). The core lies 2.16 um inside each edge of the die.
 Coordinates on this page are in um from the die's lower-left corner.
@@ -149,9 +149,9 @@ Power and static drop
 
 Power is taken at the typical corner on the activity of the bench's workload
 run, which streams in, out, spill and refill at full rate together (see
-*Dakara-SQ specification*, Verification). In ``so_clean`` it was 125.5 mW,
-of which 109 mW on VDD and 16.1 mW on VDD_SW, and 1.25 times that is
-156.9 mW.
+*Dakara-SQ specification*, Verification). In ``so_final`` it was 126.1 mW,
+of which 110 mW on VDD and 16.2 mW on VDD_SW, and 1.25 times that is
+157.6 mW.
 
 The limit is 3% of 0.7 V (21 mV) on each rail at 1.25 times the workload's
 power, or 2.4% at the workload's power, since static drop is linear in
@@ -160,13 +160,13 @@ current.
 =======  ==================  ==================  =====================================================
 rail     at the workload     at 1.25 times       worst pin
 =======  ==================  ==================  =====================================================
-VDD      1.86%               2.32%               ``u_pbuf.u_bank[2].u_low.u_macro`` (173.2, 133.7)
-VDD_SW   0.90%               1.13%               ``u_spill_refill.u_reorder.u_macro`` (223.4, 25.6)
-VSS      2.36%               2.95%               ``u_pool.u_pages.u_macro`` (348.1, 22.9)
+VDD      1.67%               2.09%               ``remap19105`` (105.7, 170.4)
+VDD_SW   0.77%               0.96%               ``u_spill_refill.u_staging.u_macro`` (116.6, 25.6)
+VSS      1.84%               2.29%               ``hold24738`` (115.1, 162.0)
 =======  ==================  ==================  =====================================================
 
 The drops at the workload are those of the sign-off's ``ir`` check in
-``so_clean``, and those at 1.25 times are the same report restated by
+``so_final``, and those at 1.25 times are the same report restated by
 ``make check-ir``.
 
 The analysis takes every feed point as an ideal source, so these figures
@@ -175,8 +175,8 @@ macro pins, and nothing above the pads. The whole 3% was given to that grid.
 Static drops of the levels add, so the drop of the package, the bumps and
 any chip wiring above the pads comes on top of these figures at every pin
 of the block. A chip that holds 3% at the block's pins at 1.25 times the
-power thus has 0.68 points left above the pads on VDD, 1.87 on VDD_SW and
-0.05 on VSS (``so_clean``).
+power thus has 0.91 points left above the pads on VDD, 2.04 on VDD_SW and
+0.71 on VSS (``so_final``).
 
 Power sequencing
 ----------------
@@ -273,10 +273,10 @@ clock          pin               period                            clocks
 
 The block has its own clock tree from the ``clk`` pin, with its root in the
 corridor north of the switched region and a gate of its own for the region.
-In ``so_clean`` the insertion delay to the registers was 221.0 to 315.7 ps at
-SS and 139.3 to 193.8 ps at FF (``make check-clock``). Its mean at the port
-registers, from which the port budgets count, was 244.6 ps at SS, 188.1 ps at
-TT and 157.8 ps at FF, and no port register lay more than 32.8 ps from it
+In ``so_final`` the insertion delay to the registers was 317.0 to 406.2 ps at
+SS and 170.4 to 225.4 ps at FF (``make check-clock``). Its mean at the port
+registers, from which the port budgets count, was 336.9 ps at SS, 239.8 ps at
+TT and 185.3 ps at FF, and no port register lay more than 29.8 ps from it
 (sign-off ``clocks`` check). Timing takes 28 ps of setup and 8 ps of hold
 uncertainty on every clock, and a BUFx4_ASAP7_75t_R driving every input pin,
 ``clk`` included.
@@ -405,7 +405,7 @@ Scan
 ~~~~
 
 Every register but those of the TAP and the reset synchronizer is a scan
-flop, 25,108 in all in ``so_clean``. Scan shifts on the ``clk`` pin with
+flop, 25,108 in all in ``so_final``. Scan shifts on the ``clk`` pin with
 ``test_mode`` and ``scan_en`` at 1. ``scan_in[i]`` and
 ``scan_out[i]`` are the ends of chain i.
 
@@ -417,7 +417,7 @@ chains    supply  flops per chain       ends
                                         clamp
 ========  ======  ====================  ==========================================
 
-The chain lengths are those of ``so_clean``. Chains are stitched by placement
+The chain lengths are those of ``so_final``. Chains are stitched by placement
 after the first global placement, so their order can change with each layout,
 and patterns must be generated on the delivered netlist. ``test_mode``
 bypasses the reset synchronizer and opens every clamp, so VDD_SW must be on,
@@ -465,7 +465,7 @@ Done is set about 2,567 ``clk`` edges after the run bit is first sampled
 bench's ``mbist`` run first read done 3,177 ``clk`` cycles after it had
 shifted in the run bit, polling included. The same run checks both status
 values, and March C- passed on the final netlist in simulation in
-``so_clean``.
+``so_final``.
 
 Estimates and unchecked items
 -----------------------------
@@ -476,22 +476,23 @@ macro paths inside the Liberty models included, is an estimate.
 
 The macros' power is not characterized. Sign-off takes it from fixed estimates
 (``[power.macro_mw]`` in ``signoff/dakara_sq.limits.toml``), and it made up
-86.3 mW of the workload's power in ``so_clean``. The power and the drop
+86.4 mW of the workload's power in ``so_final``. The power and the drop
 figures above are estimates to that extent.
 
 The kit's extraction rules hold one model, so the slow and fast parasitics
-are the same extraction (221 pF of wire capacitance at every corner in
-``so_clean``). The spread of wire resistance and capacitance between corners
+are the same extraction (234 pF of wire capacitance at every corner in
+``so_final``). The spread of wire resistance and capacitance between corners
 is not covered.
 
 The drop analysis is static. Dynamic drop, electromigration, and the
 in-rush and ramp of VDD_SW were not analysed.
 
 Scan was checked by a shift simulation alone, 256 bits through each chain
-on the final netlist in ``so_clean``. No test patterns were generated and no
+on the final netlist in ``so_final``. No test patterns were generated and no
 fault coverage was measured.
 
-``so_clean`` failed on slack, at one port hold path at FF and on setup in
-``mbist``. The layout flow was changed after it, and slack and the
-electrical checks then passed on the new layout (run ``fix3``), but no whole
-sign-off run has been made on it (see ``README.md``).
+The block is signed off: ``so_final`` ended in ``SIGNOFF PASS`` in all four
+modes at every corner, with setup slack of +56.4 ps at SS and hold slack of
++10.1 ps at FF. The views were compared with the flat design on the layout of
+an earlier run (``runs/2026-12-23-views.rst``), and the Liberty models and
+LEF of this release equal the ones that ``so_final`` rebuilt.

@@ -164,6 +164,19 @@ resize no driver. The cells are now locked only around legalization, and only th
 and size the repairs left alone. ``layout_eco3`` then found 10 violations, resized 7 cells and
 added 6 buffers, and ended with no slew violation.
 
+The whole run ``so_final`` signed that layout off. Flow and sign-off, for the same layout:
+
+=================================  ===============  ===============
+figure (ps)                        eco, extracted   ``so_final``
+=================================  ===============  ===============
+setup, ``func`` at SS              +53.0            +56.4
+setup, ``scan_shift`` at SS        +749.0           +750.1
+hold, every mode at FF             +10.1            +10.1
+hold, every mode at SS             +29.3            +27.7
+=================================  ===============  ===============
+
+Electrical passed 25 of 25 items, with no slew miss left.
+
 Open items
 ----------
 

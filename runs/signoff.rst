@@ -238,3 +238,23 @@ IR restatement. Each bad input failed as it must.
 The eco stage's own figures on the same layout were setup +53.0 ps at SS and hold +10.1 ps at
 FF, against sign-off's +56.4 and +10.1 ps. A clean clone of ``7bc7e7b`` passed the
 continuous-integration command in 11 minutes 2 seconds.
+
+Release run ``so_release``
+==========================
+
+Run ``so_release`` is ``signoff run signoff/dakara_sq.toml --release`` in the clone of
+``so_final``, after ``runs/signoff.csv`` had been committed (commit ``14a8e06``). It ran while a
+continuous-integration test shared the machine. Every check that had passed in ``so_final``
+passed again with the same figures, but the timing audit of ``func`` at SS did not end within
+its time-out, so four checks could not run and the record missed their figures::
+
+  ERROR sdc, exceptions, clocks, constrained
+          error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+  FAIL  record       17 of 18 items passed
+          fail measured: 4 recorded figures were not measured: excepted_endpoints, exceptions,
+          max_delays_ns, timed_endpoints
+  SIGNOFF FAIL dakara_sq (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions, record
+
+The same audit ended inside the hour in ``so_final``, close to it. ``signoff/dakara_sq.toml``
+now sets ``patience = 5``. No release run has been made with that setting, so the release bars
+have not been passed.

@@ -1,5 +1,8 @@
 include = "signoff/dakara_sq.limits.toml"
 design = "design.json"
+# The timing audit of func at SS took close to its hour in so_final and ran past it in so_release,
+# on a machine shared with another build, so the time-outs are five times the base in place of three.
+patience = 5
 
 [files]
 synth = "build/synth/dakara_sq.v"

@@ -18,7 +18,7 @@ south edge, the clamp band above it, and the map and pool macros in the
 south-east corner. `doc/layout.png` shows the same floorplan at global
 placement.
 
-**Status: signed off, release 1.0.** `make signoff SIGNOFF_FLAGS=--record` on
+**Status: signed off; the release run is not yet passed.** `make signoff SIGNOFF_FLAGS=--record` on
 a clean clone of commit `7bc7e7b` beside the lock folder (run `so_final`)
 rebuilt every result from the sources to GDS and the hand-off views, passed
 every own check, and ended in `SIGNOFF PASS` at `dakara_sq` in all four modes
@@ -76,8 +76,14 @@ reserve (`0fb692d` and `53db6cb`, review findings F3 and F1,
 
 Release 1.0 is commit `7bc7e7b`, the sources of `so_final`, with its records
 in the commits that follow it. The hand-off views are built by `make views`
-and described in `doc/integration.rst`. `signoff run signoff/dakara_sq.toml
---release` on the same clone is recorded in `runs/signoff.rst`.
+and described in `doc/integration.rst`. The release run (`signoff run
+signoff/dakara_sq.toml --release` in the clone of `so_final`, run
+`so_release`) did not pass: every check that ran passed with the figures of
+`so_final`, but the timing audit of `func` at SS ran past its 60-minute
+time-out on a machine shared with another build, so clocks, sdc, constrained
+and exceptions could not run and record missed their four figures. The
+time-outs are now five times the base (`patience = 5`), and the release run
+must be made again with that setting (`runs/signoff.rst`).
 
 Closed in this release:
 
@@ -93,6 +99,7 @@ Closed in this release:
 
 Open:
 
+* the release run, as above;
 * global-route overflow of 509 tracks in the corridor between the clamp band
   and the bank row; detailed routing ends clean, and the cause lies in the
   floorplan (`runs/2026-12-23-margins.rst`);

@@ -1,5 +1,5 @@
-# A few port paths of each interface, timed on the flat routed design (SIDE flat) or on the Liberty
-# model instanced in a wrapper (SIDE model), from zero port delays on the register clocks.
+# Every data port's paths, timed on the flat routed design (SIDE flat) or on the Liberty model instanced
+# in a wrapper (SIDE model), from zero port delays on the register clocks.
 set side $::env(SIDE)
 set corner $::env(CORNER)
 set views $::env(VIEWS_DIR)
@@ -59,20 +59,18 @@ set core_outputs [lmap port [all_outputs] { expr { [get_name $port] == "jtag_tdo
 set_input_delay 0 -clock clk $core_inputs
 set_output_delay 0 -clock clk $core_outputs
 
+# worst setup (max) and hold (min) slack through every data port, in ps
 set report_file $views/compare/${side}_$corner.rpt
 set stream [open $report_file w]
-foreach port { in_valid in_data[0] in_data[255] in_ready out_qready[0] out_ready out_valid out_data[0]
-  axi_rdata[0] axi_bvalid axi_awready axi_awaddr[0] axi_wdata[255] pt_in[0] pt_in[511] pt_out[0] pt_out[511]
-  pwr_req pwr_ack jtag_tdi jtag_tms jtag_tdo } {
-  set object [get_ports $port]
-  foreach delay { max min } {
-    if { [get_property $object direction] == "input" } {
-      set path [lindex [find_timing_paths -from $object -path_delay $delay -group_path_count 1] 0]
-    } else {
-      set path [lindex [find_timing_paths -to $object -path_delay $delay -group_path_count 1] 0]
-    }
-    set slack [expr { $path == "" ? "none" : [format %.1f [get_property $path slack]] }]
-    puts $stream [format "%-14s %-3s %8s" $port $delay $slack]
+foreach object [concat [all_inputs] [all_outputs]] {
+  set name [get_name $object]
+  if { $name in { clk jtag_tck } } {
+    continue
   }
+  set slacks [lmap delay { max min } {
+    set slack [get_property $object slack_$delay]
+    expr { abs($slack) > 1e20 ? "none" : [format %.1f $slack] }
+  }]
+  puts $stream [format "%-16s %10s %10s" $name {*}$slacks]
 }
 close $stream

@@ -10,7 +10,10 @@ time and test the block. What is seen at the ports is specified in
 *Dakara-SQ interface*, and the design in *Dakara-SQ specification*.
 
 Figures name the run that made them. ``so_final`` is the whole sign-off run
-of release 1.0 (commit ``7bc7e7b``), recorded in ``runs/signoff.rst``.
+of release 1.0's sources (commit ``7bc7e7b``, with ``--record``), and
+``so_rel`` its release run (commit ``3d5e6b3``, the same sources, with
+``--release``), which gave the same figures; both are recorded in
+``runs/signoff.rst``.
 
 Outline
 -------
@@ -386,6 +389,26 @@ therefore about as long as the insertion delay, and its setup requirement
 short, and the chip times the models from its own clock arrival at the
 ``clk`` pin.
 
+Which figures to budget against. The block is signed off against the budgets
+of the table as its own constraints apply them, one corner a session: at
+each corner the budgets count from the register nearest that corner's mean
+arrival. Those are the figures the chip budgets against, and the chip's own
+timing of the block uses the Liberty models, which carry the arcs from the
+``clk`` pin and agreed with the flat design within 1.2 ps on every port but
+``rst_n`` and ``test_mode`` at SS and FF (``runs/2026-12-23-views.rst``, on the
+released database). The SDC copies in ``build/views/sdc/`` fix one reference
+register chosen in a session with both corners loaded. Timed one corner a
+session, their port slacks differed from the constraints' by up to 23.6 ps
+at SS and 9.4 ps at FF, mostly lower (egress outputs, setup at SS: 65.3
+against 88.9 ps) and at most 9.1 ps higher (test outputs, hold at SS). They
+serve a tool that re-times the block's netlist with both corners loaded,
+where they reproduce the original constraints exactly; they are not the
+budget. ``rst_n`` is budgeted as a maximum delay of one ``clk`` period from
+the pin, regardless of clock latency, which the models cannot express: their
+``rst_n`` arc shows about the insertion delay more slack than the block has
+(413.7 against 170.1 ps at SS), so the chip must not take ``rst_n``'s timing
+from them.
+
 ``rst_n`` is not timed as a synchronous input while ``test_mode`` is 0. Its
 wire to the reset synchronizer is held to one ``clk`` period. With
 ``test_mode`` at 1 it bypasses the synchronizer and reaches the registers'
@@ -491,8 +514,9 @@ Scan was checked by a shift simulation alone, 256 bits through each chain
 on the final netlist in ``so_final``. No test patterns were generated and no
 fault coverage was measured.
 
-The block is signed off: ``so_final`` ended in ``SIGNOFF PASS`` in all four
-modes at every corner, with setup slack of +56.4 ps at SS and hold slack of
-+10.1 ps at FF. The views were compared with the flat design on the layout of
-an earlier run (``runs/2026-12-23-views.rst``), and the Liberty models and
-LEF of this release equal the ones that ``so_final`` rebuilt.
+The block is signed off: ``so_final`` and the release run ``so_rel`` ended in
+``SIGNOFF PASS`` in all four modes at every corner, with setup slack of +56.4
+ps at SS and hold slack of +10.1 ps at FF. The views were compared with the
+flat design of the released database (``runs/2026-12-23-views.rst``), and the
+Liberty models, LEF and pin table of this release equal the ones that
+``so_rel`` rebuilt.

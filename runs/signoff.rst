@@ -258,3 +258,91 @@ its time-out, so four checks could not run and the record missed their figures::
 The same audit ended inside the hour in ``so_final``, close to it. ``signoff/dakara_sq.toml``
 now sets ``patience = 5``. No release run has been made with that setting, so the release bars
 have not been passed.
+
+Release run ``so_rel``
+======================
+
+Run ``so_rel`` is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit ``3d5e6b3``
+(the sources of ``so_final``, commit ``7bc7e7b``, with records and ``patience = 5``) placed beside
+the lock folder, with an empty home folder, on the 15-core machine with no other build running
+while the timing audits ran. It rebuilt synthesis, the flow to the routed database, the eco stage
+and the hand-off views, ran every own check, then the whole sign-off command with ``--release``,
+which compares its figures with ``runs/signoff.csv``, and restated the drop at 1.25 times the
+workload's power. It started at 08:44:36 and ended at 10:08:44: 84 minutes 8 seconds in all,
+about 19.7 minutes up to the sign-off command and 64.3 minutes in it. The four timing audits
+(``exceptions``, ``clocks``, ``constrained``, ``sdc``) ran side by side and ended 3,830 to 3,837 s
+into the sign-off command, inside the 100-minute time-out of ``patience = 5`` and past the 60
+minutes of ``patience = 3``. Each check's time from the start of the sign-off command, as it printed::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      5 of 5 items passed, 5 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 38 s
+  PASS  placement    4 of 4 items passed, 51 s
+  PASS  structure    6 of 6 items passed, 65 s
+  PASS  design       14 of 14 items passed, 82 s
+  PASS  bench        16 of 16 items passed, 83 s
+  PASS  coverage     3 of 3 items passed, 186 s
+  PASS  equiv        6 of 6 items passed, 200 s
+  PASS  crossings    9 of 9 items passed, 219 s
+  PASS  grid         9 of 9 items passed, 357 s
+  PASS  lvs          7 of 7 items passed, 491 s
+  PASS  power        3 of 3 items passed, 725 s
+  PASS  macros       23 of 23 items passed, 767 s
+  PASS  gatesim      24 of 24 items passed, 779 s
+  PASS  parasitics   3 of 3 items passed, 784 s
+  PASS  electrical   25 of 25 items passed, 786 s
+  PASS  slack        96 of 96 items passed, 798 s
+  PASS  corners      17 of 17 items passed, 800 s
+  PASS  drc          3 of 3 items passed, 968 s
+  PASS  rtl          6 of 6 items passed, 994 s
+  PASS  mutants      2 of 2 items passed, 1050 s
+  PASS  ir           3 of 3 items passed, 1095 s
+  PASS  routing      6 of 6 items passed, 1280 s
+  PASS  exceptions   3 of 3 items passed, 3830 s
+  PASS  clocks       32 of 32 items passed, 3833 s
+  PASS  constrained  33 of 33 items passed, 3834 s
+  PASS  sdc          43 of 43 items passed, 3837 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS dakara_sq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks of the same make run passed: VDD_SW off with no unknown at an always-on register
+or block output on the RTL, the synthesized, placed and final netlists; March C- on all 13 macros
+on the RTL, the synthesized and the final netlist; scan shift through all 16 chains of the final
+netlist; the SLVT share; the clock report; the IR restatement (VDD 2.09%, VDD_SW 0.96%, VSS
+2.29% against 3%). Each bad input failed as it must. ``scripts/signoff_excerpt.py`` run on this
+report gave the excerpt of ``so_final`` line for line, but for the ``record`` line, which
+``so_final`` (a ``--record`` run) had no figures to judge.
+
+=====================================  ===================================  ===================================
+figure                                 ``so_final``                         ``so_rel``
+=====================================  ===================================  ===================================
+verdict                                PASS, 29 passed                      PASS, 30 passed (record 22 of 22)
+setup, SS (``func``)                   +56.4 ps                             +56.4 ps
+setup, SS (``scan_shift``)             +750.1 ps                            +750.1 ps
+hold, FF, every mode                   +10.1 ps                             +10.1 ps
+IR drop at the workload                VDD 1.67%, VDD_SW 0.77%, VSS 1.84%   the same
+IR drop at 1.25 times                  2.09%, 0.96%, 2.29%                  the same
+power at the workload, TT              126.06 mW (86.36 mW macros)          the same
+mutants, default draw                  28 of 30, 15 of 20                   the same
+coverage                               98.9% lines, 97.5% branches          the same
+workload                               34.12 / 34.12 / 17.06 / 17.02 GB/s   the same
+cells                                  90,524 synthesis, 117,829 placed     the same
+wall time                              sign-off command 74 min              84 min in all, 64 min sign-off
+=====================================  ===================================  ===================================
+
+Sign-off runs
+=============
+
+==============  ==========  ===========================================  ======================================
+run             commit      command                                      verdict
+==============  ==========  ===========================================  ======================================
+``so_full2``    ``d6bcfa9`` ``signoff run`` on ``layout_route1``         no verdict recorded, fails listed
+``so_final``    ``7bc7e7b`` ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 29 passed
+``so_release``  ``14a8e06`` ``signoff run ... --release``                ``SIGNOFF FAIL``, audit time-out
+``so_rel``      ``3d5e6b3`` ``make signoff SIGNOFF_FLAGS=--release``     ``SIGNOFF PASS``, 30 passed
+==============  ==========  ===========================================  ======================================

@@ -18,17 +18,20 @@ south edge, the clamp band above it, and the map and pool macros in the
 south-east corner. `doc/layout.png` shows the same floorplan at global
 placement.
 
-**Status: signed off; the release run is not yet passed.** `make signoff SIGNOFF_FLAGS=--record` on
-a clean clone of commit `7bc7e7b` beside the lock folder (run `so_final`)
-rebuilt every result from the sources to GDS and the hand-off views, passed
-every own check, and ended in `SIGNOFF PASS` at `dakara_sq` in all four modes
-(`func`, `func_sw_off`, `scan_shift`, `mbist`) at every corner: 29 checks
-passed, and frozen, antenna, levels, faults and record had nothing to judge.
-`runs/signoff.rst` records the run, `runs/signoff_excerpt.rst` its check lines
-and worst paths, and `runs/signoff.csv` its figures. The figures below come
-from `so_final` unless a run is named. The synthesis, layout, simulation and
-equivalence tools, their versions and the step each runs are in
-`tools/README.rst`.
+**Status: release 1.0, signed off.** The release run `so_rel`, `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of commit `3d5e6b3` (tag `v1.0`)
+beside the lock folder with an empty home folder, rebuilt every result from the
+sources to GDS and the hand-off views, passed every own check, and ended in
+`SIGNOFF PASS` at `dakara_sq` in all four modes (`func`, `func_sw_off`,
+`scan_shift`, `mbist`) at every corner: 30 checks passed, the record among them
+(its figures equal those of `runs/signoff.csv`), and frozen, antenna, levels and
+faults had nothing to judge. It took 84 minutes. `runs/signoff.csv` comes from
+the record run `so_final` (`make signoff SIGNOFF_FLAGS=--record` on a clean
+clone of `7bc7e7b`, the same sources), `runs/signoff_excerpt.rst` holds its
+check lines and worst paths, and `runs/signoff.rst` records both runs. The
+figures below come from `so_final` and were repeated by `so_rel` unless a run is
+named. The synthesis, layout, simulation and equivalence tools, their versions
+and the step each runs are in `tools/README.rst`.
 
 **RTL freeze** is declared at commit `d6bcfa9`. From then on an RTL change
 needs a reason from a report, a review or a failing test. Four changes came
@@ -67,23 +70,21 @@ reserve (`0fb692d` and `53db6cb`, review findings F3 and F1,
 
 | criterion | result | run |
 |---|---|---|
-| sign-off in all four modes | `SIGNOFF PASS`, 29 checks, slack 96 of 96 items, electrical 25 of 25 | `so_final` at `7bc7e7b` |
+| sign-off in all four modes | `SIGNOFF PASS`, 29 checks, slack 96 of 96 items, electrical 25 of 25; release run `SIGNOFF PASS`, 30 checks | `so_final` at `7bc7e7b`, `so_rel` at `3d5e6b3` |
 | VDD_SW-off four-state simulation | no unknown at an always-on register or block output, on the RTL and on the synthesized, placed and final netlists | `make check-sw-off*` in `so_final` at `7bc7e7b` |
 | MBIST on the final netlist in simulation | March C- passes on all 13 macros | `make check-mbist-final` in `so_final` at `7bc7e7b` |
 | IR drop on all three rails | VDD 1.67%, VDD_SW 0.77%, VSS 1.84% against 2.4%; 2.09%, 0.96%, 2.29% against 3% at 1.25 times | `so_final` at `7bc7e7b` |
 
 ## Release 1.0
 
-Release 1.0 is commit `7bc7e7b`, the sources of `so_final`, with its records
-in the commits that follow it. The hand-off views are built by `make views`
-and described in `doc/integration.rst`. The release run (`signoff run
-signoff/dakara_sq.toml --release` in the clone of `so_final`, run
-`so_release`) did not pass: every check that ran passed with the figures of
-`so_final`, but the timing audit of `func` at SS ran past its 60-minute
-time-out on a machine shared with another build, so clocks, sdc, constrained
-and exceptions could not run and record missed their four figures. The
-time-outs are now five times the base (`patience = 5`), and the release run
-must be made again with that setting (`runs/signoff.rst`).
+Release 1.0 is commit `3d5e6b3`, tagged `v1.0`: the sources that `so_final`
+signed off (`7bc7e7b`) with their records and `patience = 5` in the sign-off
+configuration. Its release run `so_rel` passed as above; the earlier release
+run `so_release` had failed only because a timing audit ran past its time-out of
+`patience = 3` on a shared machine, and in `so_rel` the four timing audits ended
+3,830 to 3,837 s into the sign-off command on a quiet one. The hand-off views
+are built by `make views`, compared with the released database in
+`runs/2026-12-23-views.rst`, and described in `doc/integration.rst`.
 
 Closed in this release:
 
@@ -99,7 +100,12 @@ Closed in this release:
 
 Open:
 
-* the release run, as above;
+* other mutant draws than sign-off's default: on a clean build of `3d5e6b3`,
+  `signoff run signoff/dakara_sq.toml --only mutants --seed 11` caught 24 of 30
+  (80%, bar 85%) and 14 of 20 in control logic, and `--seed 23` 25 of 30
+  (83.3%) and 14 of 20, against 28 of 30 and 15 of 20 in the default draw; their
+  survivors are listed in `runs/2026-12-23-mutant-draws.rst`. No test was
+  changed in this release;
 * global-route overflow of 509 tracks in the corridor between the clamp band
   and the bank row; detailed routing ends clean, and the cause lies in the
   floorplan (`runs/2026-12-23-margins.rst`);
@@ -145,6 +151,8 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts at
 | `make final` | the flow from synthesis to the routed database and GDS |
 | `make eco` | the eco stage on the routed database: extraction, setup and hold repair in every mode at both corners, incremental routing, and the final database, DEF, SPEF and GDS of flow variant `eco` |
 | `make views` | the hand-off views of the final database in `build/views/` (GDS, netlists, SPEF, SDC, UPF, LEF, Liberty, pin table); LEF, Liberty and pin table are committed in `views/` |
+| `make views-paths` | every port's setup and hold slack from the Liberty models against the flat design at SS and FF, held to 1.5 ps (`rst_n`, `test_mode` excepted and reported) |
+| `make views-sdc-corners` | each mode timed one corner a session from its constraints and from its SDC copy, with the differences |
 | `make check-own` | the own checks (VDD_SW off, MBIST, scan shift, SLVT share, clock tree), each also on a bad input |
 | `make signoff` | every result from the sources to GDS, the own checks, the whole sign-off run and the IR drop restated at 1.25 times the workload's power (`make check-ir`), outside CI |
 

@@ -348,6 +348,12 @@ module sq_tb;
       end
       if (pwr_ack === 1'b1 && (axi_awvalid || axi_wvalid || axi_arvalid))
         fail("AXI request while the region is off");
+      // the region's AXI outputs pass its clamps into the port registers, which hold 0 while it is off
+      if (pwr_ack === 1'b1 && ({axi_awid, axi_awaddr, axi_awlen} !== '0 || {axi_wdata, axi_wstrb, axi_wlast} !== '0
+                               || {axi_arid, axi_araddr, axi_arlen} !== '0))
+        fail($sformatf("AXI outputs not at their clamp value while the region is off: awid %h awaddr %h awlen %h wstrb %h wlast %b arid %h araddr %h arlen %h, %0d wdata bits high",
+                       axi_awid, axi_awaddr, axi_awlen, axi_wstrb, axi_wlast, axi_arid, axi_araddr, axi_arlen,
+                       $countones(axi_wdata)));
       if (pwr_ack !== 1'b0 && pwr_ack !== 1'b1)
         fail("pwr_ack unknown");
     end
@@ -1183,7 +1189,58 @@ module sq_tb;
     check_registers("registers after power-on");
     if (segment_writes == 0)
       fail("power: no spill after power-on");
+    idle_power_cycles();
     $display("power: %0d power-downs, %0d power-ups", power_downs, power_ups);
+  endtask
+
+  // Rising edges from the request's change at the port to pwr_ack's, the request register's sampling edge
+  // a counted as the first: with the block idle, pwr_ack rises at a + 6 (7 edges) and falls at a + 18
+  // (19 edges).
+  task automatic timed_request(logic value, int expected, string what);
+    int edges;
+    set_power_request(value);
+    edges = 0;
+    while (pwr_ack !== value && edges < 100) begin
+      @(negedge clk);
+      edges++;
+    end
+    if (edges != expected)
+      fail($sformatf("%s: pwr_ack %s %0d edges after pwr_req, expected %0d", what, value ? "rose" : "fell",
+                     edges, expected));
+  endtask
+
+  // Power cycles of an idle block, each timed to the edge. The drain counts four idle cycles afresh each
+  // time, also after a drain that the request left before isolation.
+  task automatic idle_power_cycles();
+    traffic.all_qready(1);
+    wait_quiet(20000, "idle before power cycles");
+    cycles(20);
+    for (int i = 0; i < 3; i++) begin
+      timed_request(1'b1, 7, $sformatf("idle power-down %0d", i));
+      traffic.expect_powered = 0;
+      cycles(between(2, 30));
+      timed_request(1'b0, 19, $sformatf("power-up %0d", i));
+      traffic.expect_powered = 1;
+      cycles(between(1, 10));
+    end
+    // the request falls after it has been high for 3 and for 4 edges, before isolation, and rises again
+    for (int left = 2; left <= 3; left++) begin
+      set_power_request(1'b1);
+      cycles(left + 1);
+      set_power_request(1'b0);
+      cycles(10);
+      if (pwr_ack !== 1'b0)
+        fail($sformatf("pwr_ack rose in a drain that the request left after %0d idle cycles", left));
+      timed_request(1'b1, 7, $sformatf("power-down after a drain left after %0d idle cycles", left));
+      traffic.expect_powered = 0;
+      cycles(5);
+      timed_request(1'b0, 19, "power-up after a left drain");
+      traffic.expect_powered = 1;
+      cycles(5);
+    end
+    read_register(REG_STATUS);
+    traffic.push_beats(1, 20);
+    wait_drained(4000, "traffic after the idle power cycles");
   endtask
 
   task automatic test_mbist();
@@ -1270,6 +1327,53 @@ module sq_tb;
     wait_drained(4000, "traffic after aborted BIST");
     check_registers("registers after aborted BIST");
     bist_aborts();
+    bist_done_edge();
+  endtask
+
+  // The run bit rises at the falling edge of jtag_tck in Update-DR, 200 ns after the scan that sets it
+  // starts, and the status register is captured through the two-flop synchronizer as it stood at the
+  // first rising edge of the reading scan, 20 ns after that scan starts. Both scans start at chosen
+  // times, so the status is read as it stood half a cycle after a chosen clk edge, counted from the
+  // edge at which the setting scan starts.
+  localparam int BIST_DONE_EDGE = 2781;
+
+  task automatic bist_status_at(int edge, output logic [15:0] status);
+    logic [3:0] captured;
+    realtime start;
+    realtime sample;
+    test_mode = 1'b1;
+    jtag.ir_scan(IR_MBIST_CTRL, captured);
+    cycles(1);
+    start = $realtime;
+    jtag.dr_scan(1, 64'h1, dr_out);
+    jtag.ir_scan(IR_MBIST_STAT, captured);
+    sample = start + period_ns * (real'(edge) + 0.5);
+    if (sample - 20.0 < $realtime)
+      fail($sformatf("BIST status at edge %0d: the scans before it end too late", edge));
+    else
+      #(sample - 20.0 - $realtime);
+    jtag.dr_scan(16, 64'h0, dr_out);
+    status = dr_out[15:0];
+    jtag.ir_scan(IR_MBIST_CTRL, captured);
+    jtag.dr_scan(1, 64'h0, dr_out);
+    cycles(300);
+  endtask
+
+  // done reads 1 from edge BIST_DONE_EDGE on, with the sequencer stopped, and 0 one edge before
+  task automatic bist_done_edge();
+    logic [15:0] status;
+    bist_status_at(BIST_DONE_EDGE - 1, status);
+    if (status[1:0] !== 2'b00 || status[15:3] !== '0)
+      fail($sformatf("BIST status %h half a cycle after edge %0d of the run, expected neither running nor done",
+                     status, BIST_DONE_EDGE - 1));
+    bist_status_at(BIST_DONE_EDGE, status);
+    if (status[1:0] !== 2'b01 || status[15:3] !== '0)
+      fail($sformatf("BIST status %h half a cycle after edge %0d of the run, expected done with no failing macro",
+                     status, BIST_DONE_EDGE));
+    test_mode = 1'b0;
+    core_reset(4, 0);
+    traffic.push_beats(7, 40);
+    wait_drained(4000, "traffic after the timed runs");
   endtask
 
   task automatic test_latency();
@@ -1441,12 +1545,13 @@ module sq_tb;
 
   // Queue 0 streams in at full rate and out at a tenth of it with a lookahead of 4. Its spill window
   // then grows faster than its head moves, so once frames are short it always offers a far segment.
-  // Queues 1 to 8 hold six segments each with a lookahead of 15, all of them near, and none of these
-  // may spill while queue 0 streams. Slow write responses keep the staging slots busy, so that many
+  // Every other queue holds 48 / (QUEUES - 1) segments (four at 12 queues, at most six) with a lookahead
+  // of 15, all of them near, and none of these may spill while queue 0 streams. Slow write responses keep the staging slots busy, so that many
   // visits find no room, and queue 0's refills make it give up its spill turn.
   task automatic far_first();
     int near_queues[$];
     int near_spills;
+    int near_segments;
     int b_delay_min;
     int b_delay_max;
     b_delay_min = memory.b_delay_min;
@@ -1462,13 +1567,16 @@ module sq_tb;
 
     traffic.all_qready(0);
     write_register(queue_register(0, FIELD_QCONFIG), 64'h0000_0401);
-    for (int q = 1; q <= 8; q++) begin
+    for (int q = 1; q < queues; q++) begin
       write_register(queue_register(q, FIELD_QCONFIG), 64'h0000_0f01);
       near_queues.push_back(q);
     end
+    near_segments = 48 / (queues - 1);
+    if (near_segments > 6)
+      near_segments = 6;
     cycles(4);
-    push_interleaved(near_queues, 96);
-    wait_accepted(8000, "six segments in queues 1 to 8");
+    push_interleaved(near_queues, 16 * near_segments);
+    wait_accepted(8000, "near segments in the other queues");
 
     // queue 0 streams while the spills are watched
     traffic.out_ready_percent = 10;
@@ -1482,17 +1590,19 @@ module sq_tb;
     near_spills = 0;
     foreach (near_queues[i])
       near_spills += spills_seen[near_queues[i]];
-    $display("far_first: %0d segments of queue 0 spilled, %0d of queues 1 to 8", spills_seen[0], near_spills);
+    $display("far_first: %0d segments of queue 0 spilled, %0d of queues 1 to %0d", spills_seen[0], near_spills,
+             queues - 1);
     if (spills_seen[0] == 0)
       fail("far_first: queue 0 never spilled");
     if (near_spills != 0)
-      fail($sformatf("far_first: %0d near segments of queues 1 to 8 spilled while queue 0 held far ones", near_spills));
+      fail($sformatf("far_first: %0d near segments of queues 1 to %0d spilled while queue 0 held far ones", near_spills,
+                     queues - 1));
 
     traffic.out_ready_percent = 100;
     traffic.all_qready(1);
     wait_drained(60000, "far_first drain");
     wait_quiet(20000, "far_first");
-    for (int q = 0; q <= 8; q++)
+    for (int q = 0; q < queues; q++)
       write_register(queue_register(q, FIELD_QCONFIG), 64'h0000_0801);
     check_registers("far_first registers");
     memory.b_delay_min = b_delay_min;

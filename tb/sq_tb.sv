@@ -1337,7 +1337,7 @@ module sq_tb;
   // edge at which the setting scan starts.
   localparam int BIST_DONE_EDGE = 2781;
 
-  task automatic bist_status_at(int edge, output logic [15:0] status);
+  task automatic bist_status_at(int at_edge, output logic [15:0] status);
     logic [3:0] captured;
     realtime start;
     realtime sample;
@@ -1347,9 +1347,9 @@ module sq_tb;
     start = $realtime;
     jtag.dr_scan(1, 64'h1, dr_out);
     jtag.ir_scan(IR_MBIST_STAT, captured);
-    sample = start + period_ns * (real'(edge) + 0.5);
+    sample = start + period_ns * (real'(at_edge) + 0.5);
     if (sample - 20.0 < $realtime)
-      fail($sformatf("BIST status at edge %0d: the scans before it end too late", edge));
+      fail($sformatf("BIST status at edge %0d: the scans before it end too late", at_edge));
     else
       #(sample - 20.0 - $realtime);
     jtag.dr_scan(16, 64'h0, dr_out);

@@ -1190,6 +1190,18 @@ assertions on its own invariants (a frame allocated only when free, writes
 only to resident frames, at most 8 credits, no two map operations on one
 set, unique tags), which run in the testbench.
 
+While the region is off, the testbench checks at the ports what its clamps
+lead to: no AXI valid, and every AXI address, data, strobe, length and ID
+output at 0 while ``pwr_ack`` is high. It times the power handshake of an
+idle block to the edge (``pwr_ack`` rises at a + 6 and falls at a + 18),
+also after drains that the request left before isolation, and the end of a
+BIST run to the edge through the TAP (done reads 0 half a cycle after the
+2,780th edge from the start of the scan that sets the run bit, and 1 after
+the 2,781st). It does not force the region's outputs to unknown or random
+values while the region is off: sign-off's mutant and gate-level builds
+flatten the design, where those outputs have no name that the RTL build
+shares. The four-state simulation below does that injection.
+
 Further checks cover what sign-off does not: a scan shift simulation
 through all 16 chains, a four-state simulation with VDD_SW off in which no
 AON register or block output becomes unknown, BIST on the final netlist,

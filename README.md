@@ -105,7 +105,8 @@ Open:
   (80%, bar 85%) and 14 of 20 in control logic, and `--seed 23` 25 of 30
   (83.3%) and 14 of 20, against 28 of 30 and 15 of 20 in the default draw; their
   survivors are listed in `runs/2026-12-23-mutant-draws.rst`. No test was
-  changed in this release;
+  changed in this release; after it, seeds 11 and 59 still fail that bar (see
+  below);
 * global-route overflow of 509 tracks in the corridor between the clamp band
   and the bank row; detailed routing ends clean, and the cause lies in the
   floorplan (`runs/2026-12-23-margins.rst`);
@@ -119,6 +120,21 @@ Open:
 * the SRAM macros have typical-only timing and no power of their own beyond
   Liberty, so every timing, power and drop figure that rests on them is an
   estimate.
+
+## After release 1.0
+
+The bench gained checks for mutants of other draws than sign-off's default
+(`runs/2026-12-23-mutant-draws.rst`): the region's AXI outputs at their clamp
+value while it is off, the power handshake of an idle block and the end of a
+BIST run timed to the edge, and every queue but one near in `far_first`. The
+RTL, constraints and layout are those of release 1.0. With these tests the
+default draw catches 28 of 30 and 15 of 20, seed 23 26 of 30 and 15 of 20,
+and seed 37 28 of 30 and 17 of 20; seeds 11 and 59 catch 25 of 30 (83.3%,
+bar 85%), and their survivors are listed with reasons, most of them arguments
+without proof. The bench does not force the region's outputs to unknown while
+it is off, because sign-off's mutant and gate builds are flat; the own check
+`make check-sw-off*` does. Release 1.1 (record and release runs on these
+tests) is not made.
 
 ## Layout of the repository
 

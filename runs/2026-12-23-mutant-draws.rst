@@ -23,8 +23,8 @@ seed 59    25 of 30 (83.3%) / 16 of 20  25 of 30 (83.3%) / 16 of 20  fails the f
 =========  ===========================  ===========================  =========================
 
 Seeds 11 and 59 still fail the bar over all modules. Their survivors that are left are listed
-below with their reasons; none of them was caught by a port-level test written here, and none was
-proved equivalent by the project (the reasons that say so are arguments).
+below with their reasons; none of them was caught by a port-level test written here, and one was
+proved equivalent by the project (the other reasons that say so are arguments).
 
 Tests added
 -----------
@@ -106,7 +106,12 @@ Seed 59, all modules:
   reset: both show only with a failing macro, which the bench cannot plant.
 - 23, ``u_rst``'s inverted test mode held at 1: in test mode the select then gives ``rst_n`` or
   the synchronizer's second stage, which ``rst_n`` clears asynchronously, so the output equals
-  ``rst_n`` (argument).
+  ``rst_n``. Proved: ``make proof-mutants`` (``scripts/mutant_proof.py``) shows with Yosys, by
+  induction from a start of zeros over all inputs, that every output of ``u_rst`` with the mutant
+  equals the original's, with the kit's AND2 and OR2 modelled by their function and the
+  asynchronous clear as logic on the flops' outputs. The same proof of a mutant that holds the
+  inverted test mode at 0 fails, as it must. Sign-off's own proof cuts the kit cells out, so it
+  still counts this mutant as a survivor.
 
 Seed 59, control (bar met): 91, 100, 103, 107, not analysed further.
 

@@ -120,11 +120,12 @@ doc/layout.png: build/layout/placed.def
 doc/layout_routed.png: $(FINAL_RESULTS)/6_final.def
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
 
-# a surviving mutant of another draw proved equivalent at u_rst's outputs, and a wrong mutant that must fail
+# surviving mutants of other draws proved equivalent at their module's outputs, and wrong mutants that must fail
 .PHONY: proof-mutants
 proof-mutants:
 	python3 scripts/mutant_proof.py
-	! python3 scripts/mutant_proof.py --bad > /dev/null
+	! python3 scripts/mutant_proof.py --bad --name reset_bypass > /dev/null
+	! python3 scripts/mutant_proof.py --bad --name mbist_drain > /dev/null
 
 # hand-off views of the final database
 VIEWS := build/views

@@ -23,7 +23,7 @@ seed 59    25 of 30 (83.3%) / 16 of 20  25 of 30 (83.3%) / 16 of 20  fails the f
 =========  ===========================  ===========================  =========================
 
 Seeds 11 and 59 still fail the bar over all modules. Their survivors that are left are listed
-below with their reasons; none of them was caught by a port-level test written here, and one was
+below with their reasons; none of them was caught by a port-level test written here, and two were
 proved equivalent by the project (the other reasons that say so are arguments).
 
 Tests added
@@ -76,7 +76,9 @@ Seed 11, all modules:
   loads only when ``cpl_valid`` is high, which the same isolation enable clamps to 0 (argument;
   sign-off's proof cuts out the clamp cells, which are kit cells).
 - 18, ``draining`` after the drain count step held at 1: that branch runs only while
-  ``draining`` is 1, so the value is unchanged (argument).
+  ``draining`` is 1, so the value is unchanged. Proved: ``make proof-mutants`` matches the
+  registers of ``sq_mbist`` and of its mutated copy by name and proves every one of them and every
+  output equal by induction; the same proof with ``draining`` cleared in that branch fails.
 - 25, the region clock gate's test enable inverted: with ``scan_en`` low the region's clock then
   runs while its enable is low, which happens only while the region is in reset and, outside test
   mode, isolated; it shows only in test mode with the region off, which scan and BIST exclude
@@ -106,8 +108,8 @@ Seed 59, all modules:
   reset: both show only with a failing macro, which the bench cannot plant.
 - 23, ``u_rst``'s inverted test mode held at 1: in test mode the select then gives ``rst_n`` or
   the synchronizer's second stage, which ``rst_n`` clears asynchronously, so the output equals
-  ``rst_n``. Proved: ``make proof-mutants`` (``scripts/mutant_proof.py``) shows with Yosys, by
-  induction from a start of zeros over all inputs, that every output of ``u_rst`` with the mutant
+  ``rst_n``. Proved: ``make proof-mutants`` (``scripts/mutant_proof.py``) shows with Yosys, on a
+  miter of the two, by induction from a start of zeros over all inputs, that every output of ``u_rst`` with the mutant
   equals the original's, with the kit's AND2 and OR2 modelled by their function and the
   asynchronous clear as logic on the flops' outputs. The same proof of a mutant that holds the
   inverted test mode at 0 fails, as it must. Sign-off's own proof cuts the kit cells out, so it

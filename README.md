@@ -131,7 +131,7 @@ RTL, constraints and layout are those of release 1.0. With these tests the
 default draw catches 28 of 30 and 15 of 20, seed 23 26 of 30 and 15 of 20,
 and seed 37 28 of 30 and 17 of 20; seeds 11 and 59 catch 25 of 30 (83.3%,
 bar 85%), and their survivors are listed with reasons, most of them arguments
-without proof (one is proved, `make proof-mutants`). The bench does not force the region's outputs to unknown while
+without proof (two are proved, `make proof-mutants`). The bench does not force the region's outputs to unknown while
 it is off, because sign-off's mutant and gate builds are flat; the own check
 `make check-sw-off*` does. Release 1.1 (record and release runs on these
 tests) is not made.
@@ -169,7 +169,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts at
 | `make views` | the hand-off views of the final database in `build/views/` (GDS, netlists, SPEF, SDC, UPF, LEF, Liberty, pin table); LEF, Liberty and pin table are committed in `views/` |
 | `make views-paths` | every port's setup and hold slack from the Liberty models against the flat design at SS and FF, held to 1.5 ps (`rst_n`, `test_mode` excepted and reported) |
 | `make views-sdc-corners` | each mode timed one corner a session from its constraints and from its SDC copy, with the differences |
-| `make proof-mutants` | proof that a surviving mutant of `u_rst` (seed 59's mutant 23) leaves its outputs unchanged, and a wrong mutant that must fail |
+| `make proof-mutants` | proofs that two surviving mutants of other draws (seed 59's 23 in `u_rst`, seed 11's 18 in `u_mbist`) leave their module's outputs unchanged, and wrong mutants that must fail |
 | `make check-own` | the own checks (VDD_SW off, MBIST, scan shift, SLVT share, clock tree), each also on a bad input |
 | `make signoff` | every result from the sources to GDS, the own checks, the whole sign-off run and the IR drop restated at 1.25 times the workload's power (`make check-ir`), outside CI |
 

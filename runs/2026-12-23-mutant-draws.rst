@@ -30,7 +30,10 @@ Tests added
 -----------
 
 All go into existing runs; the bench still has its 13 runs, which took 5.5 s together in the
-compiled simulator.
+compiled simulator. ``power``, ``mbist`` and ``spill`` also passed in the event simulator, and
+sign-off's gate-level runs of the new bench passed on the synthesized and the final netlist of
+``so_rel`` (``signoff run signoff/dakara_sq.toml --only gatesim --out build/so_gatesim11`` at
+commit ``df87601``: 24 of 24 items).
 
 - Every run, power monitor: while ``pwr_ack`` is high, every AXI output that the region drives
   (``axi_aw*``, ``axi_w*``, ``axi_ar*`` payloads and valids) is at its clamp value 0.

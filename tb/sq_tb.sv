@@ -1327,6 +1327,7 @@ module sq_tb;
     wait_drained(4000, "traffic after aborted BIST");
     check_registers("registers after aborted BIST");
     bist_aborts();
+    bist_power_cycle();
     bist_done_edge();
   endtask
 
@@ -1607,6 +1608,48 @@ module sq_tb;
     check_registers("far_first registers");
     memory.b_delay_min = b_delay_min;
     memory.b_delay_max = b_delay_max;
+  endtask
+
+  // A run across a power cycle of the region. The sequencer runs from about edge 215 after the start of the
+  // scan that sets the run bit; the first element (w0) ends about edge 471, and the second (up r0 w1) walks
+  // rows 0 to 63, the rows of the region's two 64-row macros, up to about edge 599. The region is off from
+  // about edge 465 to about edge 580, so those macros miss the w1 of most of their rows, and the third
+  // element (up r1 w0) reads them back as 0: both region macros report failing, with the region powered at
+  // the end, and the always-on macros, which ran throughout, report none.
+  task automatic bist_power_cycle();
+    logic [15:0] status;
+    logic [3:0] captured;
+    longint start;
+    longint captured_at;
+    test_mode = 1'b0;
+    jtag.ir_scan(IR_MBIST_CTRL, captured);
+    cycles(1);
+    start = cycle;
+    jtag.dr_scan(1, 64'h1, dr_out);
+    if (cycle > start + 455)
+      fail($sformatf("BIST across a power cycle: the setting scan ended at edge %0d", cycle - start));
+    while (cycle < start + 458)
+      @(posedge clk);
+    power_down(40);
+    if (cycle > start + 480)
+      fail($sformatf("BIST across a power cycle: pwr_ack rose at edge %0d, after the first element",
+                     cycle - start));
+    while (cycle < start + 560)
+      @(posedge clk);
+    power_up(40);
+    do begin
+      read_bist_status(status);
+      captured_at = longint'((jtag.capture_time - $realtime) / period_ns) + cycle;
+    end while (!status[0] && captured_at - start < 3400);
+    $display("mbist: across a power cycle, status %h at edge %0d", status, captured_at - start);
+    if (status !== 16'hc005)
+      fail($sformatf("BIST across a power cycle of the region: status %h, expected done, region powered, both region macros failing and no other",
+                     status));
+    jtag.ir_scan(IR_MBIST_CTRL, captured);
+    jtag.dr_scan(1, 64'h0, dr_out);
+    core_reset(4, 0);
+    traffic.push_beats(4, 40);
+    wait_drained(4000, "traffic after the run across a power cycle");
   endtask
 
   // Runs stopped by jtag_trst_n in a read element of each polarity, on a read and on a write, report no

@@ -242,6 +242,7 @@ views-bad: $(VIEWS)/dakara_sq.lef
 OWN_CHECK = python3 scripts/$(1) --simulator '$(OWN_SIMULATE)' --work build/own/$(2)
 FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 OWN_CHECKS := check-sw-off check-sw-off-netlist check-sw-off-placed check-sw-off-final check-sw-off-bad \
+  check-sw-off-random check-sw-off-final-random check-sw-off-random-bad \
   check-mbist check-mbist-netlist check-mbist-final check-mbist-bad check-scan check-scan-bad \
   check-vt check-vt-bad check-clock
 .PHONY: check-own $(OWN_CHECKS) check-ir check-ir-bad check-clock
@@ -260,6 +261,15 @@ check-sw-off-final: $(FINAL_NETLIST)
 
 check-sw-off-bad:
 	$(call OWN_CHECK,sw_off_check.py,sw_off_bad) --isolation-off
+
+check-sw-off-random:
+	$(call OWN_CHECK,sw_off_check.py,sw_off_random) --random
+
+check-sw-off-final-random: $(FINAL_NETLIST)
+	$(call OWN_CHECK,sw_off_check.py,sw_off_final_random) --random --netlist $(FINAL_NETLIST) --def $(FINAL_RESULTS)/6_final.def
+
+check-sw-off-random-bad:
+	$(call OWN_CHECK,sw_off_check.py,sw_off_random_bad) --random --isolation-off
 
 check-mbist:
 	$(call OWN_CHECK,mbist_check.py,mbist_rtl)

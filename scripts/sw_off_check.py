@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Four-state simulation with VDD_SW off: no unknown from the region may pass the clamps."""
+"""Four-state simulation with VDD_SW off: no unknown from the region may pass the clamps.
+
+With --random the region's outputs take a new random value at every edge in place of the unknown, and
+every always-on register and block output must then equal the twin's, whose region is left alone."""
 
 import argparse
 import os
@@ -12,6 +15,7 @@ import simulation
 from simulation import CheckFailed
 
 CLAMP = re.compile(r"u_iso\.(u_clamp_\w+\.g_bit\[\d+\]\.u_clamp|scan_clamp_\d+)")
+NOISE_BITS = 4096
 TESTBENCH = [simulation.ROOT / "tests" / "own" / name for name in ("jtag_master.sv", "dram_model.sv", "sw_off_tb.sv")]
 
 
@@ -23,6 +27,8 @@ def arguments():
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
     parser.add_argument("--def", dest="layout", help="placed DEF of the netlist, whose sw_region group is the region")
     parser.add_argument("--isolation-off", action="store_true", help="open the clamps too; the run must fail")
+    parser.add_argument("--random", action="store_true",
+                        help="random values in place of unknowns, and registers and outputs equal to the twin's")
     return parser.parse_args()
 
 
@@ -55,6 +61,34 @@ def register_check(entries):
     return lines
 
 
+def divergence_check(entries):
+    """A function that counts always-on registers whose value differs from the twin's."""
+    lines = ["function automatic int diverged_registers(input string phase);",
+             "  int count = 0;"]
+    for kind, target, label in entries:
+        block = f"tb.dut.{target}"
+        twin = f"tb.twin.{target}"
+        indent = "  "
+        index = ""
+        if kind == "array":
+            lines.append(f"  for (int i = $low({block}); i <= $high({block}); i++) begin")
+            block += "[i]"
+            twin += "[i]"
+            label += "[%0d]"
+            indent = "    "
+            index = ", i"
+        lines.append(f"{indent}if ({block} !== {twin}) begin")
+        lines.append(f"{indent}  count++;")
+        lines.append(f'{indent}  if (count <= 10) $display("ERROR %0t: %s: always-on register {label} differs from '
+                     f'the twin\'s", $time, phase{index});')
+        lines.append(f"{indent}end")
+        if kind == "array":
+            lines.append("  end")
+    lines.append("  return count;")
+    lines.append("endfunction")
+    return lines
+
+
 def task(name, statements):
     return [f"task automatic {name}();"] + [f"  {statement}" for statement in statements] + ["endtask", ""]
 
@@ -71,7 +105,7 @@ def region_outputs():
     return outputs
 
 
-def rtl_hooks(folder):
+def rtl_hooks(folder, random):
     """Register list and region ports from the RTL, read by Yosys."""
     models = netlist.read_models(simulation.kit_models())
     stubs = []
@@ -117,7 +151,19 @@ def rtl_hooks(folder):
             entries.append(("array", memory, memory))
     print(f"RTL: {len(entries)} always-on register variables and arrays, {len(outputs)} region outputs")
 
-    forces = [f"force tb.dut.u_spill_refill.{port} = 'x;" for port in outputs]
+    nets = simulation.read_json(folder / "flat.json")["modules"]["dakara_sq"]["netnames"]
+    widths = {}
+    for port in outputs:
+        net = nets.get(f"{simulation.REGION}{port}")
+        if net is None:
+            raise CheckFailed(f"region output {port} not found in the flat RTL")
+        widths[port] = len(net["bits"])
+    if max(widths.values()) > NOISE_BITS:
+        raise CheckFailed(f"a region output is wider than the {NOISE_BITS} random bits")
+    if random:
+        forces = [f"force tb.dut.u_spill_refill.{port} = tb.region_noise[{widths[port] - 1}:0];" for port in outputs]
+    else:
+        forces = [f"force tb.dut.u_spill_refill.{port} = 'x;" for port in outputs]
     releases = [f"release tb.dut.u_spill_refill.{port};" for port in outputs]
     isolation = [f"force tb.{scope}.iso_en = 1'b0;" for scope in ("dut", "twin")]
     return forces, releases, isolation, entries
@@ -138,7 +184,7 @@ def region_group(path):
     raise CheckFailed(f"{path} has no sw_region group")
 
 
-def netlist_hooks(folder, path, layout):
+def netlist_hooks(folder, path, layout, random):
     """Register list and region outputs from a flat netlist."""
     design = simulation.load_netlist(path)
     models, flavours = simulation.cell_library(design, folder)
@@ -204,7 +250,10 @@ def netlist_hooks(folder, path, layout):
     print(f"netlist: {len(design.instances)} cells, {len(entries)} always-on registers, "
           f"{len(crossing)} region outputs, {len(isolation)} clamp enable nets")
 
-    forces = [f"force tb.dut.{bit} = 1'bx;" for bit in crossing]
+    if random:
+        forces = [f"force tb.dut.{bit} = tb.region_noise[{index % NOISE_BITS}];" for index, bit in enumerate(crossing)]
+    else:
+        forces = [f"force tb.dut.{bit} = 1'bx;" for bit in crossing]
     releases = [f"release tb.dut.{bit};" for bit in crossing]
     return forces, releases, sorted(isolation), entries, flavours
 
@@ -214,20 +263,22 @@ def check():
     folder = simulation.work_folder(options.work)
     sources = list(simulation.kit_models()) + simulation.macro_models()
     if options.netlist:
-        forces, releases, isolation, entries, flavours = netlist_hooks(folder, options.netlist, options.layout)
+        forces, releases, isolation, entries, flavours = netlist_hooks(folder, options.netlist, options.layout, options.random)
         sources += [flavours, Path(options.netlist).resolve()]
     elif options.layout:
         raise CheckFailed("a DEF goes with a netlist")
     else:
-        forces, releases, isolation, entries = rtl_hooks(folder)
+        forces, releases, isolation, entries = rtl_hooks(folder, options.random)
         sources += simulation.rtl_sources()
     sources += TESTBENCH
 
     hooks = task("force_region_unknown", forces) + task("release_region", releases)
-    hooks += task("force_isolation_off", isolation) + register_check(entries)
+    hooks += task("force_isolation_off", isolation) + register_check(entries) + divergence_check(entries)
     (folder / "design_hooks.svh").write_text("\n".join(hooks) + "\n")
 
     plusargs = ["+isolation_off"] if options.isolation_off else []
+    if options.random:
+        plusargs.append("+region_random")
     file_list = simulation.write_file_list(folder, sources, plusargs)
     log = folder / "simulation.log"
     code = simulation.simulate(options.simulator, file_list, log, options.timeout)
@@ -237,13 +288,17 @@ def check():
         simulation.show(text.splitlines()[-20:])
         return False, "the testbench gave no result"
     if options.isolation_off:
-        leaks = [line for line in errors if "unknown" in line]
+        leaks = [line for line in errors if ("differs" if options.random else "unknown") in line]
         if result == "FAIL" and leaks and "time-out" not in text:
             simulation.show(leaks, 5)
+            if options.random:
+                return True, "with the clamps open, random region values reach the always-on side as they must"
             return True, "with the clamps open, unknowns reach the always-on side as they must"
         simulation.show(errors)
-        return False, "with the clamps open the testbench did not report unknowns on the always-on side"
+        return False, "with the clamps open the testbench did not report the region's values on the always-on side"
     if result == "PASS" and code == 0 and not errors:
+        if options.random:
+            return True, "every always-on register and block output equals the twin's with random region outputs"
         return True, "no unknown at any always-on register or block output with VDD_SW off"
     simulation.show(errors)
     return False, f"testbench result {result}, simulator exit code {code}"

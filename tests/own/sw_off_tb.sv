@@ -249,6 +249,16 @@ module tb;
   bit checking_state = 0;
   bit region_unknown = 0;
   bit isolation_off = 0;
+  bit region_random = 0;
+
+  // with +region_random the forced region outputs take these bits, new at every rising edge
+  logic [4095:0] region_noise;
+
+  always @(posedge clk) begin
+    for (int word = 0; word < 128; word++) begin
+      region_noise[32 * word +: 32] <= $urandom;
+    end
+  end
 
   task automatic fail(input string message);
     errors++;
@@ -350,6 +360,12 @@ module tb;
       fail({`"port`", " unknown where the twin's is known"}); \
     end
 
+  // with random region outputs, an output bit that differs from the twin's
+  `define compare_value(port) \
+    if ((port) !== (twin_``port)) begin \
+      fail({`"port`", " differs from the twin's"}); \
+    end
+
   // checks at the falling edge, when every output has settled
   always @(negedge clk) begin
     if (checking_controls) begin
@@ -366,7 +382,37 @@ module tb;
         fail("pass-through does not follow its input by two cycles");
       end
     end
-    if (checking_state) begin
+    if (checking_state && region_random) begin
+      `compare_value(in_ready)
+      `compare_value(out_valid)
+      `compare_value(out_qid)
+      `compare_value(out_data)
+      `compare_value(axi_awid)
+      `compare_value(axi_awaddr)
+      `compare_value(axi_awlen)
+      `compare_value(axi_awsize)
+      `compare_value(axi_awburst)
+      `compare_value(axi_awvalid)
+      `compare_value(axi_wdata)
+      `compare_value(axi_wstrb)
+      `compare_value(axi_wlast)
+      `compare_value(axi_wvalid)
+      `compare_value(axi_bready)
+      `compare_value(axi_arid)
+      `compare_value(axi_araddr)
+      `compare_value(axi_arlen)
+      `compare_value(axi_arsize)
+      `compare_value(axi_arburst)
+      `compare_value(axi_arvalid)
+      `compare_value(axi_rready)
+      `compare_value(pwr_ack)
+      `compare_value(pt_out)
+      `compare_value(jtag_tdo)
+      `compare_value(scan_out)
+      if (diverged_registers(region_unknown ? "region off" : "region on") != 0) begin
+        fail("always-on registers differ from the twin's");
+      end
+    end else if (checking_state) begin
       `compare_output(in_ready)
       `compare_output(out_valid)
       `compare_output(out_qid)
@@ -474,7 +520,7 @@ module tb;
       force_isolation_off();
     end
     region_unknown = 1;
-    $display("cycle %0d: region outputs unknown", cycle);
+    $display("cycle %0d: region outputs %s", cycle, region_random ? "random" : "unknown");
   endtask
 
   task automatic power_up();
@@ -492,6 +538,10 @@ module tb;
     int spilled;
 
     isolation_off = $test$plusargs("isolation_off");
+    region_random = $test$plusargs("region_random");
+    if (region_random) begin
+      $display("region outputs random while off");
+    end
     if (isolation_off) begin
       $display("isolation forced off with the region");
     end

@@ -126,6 +126,7 @@ proof-mutants:
 	python3 scripts/mutant_proof.py
 	! python3 scripts/mutant_proof.py --bad --name reset_bypass > /dev/null
 	! python3 scripts/mutant_proof.py --bad --name mbist_drain > /dev/null
+	! python3 scripts/mutant_proof.py --bad --name completion_clamp > /dev/null
 
 # hand-off views of the final database
 VIEWS := build/views

@@ -1197,10 +1197,29 @@ idle block to the edge (``pwr_ack`` rises at a + 6 and falls at a + 18),
 also after drains that the request left before isolation, and the end of a
 BIST run to the edge through the TAP (done reads 0 half a cycle after the
 2,780th edge from the start of the scan that sets the run bit, and 1 after
-the 2,781st). It does not force the region's outputs to unknown or random
-values while the region is off: sign-off's mutant and gate-level builds
-flatten the design, where those outputs have no name that the RTL build
-shares. The four-state simulation below does that injection.
+the 2,781st). A BIST run across a power cycle of the region (off from about
+the 465th to the 580th edge of the run, while the second March element
+walks the rows of the region's two 64-row macros) must end with both region
+macros failing, the region powered and every always-on macro passing
+(status ``c005``): the region's macros miss the writes of those rows and the
+next read element finds them, which is what a real power cycle would also
+cause.
+
+The testbench does not force the region's outputs to unknown or random
+values while the region is off: a bench that sign-off runs may not reach
+inside the design, and sign-off's mutant and gate-level builds flatten it.
+The own four-state simulation does that injection on the block under test,
+beside a twin instance that gets the same inputs. With ``VDD_SW`` off it
+forces every output of ``u_spill_refill`` (on netlists, every net that
+leaves the region's fence) from two edges after ``pwr_ack`` rises until the
+request falls, while ingress, egress, configuration packets and JTAG go on,
+through a core reset with the region off. In its first pass the outputs are
+unknown and no always-on register or block output may become unknown where
+the twin's is known (RTL and the synthesized, placed and final netlists); in
+its second pass (``--random``) they take new random values at every edge,
+and every always-on register and every block output must equal the twin's
+in every cycle (RTL and final netlist). Each pass fails, as it must, with
+the clamps forced open.
 
 Further checks cover what sign-off does not: a scan shift simulation
 through all 16 chains, a four-state simulation with VDD_SW off in which no

@@ -12,19 +12,23 @@ commit ``5793136`` (RTL unchanged), all run on this machine four or five draws a
 Draws
 -----
 
-=========  ===========================  ===========================  =========================
-draw       before, all / control        after, all / control         after, verdict
-=========  ===========================  ===========================  =========================
-default    28 of 30 / 15 of 20          28 of 30 / 15 of 20          passed
-seed 11    24 of 30 (80%) / 14 of 20    25 of 30 (83.3%) / 14 of 20  fails the first bar
-seed 23    25 of 30 (83.3%) / 14 of 20  26 of 30 / 15 of 20          passed
-seed 37    26 of 30 / 17 of 20          28 of 30 / 17 of 20          passed
-seed 59    25 of 30 (83.3%) / 16 of 20  25 of 30 (83.3%) / 16 of 20  fails the first bar
-=========  ===========================  ===========================  =========================
+=========  =====================  =====================  =====================  ==========
+draw       1.0 bench, all / ctl   5793136, all / ctl     8f67309, all / ctl     8f67309
+=========  =====================  =====================  =====================  ==========
+default    28 of 30 / 15 of 20    28 of 30 / 15 of 20    28 of 30 / 15 of 20    passed
+seed 11    24 of 30 / 14 of 20    25 of 30 / 14 of 20    25 of 30 / 14 of 20    fails all
+seed 23    25 of 30 / 14 of 20    26 of 30 / 15 of 20    27 of 30 / 15 of 20    passed
+seed 37    26 of 30 / 17 of 20    28 of 30 / 17 of 20    28 of 30 / 17 of 20    passed
+seed 59    25 of 30 / 16 of 20    25 of 30 / 16 of 20    26 of 30 / 16 of 20    passed
+=========  =====================  =====================  =====================  ==========
 
-Seeds 11 and 59 still fail the bar over all modules. Their survivors that are left are listed
-below with their reasons; none of them was caught by a port-level test written here, and two were
-proved equivalent by the project (the other reasons that say so are arguments).
+The columns are the bench of release 1.0 (commit ``3d5e6b3``), of commit ``5793136`` and of commit
+``8f67309``, the RTL unchanged throughout. The last column's draws ran together on this machine
+(``--out /var/cache/...`` folders ``m_default``, ``m_11``, ``m_23``, ``m_37``, ``m_59``), 743 to 784 s
+each. Seed 11 still fails the bar over all modules at 25 of 30 (83.3%); every other draw meets both
+bars. Of seed 11's five survivors over all modules, two are proved equivalent by the project
+(``make proof-mutants``), two are equivalent in use by argument, and one (31) is a real change that no
+run reaches; see below.
 
 Tests added
 -----------
@@ -46,10 +50,19 @@ commit ``df87601``: 24 of 24 items).
 - ``+test=spill``, ``far_first``: every queue but queue 0 is now a near queue (four segments each
   at 12 queues, lookahead 15), where queues 1 to 8 were before.
 
+- ``+test=mbist``, a run across a power cycle (commit ``8f67309``): the region is powered down from
+  about edge 458 of the run's setting scan and up again from edge 560, while the second March element
+  walks the rows of the region's two 64-row macros. Those macros miss the writes of most of their
+  rows and the third element reads them back as 0, so the run must end with both region macros
+  failing, the region powered and every always-on macro passing (status ``c005``). In silicon the
+  power cycle loses the macros' contents, which fails them as well.
+
 Caught by them: seed 11 mutant 29 (a queue compare of the scheduler's lookahead read, ``spill``);
 seed 23 mutant 17 (``u_power``'s quiet count not cleared outside the drain, ``power``) and control
 mutant 92 (frame table, ``spill``); seed 37 mutant 5 (MBIST drain start inverted, ``mbist``) and
-mutant 10 (map miss entry, ``spill``).
+mutant 10 (map miss entry, ``spill``); with the run across a power cycle, seed 59 mutant 14 (the
+reorder buffer wrapper's compare held off, ``mbist``) and seed 23 mutant 26 (the reorder buffer's
+fail bit stuck at 0 before its OR clamp, ``mbist``).
 
 The clamp check caught no mutant of these draws: seed 23 mutant 18 (clamp of ``axi_wdata`` bit
 196 never closing) survived it, since the region's held write data had that bit at 0 at every
@@ -58,14 +71,28 @@ power-down of the runs.
 Power-off in the bench
 ----------------------
 
-The bench was to drive the region's outputs to unknown or random values while VDD_SW is off.
-Sign-off's mutant and gate-level builds flatten the design, so the region's outputs have no
-hierarchical name that both they and the RTL build know, and a bench that forces them does not
-compile there. The bench therefore checks at the ports what the clamps lead to (above). The
-four-state injection is the own check ``make check-sw-off*``, which forces every output of
-``u_spill_refill`` to unknown while the region is off, on the RTL and on the synthesized, placed
-and final netlists, and finds no unknown at an always-on register or block output; it does not
-count for the mutant bars. This is a miss against the plan, listed.
+The bench was to drive the region's outputs to unknown or random values while VDD_SW is off. A
+bench that sign-off runs may not reach inside the design, and sign-off's mutant and gate-level
+builds flatten it, so the region's outputs have no hierarchical name there. The bench therefore
+checks at the ports what the clamps lead to (above), and the injection is the own check, which does
+not count for the mutant bars. This is a miss against the plan, listed.
+
+The own check ``scripts/sw_off_check.py`` runs the block beside a twin with the same inputs and
+forces every output of ``u_spill_refill`` (on a netlist, every net that leaves the region's fence)
+from two edges after ``pwr_ack`` rises until the request falls, with ingress, egress, configuration
+packets and JTAG going on, twice, the second time through a core reset with the region off.
+
+- Unknown (``make check-sw-off*``): no always-on register or block output unknown where the twin's
+  is known; RTL and the synthesized, placed and final netlists.
+- Random (``make check-sw-off-random``, ``check-sw-off-final-random``, commit ``6d315ba``): the forced
+  outputs take new random values at every rising edge, and every always-on register and every block
+  output must equal the twin's at every falling edge. On the RTL: 631 always-on register variables and
+  arrays, 26 region outputs, 12,585 cycles, passed in 1 s. On the final netlist of ``so_rel``: 117,842
+  cells, 22,267 always-on registers, 932 region output nets and 64 clamp enable nets, passed in 75 s.
+  ``make check-sw-off-random-bad`` forces the clamps open as well and must fail; it fails from the
+  first forced cycle on (AXI outputs, then always-on registers such as ``u_iso.w_skid`` and
+  ``u_order.completion_error`` differing from the twin's, and a design assertion), until the bench
+  stops at 200 errors.
 
 Survivors left
 --------------
@@ -76,8 +103,12 @@ Seed 11, all modules:
   entry waits for one: the map gives one DRAM page for a queue's logical page at a time, so the
   value written is the one held (argument).
 - 11, clamp of ``cpl_data`` bit 84 never closing: the only reader, ``u_order.completion_data``,
-  loads only when ``cpl_valid`` is high, which the same isolation enable clamps to 0 (argument;
-  sign-off's proof cuts out the clamp cells, which are kit cells).
+  loads only when ``cpl_valid`` is high, which the same isolation enable clamps to 0. Proved:
+  ``make proof-mutants`` (proof ``completion_clamp``) joins the clamp group and ``sq_order_tracker``
+  in one module, whose completion inputs come through the clamp, and proves with registers matched
+  by name, by induction over all inputs, that every register and output of ``u_order`` equals the
+  original's with bit 84 passed unclamped; the same proof with ``cpl_valid`` passed unclamped fails.
+  Sign-off's own proof cuts out the clamp cells, which are kit cells, so it counts a survivor.
 - 18, ``draining`` after the drain count step held at 1: that branch runs only while
   ``draining`` is 1, so the value is unchanged. Proved: ``make proof-mutants`` matches the
   registers of ``sq_mbist`` and of its mutated copy by name and proves every one of them and every
@@ -86,9 +117,15 @@ Seed 11, all modules:
   runs while its enable is low, which happens only while the region is in reset and, outside test
   mode, isolated; it shows only in test mode with the region off, which scan and BIST exclude
   (argument).
-- 31, ``u_order.word_table`` leaves the page-table source without an issue when a ring read waits:
-  it changes the order of page-table and ring reads on AR, which the bench does not predict.
-  Not caught; a test needs a cycle-level model of that order.
+- 31, ``issue_word`` inverted in the turn register's first term: a page-table request that waits
+  with the turn gives it up as soon as a ring request is presented, and the ring request may then
+  issue in the next cycle on the hold check that was registered for the page-table request. The
+  order of the two on AR changes, which the bench does not predict, and a ring request can skip its
+  own hold. Not caught. A probe of the unmutated RTL (a display of every cycle with the turn at the
+  page table, a page-table request waiting and a ring request presented, built outside the project)
+  counted no such cycle in any of the 12 runs, so no run reaches the mutant. A test needs page-table
+  reads waiting (four outstanding) while the pool presents a ring read of the slot whose write is
+  still in flight, which no run builds; this is listed as a weakness of the bench.
 
 Seed 11, control logic (at the bar): 90 (queue table ``leave_tail`` compare), 91 (frame table
 refill-resident compare inverted), 98 (scheduler ``S_DECIDE`` match stuck at 1), 101 (lost reset
@@ -96,9 +133,8 @@ of ``u_map.miss_page``, written before read), 105 (scheduler ``S_PREFETCH`` comp
 push control), 110 (queue table ``take_install`` term). Not analysed further.
 
 Seed 23, all modules (bar met): 7 (``~word_table`` in ``word_ready``), 9 (ingress
-``same_queue`` read address bit), 18 (clamp of ``axi_wdata`` bit 196, above), 26 (region reorder
-buffer's BIST fail bit stuck at 0 before its OR clamp: shows only with a failing macro, which the
-bench cannot plant). Control (bar met): 93, 99, 101, 102, 107, not analysed further.
+``same_queue`` read address bit), 18 (clamp of ``axi_wdata`` bit 196, above); 26 is now caught by the
+run across a power cycle. Control (bar met): 93, 99, 101, 102, 107, not analysed further.
 
 Seed 37 (bars met): 21 (lost reset of the MBIST run synchronizer's first stage), 22
 (``refill_pulse`` term inverted); control 92, 94, 100. Not analysed further.
@@ -107,8 +143,9 @@ Seed 59, all modules:
 
 - 9, reset of ``u_map.table_page`` lost: each entry is written before it is read (argument).
 - 11, ``u_config.dropped`` bit 30 stuck at 0: a 32-bit count that no run reaches 2^30 in.
-- 14, the reorder buffer wrapper's compare held off, and 20, the map tag wrapper's fail bit held in
-  reset: both show only with a failing macro, which the bench cannot plant.
+- 14, the reorder buffer wrapper's compare held off: caught by the run across a power cycle.
+- 20, the map tag wrapper's fail bit held in reset: shows only with a failing always-on macro, which
+  the bench cannot plant (the power cycle fails only the region's macros).
 - 23, ``u_rst``'s inverted test mode held at 1: in test mode the select then gives ``rst_n`` or
   the synchronizer's second stage, which ``rst_n`` clears asynchronously, so the output equals
   ``rst_n``. Proved: ``make proof-mutants`` (``scripts/mutant_proof.py``) shows with Yosys, on a
@@ -134,11 +171,21 @@ Resets in mid-traffic
   ``pwr_ack`` to the edge at both ends of the region's reset. No run presents an AXI access in the
   first cycle after the region's reset ends, since the block starts that traffic itself.
 
-Of the survivors above, the new checks of these runs caught seed 23's 17 (power).
+Of the survivors above, the new checks of these runs caught seed 23's 17 (power). The run across a
+power cycle (``+test=mbist``) also resets the region in mid-run, with the BIST sequencer still
+accessing its macros; it caught seed 59's 14 and seed 23's 26.
+
+Reset mutants still alive after these runs: default 0 (a frame's state) and control 106
+(``u_map.compare_valid``), each acting only with a one-edge reset in test mode (reasoned in
+``2026-12-23-mutants.rst``); seed 11 control 101
+(``u_map.miss_page``: every read is of an allocated entry, argument); seed 23 control 93
+(``count_in_wraps``), 101 (``u_ingress.same_queue``) and 107 (``u_order.entry_addr``); seed 37 21 (the
+MBIST run synchronizer's first stage), control 92 and 94; seed 59 9 and control 107 (``u_map.table_page``:
+every read is of a pushed entry, argument). The resets in mid-traffic above do not catch them; those
+without a reason here were not analysed.
 
 Release 1.1
 -----------
 
-The record run and the release run of release 1.1 (``make signoff SIGNOFF_FLAGS=--record``, then
-``--release``, on a clean clone) have not been made, and two of the draws fail the first bar, so
-release 1.1 is not made.
+Release 1.1 carries these tests with the RTL, constraints and layout of release 1.0. Its record and
+release runs are recorded in ``signoff.rst``. Seed 11 fails the bar over all modules in it, as above.

@@ -127,17 +127,89 @@ Seed 11, all modules:
   reads waiting (four outstanding) while the pool presents a ring read of the slot whose write is
   still in flight, which no run builds; this is listed as a weakness of the bench.
 
-Seed 11, control logic (at the bar): 90 (queue table ``leave_tail`` compare), 91 (frame table
-refill-resident compare inverted), 98 (scheduler ``S_DECIDE`` match stuck at 1), 101 (lost reset
-of ``u_map.miss_page``, written before read), 105 (scheduler ``S_PREFETCH`` compare in the map
-push control), 110 (queue table ``take_install`` term). Not analysed further.
+Seed 11, control logic (at the bar, 14 of 20):
 
-Seed 23, all modules (bar met): 7 (``~word_table`` in ``word_ready``), 9 (ingress
-``same_queue`` read address bit), 18 (clamp of ``axi_wdata`` bit 196, above); 26 is now caught by the
-run across a power cycle. Control (bar met): 93, 99, 101, 102, 107, not analysed further.
+=======  ==================================================  =====================================
+mutant   change                                              reason
+=======  ==================================================  =====================================
+90       queue 3's ``leave_tail`` compare held at 0          equivalent in use: the stale
+                                                             ``tail_frame_valid`` feeds only the
+                                                             link of the next segment event, which
+                                                             always takes the head frame
+91       frame 12 reads as resident in every state           reachable: only a search whose key
+                                                             matches frame 12's stale owner while a
+                                                             lower frame holds the live copy; no
+                                                             run is known to build that history
+98       spill turn updated every cycle, not at the          reachable: the queue that just
+         decision                                            spilled keeps the turn, which changes
+                                                             which queue spills on AW; the bench
+                                                             does not check that order
+101      reset of ``u_map.miss_page[1]`` lost                equivalent in use: every read is of
+                                                             an allocated entry, written by the
+                                                             miss that allocates it
+105      no next-page lookup after a refill at segment 0     reachable: only the time of a
+                                                             page-table read and the map's
+                                                             replacement state change; no check
+                                                             looks at either
+110      queue 8's install lost when its head crosses in     reachable: queue 8 then stalls; the
+         the same cycle                                      crossing sweep of ``spill`` runs on
+                                                             queue 4 only
+=======  ==================================================  =====================================
 
-Seed 37 (bars met): 21 (lost reset of the MBIST run synchronizer's first stage), 22
-(``refill_pulse`` term inverted); control 92, 94, 100. Not analysed further.
+Seed 23, all modules (27 of 30): 7 (``~word_table`` inverted in ``word_ready``, which moves the limit
+of four page-table reads onto ring reads, so a ring read waits while four page-table reads are
+outstanding; only AXI timing changes, and no run is known to reach that state), 9 (write buffer
+entry 0 compared with entry 1's queue match in place of entry 3's, so a queue's beats can be written
+out of order; the beat compare would fail if the queue read the late beat first, which needs three
+egress reads of one bank in a row, and no run builds it) and 18 (clamp of ``axi_wdata`` bit 196,
+above). Control (15 of 20):
+
+=======  ==================================================  =====================================
+mutant   change                                              reason
+=======  ==================================================  =====================================
+93       queue 9's ``count_in_wraps`` cleared in every       long count: shows in ``QCOUNT`` after
+         cycle                                               4,194,304 beats into queue 9
+99       ``u_order.engine_idle`` held at 1                   reachable: a request handed to the
+                                                             order tracker in the two cycles
+                                                             before a drain would reach AXI as the
+                                                             region is isolated, which the power
+                                                             monitor reports; every power-down of
+                                                             the bench starts idle or with
+                                                             transfers already in flight
+101      write buffer never records that entry 1 holds       reachable: as mutant 9
+         entry 2's queue
+102      ``map_req_ready`` ignores a full request register   reachable: an insert held by a drain
+                                                             is lost if a refill link removes a
+                                                             page in the same drain; no run is
+                                                             known to fall in that window
+107      tag 8's address cleared one cycle after issue       reachable: tag 8 is used only while
+                                                             tags 0 to 7 are in flight; a
+                                                             page-table read on it then takes the
+                                                             wrong lane; no run is known to reach
+                                                             that
+=======  ==================================================  =====================================
+
+Seed 37 (both bars met, 28 of 30 and 17 of 20):
+
+=======  ==================================================  =====================================
+mutant   change                                              reason
+=======  ==================================================  =====================================
+21       reset of the MBIST run synchronizer's first stage   special input: shows only with the run
+         lost                                                bit set in the last cycle of a core
+                                                             reset, as a one-cycle shift of the
+                                                             BIST start
+22       ``refill_pulse`` counts segment write completions   reachable: ``REFILLS`` then copies
+                                                             ``SPILLS``; every register check is
+                                                             made with the queues drained, where
+                                                             both are equal
+92       reset of refill entry 7's beat count lost           equivalent in use: every take clears
+                                                             it, and it is read only in flight
+94       write buffer ordering between entries 3 and 2       reachable: as seed 23's mutant 9,
+         dropped                                             with a full write buffer while egress
+                                                             holds one bank
+100      a refill decision overwrites the second search      equivalent in use: every search with
+         key                                                 a stale key has its result ignored
+=======  ==================================================  =====================================
 
 Seed 59, all modules:
 
@@ -155,7 +227,34 @@ Seed 59, all modules:
   inverted test mode at 0 fails, as it must. Sign-off's own proof cuts the kit cells out, so it
   still counts this mutant as a survivor.
 
-Seed 59, control (bar met): 91, 100, 103, 107, not analysed further.
+Seed 59, control (16 of 20):
+
+=======  ==================================================  =====================================
+mutant   change                                              reason
+=======  ==================================================  =====================================
+91       bank 2 low's output register loads every cycle      equivalent in use: egress and the
+                                                             spill reader sample it only in the
+                                                             cycle after their own read
+100      a far candidate below ``spill_lo`` no longer        reachable: needs a lookahead lowered
+         blocks near spills                                  under an open spill window while
+                                                             another queue holds the turn
+103      a waiting map request follows the scheduler's       reachable: a lookup waiting behind a
+         queue                                               stalled one goes out for the wrong
+                                                             queue and its refill hangs, which the
+                                                             drain time-out reports; no run is
+                                                             known to reach it
+107      reset of ``table_page[3]`` lost                     equivalent in use: as mutant 9
+=======  ==================================================  =====================================
+
+The default draw's control survivors 90, 92, 100 and 106 are reasoned in ``2026-12-23-mutants.rst``.
+Its 109 (frame 43 held resident after a spill or free) is reachable: a later search can return
+frame 43 for a segment that it no longer holds, and the queue stops at that boundary if its next
+segment is linked while the head is still in the refilled one; the runs' heads wait for each
+refill.
+
+Every reason above comes from reading the RTL at the mutated line; none was simulated or proved
+beyond the three proofs of ``make proof-mutants``. Those marked reachable are weaknesses of the
+bench: each needs a run that builds its scenario, and none was written for release 1.1.
 
 Resets in mid-traffic
 ---------------------

@@ -169,8 +169,8 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts at
 | `make views` | the hand-off views of the final database in `build/views/` (GDS, netlists, SPEF, SDC, UPF, LEF, Liberty, pin table); LEF, Liberty and pin table are committed in `views/` |
 | `make views-paths` | every port's setup and hold slack from the Liberty models against the flat design at SS and FF, held to 1.5 ps (`rst_n`, `test_mode` excepted and reported) |
 | `make views-sdc-corners` | each mode timed one corner a session from its constraints and from its SDC copy, with the differences |
-| `make proof-mutants` | proofs that two surviving mutants of other draws (seed 59's 23 in `u_rst`, seed 11's 18 in `u_mbist`) leave their module's outputs unchanged, and wrong mutants that must fail |
-| `make check-own` | the own checks (VDD_SW off, MBIST, scan shift, SLVT share, clock tree), each also on a bad input |
+| `make proof-mutants` | proofs that three surviving mutants of other draws (seed 59's 23 in `u_rst`, seed 11's 18 in `u_mbist`, seed 11's 11 in the completion clamp, proved at `u_order`) change no register or output, and wrong mutants that must fail |
+| `make check-own` | the own checks (VDD_SW off with unknown and with random region outputs, MBIST, scan shift, SLVT share, clock tree), each also on a bad input |
 | `make signoff` | every result from the sources to GDS, the own checks, the whole sign-off run and the IR drop restated at 1.25 times the workload's power (`make check-ir`), outside CI |
 
 `build/` holds every generated file and may be a link to a cache folder.

@@ -286,5 +286,7 @@ without a reason here were not analysed.
 Release 1.1
 -----------
 
-Release 1.1 carries these tests with the RTL, constraints and layout of release 1.0. Its record and
-release runs are recorded in ``signoff.rst``. Seed 11 fails the bar over all modules in it, as above.
+Release 1.1 (commit ``1b8c991``) carries these tests with the RTL, constraints and layout of
+release 1.0. Its record run ``so_rec11`` and release run ``so_rel11`` both ended in
+``SIGNOFF PASS`` with the default draw at 28 of 30 and 15 of 20 (``signoff.rst``). Seed 11 still
+fails the bar over all modules at 25 of 30, as above, so not every draw named here meets both bars.

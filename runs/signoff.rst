@@ -335,6 +335,58 @@ cells                                  90,524 synthesis, 117,829 placed     the 
 wall time                              sign-off command 74 min              84 min in all, 64 min sign-off
 =====================================  ===================================  ===================================
 
+Release 1.1 record run ``so_rec11``
+===================================
+
+Run ``so_rec11`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``4b13136``
+placed beside the lock folder, with an empty home folder. Its sources are those of release 1.0 with
+the bench, the own VDD_SW-off check and the records of release 1.1, and the RTL, constraints and
+layout unchanged. A continuous-integration test shared the machine for its first nine minutes,
+during synthesis and the flow, and nothing else ran while the timing audits did. It started at
+13:58:12 and ended at 15:13:33, 75 minutes 21 seconds in all. The timing audits ended 3,616 to
+3,622 s into the sign-off command::
+
+  PASS  bench        16 of 16 items passed, 95 s
+  PASS  coverage     3 of 3 items passed, 141 s
+  PASS  gatesim      24 of 24 items passed, 778 s
+  PASS  slack        96 of 96 items passed, 812 s
+  PASS  mutants      2 of 2 items passed, 1034 s
+  PASS  sdc          43 of 43 items passed, 3622 s
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dakara_sq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every other check passed as in ``so_rel``. The 20 figures that it wrote to ``runs/signoff.csv``
+equal those already there, so the file did not change, and ``runs/signoff_excerpt.rst`` is now
+written from this run (it differs from ``so_final``'s only in the run's name). Coverage rose to
+99.0% of lines and 97.7% of branches, from 98.9% and 97.5%, with the run across a power cycle of
+``+test=mbist``. The default mutant draw caught 28 of 30 and 15 of 20, as before.
+
+Every own check of the same make run passed: VDD_SW off with unknown region outputs on the RTL and
+the synthesized, placed and final netlists, and with random region outputs on the RTL and the final
+netlist, each pass failing with the clamps open as it must; March C- on all 13 macros on the RTL,
+the synthesized and the final netlist; scan shift through all 16 chains (25,108 flops); the SLVT
+share (6.4% of 117,829 cells); the clock report (insertion 317.0 to 406.2 ps at SS, 170.4 to 225.4
+ps at FF); the IR restatement at 1.25 times (VDD 2.09%, VDD_SW 0.96%, VSS 2.29% against 3%).
+
+Release 1.1 release run ``so_rel11``
+====================================
+
+Run ``so_rel11`` is ``signoff run signoff/dakara_sq.toml --release`` in the clone of ``so_rec11``
+after the excerpt's commit (``1b8c991``, records only beyond ``4b13136``), with the same empty home
+folder and no other run on the machine. It judged the build of ``so_rec11`` and compared its
+figures with ``runs/signoff.csv``. It started at 15:29:57 and ended at 16:36:31, 66 minutes 34
+seconds. The timing audits ended 3,965 to 3,970 s into it::
+
+  PASS  bench        16 of 16 items passed, 90 s
+  PASS  gatesim      24 of 24 items passed, 846 s
+  PASS  mutants      2 of 2 items passed, 1176 s
+  PASS  sdc          43 of 43 items passed, 3970 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS dakara_sq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check passed with the figures of ``so_rec11`` and ``so_rel``. The own checks are those of
+``so_rec11``'s make run on the same sources.
+
 Sign-off runs
 =============
 
@@ -345,4 +397,6 @@ run             commit      command                                      verdict
 ``so_final``    ``7bc7e7b`` ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 29 passed
 ``so_release``  ``14a8e06`` ``signoff run ... --release``                ``SIGNOFF FAIL``, audit time-out
 ``so_rel``      ``3d5e6b3`` ``make signoff SIGNOFF_FLAGS=--release``     ``SIGNOFF PASS``, 30 passed
+``so_rec11``    ``4b13136`` ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 29 passed
+``so_rel11``    ``1b8c991`` ``signoff run ... --release``                ``SIGNOFF PASS``, 30 passed
 ==============  ==========  ===========================================  ======================================

@@ -18,20 +18,22 @@ south edge, the clamp band above it, and the map and pool macros in the
 south-east corner. `doc/layout.png` shows the same floorplan at global
 placement.
 
-**Status: release 1.0, signed off.** The release run `so_rel`, `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of commit `3d5e6b3` (tag `v1.0`)
-beside the lock folder with an empty home folder, rebuilt every result from the
-sources to GDS and the hand-off views, passed every own check, and ended in
-`SIGNOFF PASS` at `dakara_sq` in all four modes (`func`, `func_sw_off`,
-`scan_shift`, `mbist`) at every corner: 30 checks passed, the record among them
-(its figures equal those of `runs/signoff.csv`), and frozen, antenna, levels and
-faults had nothing to judge. It took 84 minutes. `runs/signoff.csv` comes from
-the record run `so_final` (`make signoff SIGNOFF_FLAGS=--record` on a clean
-clone of `7bc7e7b`, the same sources), `runs/signoff_excerpt.rst` holds its
-check lines and worst paths, and `runs/signoff.rst` records both runs. The
-figures below come from `so_final` and were repeated by `so_rel` unless a run is
-named. The synthesis, layout, simulation and equivalence tools, their versions
-and the step each runs are in `tools/README.rst`.
+**Status: release 1.1, signed off.** The release run `so_rel11`, `signoff run
+signoff/dakara_sq.toml --release` at commit `1b8c991` (tag `v1.1`), judged the
+build of the record run `so_rec11` (`make signoff SIGNOFF_FLAGS=--record` on a
+clean clone of `4b13136` beside the lock folder with an empty home folder,
+which rebuilt every result from the sources to GDS and the hand-off views and
+passed every own check) and ended in `SIGNOFF PASS` at `dakara_sq` in all four
+modes (`func`, `func_sw_off`, `scan_shift`, `mbist`) at every corner: 30 checks
+passed, the record among them, and frozen, antenna, levels and faults had
+nothing to judge. Release 1.1 changes tests and records only; its RTL,
+constraints and layout are those of release 1.0 (`3d5e6b3`, run `so_rel`).
+`runs/signoff.csv` holds the figures of `so_rec11`, which equal those of
+`so_final`, `runs/signoff_excerpt.rst` its check lines and worst paths, and
+`runs/signoff.rst` records every sign-off run. The figures below come from
+`so_final` and were repeated by `so_rel`, `so_rec11` and `so_rel11` unless a
+run is named. The synthesis, layout, simulation and equivalence tools, their
+versions and the step each runs are in `tools/README.rst`.
 
 **RTL freeze** is declared at commit `d6bcfa9`. From then on an RTL change
 needs a reason from a report, a review or a failing test. Four changes came
@@ -52,7 +54,7 @@ reserve (`0fb692d` and `53db6cb`, review findings F3 and F1,
 | dequeue latency | at most 8 cycles | 7 cycles | bench `+test=latency`, `so_final` |
 | pass-through latency | exactly 2 cycles | 2 cycles | bench `+test=latency`, `so_final` |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 15 of 20 | sign-off mutants, `so_final` |
-| coverage | 90% of lines and branches | 98.9% of lines, 97.5% of branches | sign-off coverage, `so_final` |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.7% of branches | sign-off coverage, `so_rec11` (98.9%, 97.5% in `so_final`) |
 | size | 50,000 cells planned | 90,524 cells at QUEUES 12 (plan corrected) | sign-off size, `so_final` |
 | SLVT share | at most 32% of cells | 6.4% of 117,829 cells in the final netlist | `make check-vt` in `so_final` |
 | outline | 2:1 at 52%, die at most 63,520 um2 | 356.40 x 178.20 um (63,510.5 um2), frozen; 55.7% routed | `so_final` |
@@ -71,7 +73,7 @@ reserve (`0fb692d` and `53db6cb`, review findings F3 and F1,
 | criterion | result | run |
 |---|---|---|
 | sign-off in all four modes | `SIGNOFF PASS`, 29 checks, slack 96 of 96 items, electrical 25 of 25; release run `SIGNOFF PASS`, 30 checks | `so_final` at `7bc7e7b`, `so_rel` at `3d5e6b3` |
-| VDD_SW-off four-state simulation | no unknown at an always-on register or block output, on the RTL and on the synthesized, placed and final netlists | `make check-sw-off*` in `so_final` at `7bc7e7b` |
+| VDD_SW-off four-state simulation | no unknown at an always-on register or block output, on the RTL and on the synthesized, placed and final netlists; with random region outputs, every always-on register and block output equal to the twin's on the RTL and the final netlist | `make check-sw-off*` in `so_final` at `7bc7e7b`; random pass in `so_rec11` at `4b13136` |
 | MBIST on the final netlist in simulation | March C- passes on all 13 macros | `make check-mbist-final` in `so_final` at `7bc7e7b` |
 | IR drop on all three rails | VDD 1.67%, VDD_SW 0.77%, VSS 1.84% against 2.4%; 2.09%, 0.96%, 2.29% against 3% at 1.25 times | `so_final` at `7bc7e7b` |
 
@@ -121,20 +123,63 @@ Open:
   Liberty, so every timing, power and drop figure that rests on them is an
   estimate.
 
-## After release 1.0
+## Release 1.1
 
-The bench gained checks for mutants of other draws than sign-off's default
-(`runs/2026-12-23-mutant-draws.rst`): the region's AXI outputs at their clamp
-value while it is off, the power handshake of an idle block and the end of a
-BIST run timed to the edge, and every queue but one near in `far_first`. The
-RTL, constraints and layout are those of release 1.0. With these tests the
-default draw catches 28 of 30 and 15 of 20, seed 23 26 of 30 and 15 of 20,
-and seed 37 28 of 30 and 17 of 20; seeds 11 and 59 catch 25 of 30 (83.3%,
-bar 85%), and their survivors are listed with reasons, most of them arguments
-without proof (two are proved, `make proof-mutants`). The bench does not force the region's outputs to unknown while
-it is off, because sign-off's mutant and gate builds are flat; the own check
-`make check-sw-off*` does. Release 1.1 (record and release runs on these
-tests) is not made.
+Release 1.1 is commit `1b8c991`, tagged `v1.1`: the RTL, constraints and
+layout of release 1.0 with a stronger bench, a second pass of the VDD_SW-off
+check and their records. Its record run `so_rec11` (`make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of `4b13136`, the same sources but for
+records) passed 29 checks and every own check in 75 minutes and wrote
+`runs/signoff.csv` with the figures it already held. Its release run `so_rel11`
+(`signoff run signoff/dakara_sq.toml --release` in the same clone at
+`1b8c991`) ended in `SIGNOFF PASS` with 30 checks, the record among them, in
+67 minutes. Both are recorded in `runs/signoff.rst`.
+
+Mutant draws, each `signoff run signoff/dakara_sq.toml --only mutants [--seed N]`,
+caught over all modules and in control logic (bars 26 of 30 and 14 of 20):
+
+| draw | release 1.0 bench | release 1.1 bench |
+|---|---|---|
+| default | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 |
+| seed 11 | 24 of 30, 14 of 20 | 25 of 30 (83.3%, fails), 14 of 20 |
+| seed 23 | 25 of 30, 14 of 20 | 27 of 30, 15 of 20 |
+| seed 37 | 26 of 30, 17 of 20 | 28 of 30, 17 of 20 |
+| seed 59 | 25 of 30, 16 of 20 | 26 of 30, 16 of 20 |
+
+Seeds 37 and 59 were chosen and run before any of these tests was written.
+Every survivor of the five draws is listed with its reason in
+`runs/2026-12-23-mutant-draws.rst`.
+
+Closed in this release:
+
+* port-level checks while the region is off: every AXI output at its clamp
+  value while `pwr_ack` is high, and the power handshake of an idle block timed
+  to the edge, also after drains left before isolation;
+* the end of a BIST run timed to the edge through the TAP, and a BIST run across
+  a power cycle of the region, which must fail both region macros and pass every
+  always-on one;
+* the VDD_SW-off check with random region outputs, new at every edge, in which
+  every always-on register and block output must equal a twin's (RTL and final
+  netlist), beside the pass with unknown outputs;
+* proofs that three survivors change no output (`make proof-mutants`);
+* seeds 23, 37 and 59 meet both bars, and coverage rose to 99.0% of lines and
+  97.7% of branches (`so_rec11`).
+
+Open:
+
+* seed 11 fails the bar over all modules at 25 of 30. Of its five survivors,
+  two are proved equivalent by the project but not by sign-off's own proof
+  (which cuts out kit cells and did not decide the other), two are equivalent
+  in use by argument, and mutant 31 of the order tracker's turn register is a
+  real change that no run reaches: a probe of the unmutated RTL found no cycle
+  with a page-table read waiting while a ring request arrives;
+* survivors of every draw that are reachable with legal inputs but not built by
+  any run (listed as weaknesses in the draws' record);
+* the bench does not force the region's outputs itself, since a bench that
+  sign-off runs may not reach inside the design; the own check does;
+* the items left open by release 1.0 below: global-route overflow, churn at 20
+  queues, the default draw's survivors with arguments in place of proofs,
+  review findings F4 and F8, and the typical-only SRAM models.
 
 ## Layout of the repository
 

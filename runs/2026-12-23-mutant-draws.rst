@@ -33,7 +33,7 @@ run reaches; see below.
 Tests added
 -----------
 
-All go into existing runs; the bench still has its 13 runs, which took 5.5 s together in the
+All go into existing runs; the bench still has its 12 runs, which took 5.5 s together in the
 compiled simulator. ``power``, ``mbist`` and ``spill`` also passed in the event simulator, and
 sign-off's gate-level runs of the new bench passed on the synthesized and the final netlist of
 ``so_rel`` (``signoff run signoff/dakara_sq.toml --only gatesim --out build/so_gatesim11`` at
@@ -123,9 +123,42 @@ Seed 11, all modules:
   order of the two on AR changes, which the bench does not predict, and a ring request can skip its
   own hold. Not caught. A probe of the unmutated RTL (a display of every cycle with the turn at the
   page table, a page-table request waiting and a ring request presented, built outside the project)
-  counted no such cycle in any of the 12 runs, so no run reaches the mutant. A test needs page-table
-  reads waiting (four outstanding) while the pool presents a ring read of the slot whose write is
-  still in flight, which no run builds; this is listed as a weakness of the bench.
+  counted no such cycle in any of the 12 runs, so no run reaches the mutant. The map holds at most
+  four misses, as the order tracker holds four page-table reads, so a page-table read never waits
+  for a full order queue. The skipped hold shows only if the ring request is presented in the one
+  cycle in which a clean page-table request waits before it issues. The ring request must also be
+  a read of the slot whose write is still in flight. No run builds this, and it is listed as a
+  weakness of the bench.
+
+  A run that builds the read-back was written after release 1.1 and tried outside the project; it
+  was not added, because release 1.1's bench is the one signed off. After ``+test=mapset`` it
+  resets the block and gives it 200 free pages in a ring of 1,024 slots. Queue 3 takes all 25
+  batches. The memory model then holds the response to every free ring write. Queue 3 drains, so
+  the pool returns one batch to the empty ring. Queues 0 and 7 spill 2,900 to 3,900 beats each,
+  then queue 1, whose pages from 32 on fall on the same map sets, so every page it spills writes
+  back an entry. Near the fetch level the run sends power-down requests and withdraws each before
+  the block stops, at 6 to 40 cycles high and 2 to 8 low. A display of the unmutated RTL, built
+  outside the project, was read in 51 runs of four versions of this run. Earlier versions spilled
+  queue 4 alone, or queues 0, 7 and 1 together. 42 runs passed. The nine others belonged to a
+  version that filled queue 4 before moving queue 1 to page 32; they stopped in the bench's own
+  wait for queue 1, because queue 4's beats could not leave. That was a fault of the version, not
+  of the design.
+
+  The pool's count crossed below 64 inside a drain whenever the requests went on until the
+  crossing. The ring read of the slot whose write is in flight was then presented in the first
+  cycle after the drain, and waited for the write's response, as it must. The page-table
+  write-back of the page just taken came four cycles later. The map starts an insert only outside
+  a drain, and pops the page-table queue only outside one; the pool starts a batch only outside
+  one. So the two requests never met with the turn at the page table: no run counted a cycle with
+  the turn at the page table, a page-table request waiting and a ring request presented.
+
+  The mutant needs that cycle together with a ring read that conflicts. The pool's hysteresis
+  (fetch below 64 pages, return above 192) allows one such read per 250 or so pages moved.
+  Reaching the cycle would need page-table requests produced inside the drain itself, by fills or
+  lookups of refills running at the same time. That was not built. The run as tried is the first
+  in the project to read a ring slot back while its write is in flight. No run of release 1.1
+  does so, so the hold of ring reads behind ring writes is unchecked by the bench; this is listed
+  as a weakness too.
 
 Seed 11, control logic (at the bar, 14 of 20):
 

@@ -175,6 +175,9 @@ Open:
   with a page-table read waiting while a ring request arrives;
 * survivors of every draw that are reachable with legal inputs but not built by
   any run (listed as weaknesses in the draws' record);
+* no run reads a free-ring slot back while its write is still in flight. A run
+  that does was tried after the release and not added; it did not reach mutant
+  31 either. The draws' record says why;
 * the bench does not force the region's outputs itself, since a bench that
   sign-off runs may not reach inside the design; the own check does;
 * the items left open by release 1.0 below: global-route overflow, churn at 20

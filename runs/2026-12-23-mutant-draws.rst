@@ -155,7 +155,9 @@ Seed 11, all modules:
   The mutant needs that cycle together with a ring read that conflicts. The pool's hysteresis
   (fetch below 64 pages, return above 192) allows one such read per 250 or so pages moved.
   Reaching the cycle would need page-table requests produced inside the drain itself, by fills or
-  lookups of refills running at the same time. That was not built. The run as tried is the first
+  lookups of refills running at the same time. Another way would be a refill's page-table read
+  that waits behind the write-back of its own entry, with the bench holding that write's response
+  and giving it back in the cycle in which the drain ends. Neither was built. The run as tried is the first
   in the project to read a ring slot back while its write is in flight. No run of release 1.1
   does so, so the hold of ring reads behind ring writes is unchecked by the bench; this is listed
   as a weakness too.

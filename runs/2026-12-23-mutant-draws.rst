@@ -157,7 +157,13 @@ Seed 11, all modules:
   Reaching the cycle would need page-table requests produced inside the drain itself, by fills or
   lookups of refills running at the same time. Another way would be a refill's page-table read
   that waits behind the write-back of its own entry, with the bench holding that write's response
-  and giving it back in the cycle in which the drain ends. Neither was built. The run as tried is the first
+  and giving it back in the cycle in which the drain ends. Neither was built. A further 26 runs
+  let refills of queue 0 (or of queues 0 and 7) run during the requests. The memory model held
+  page-table read responses and gave back one or two inside each drain. Fills inside a drain then
+  did queue write-backs that met the drain's end. But the refills' lookups missed too seldom: 6 to
+  72 fills over up to 2,000 requests, and none in the drain of the fetch. With both queues
+  refilling, the pool never fell to its fetch level, so 14 of these runs failed the run's own check
+  that the returned batch is fetched. That was a fault of the version, not of the design. The run as tried is the first
   in the project to read a ring slot back while its write is in flight. No run of release 1.1
   does so, so the hold of ring reads behind ring writes is unchecked by the bench; this is listed
   as a weakness too.

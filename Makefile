@@ -127,6 +127,8 @@ proof-mutants:
 	! python3 scripts/mutant_proof.py --bad --name reset_bypass > /dev/null
 	! python3 scripts/mutant_proof.py --bad --name mbist_drain > /dev/null
 	! python3 scripts/mutant_proof.py --bad --name completion_clamp > /dev/null
+	! python3 scripts/mutant_proof.py --bad --name map_miss_page > /dev/null
+	! python3 scripts/mutant_proof.py --bad --name map_table_page > /dev/null
 
 # hand-off views of the final database
 VIEWS := build/views

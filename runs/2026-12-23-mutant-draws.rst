@@ -187,7 +187,9 @@ mutant   change                                              reason
                                                              does not check that order
 101      reset of ``u_map.miss_page[1]`` lost                equivalent in use: every read is of
                                                              an allocated entry, written by the
-                                                             miss that allocates it
+                                                             miss that allocates it. Proved after
+                                                             release 1.1 (proof ``map_miss_page``,
+                                                             below)
 105      no next-page lookup after a refill at segment 0     reachable: only the time of a
                                                              page-table read and the map's
                                                              replacement state change; no check
@@ -254,7 +256,8 @@ mutant   change                                              reason
 
 Seed 59, all modules:
 
-- 9, reset of ``u_map.table_page`` lost: each entry is written before it is read (argument).
+- 9, reset of ``u_map.table_page[3]`` lost: each entry is written before it is read. Proved after
+  release 1.1 (proof ``map_table_page``, below).
 - 11, ``u_config.dropped`` bit 30 stuck at 0: a 32-bit count that no run reaches 2^30 in.
 - 14, the reorder buffer wrapper's compare held off: caught by the run across a power cycle.
 - 20, the map tag wrapper's fail bit held in reset: shows only with a failing always-on macro, which
@@ -284,7 +287,8 @@ mutant   change                                              reason
                                                              queue and its refill hangs, which the
                                                              drain time-out reports; no run is
                                                              known to reach it
-107      reset of ``table_page[3]`` lost                     equivalent in use: as mutant 9
+107      reset of ``table_page[3]`` lost                     equivalent in use: as mutant 9; the
+                                                             same change, proved with it
 =======  ==================================================  =====================================
 
 The default draw's control survivors 90, 92, 100 and 106 are reasoned in ``2026-12-23-mutants.rst``.
@@ -294,8 +298,40 @@ segment is linked while the head is still in the refilled one; the runs' heads w
 refill.
 
 Every reason above comes from reading the RTL at the mutated line; none was simulated or proved
-beyond the three proofs of ``make proof-mutants``. Those marked reachable are weaknesses of the
+beyond the proofs of ``make proof-mutants``. Those marked reachable are weaknesses of the
 bench: each needs a run that builds its scenario, and none was written for release 1.1.
+
+Proofs of the map cache's lost resets
+-------------------------------------
+
+These were written after release 1.1 and are not part of its sign-off. Seed 11's control mutant 101
+drops the reset of ``u_map.miss_page[1]``. Seed 59's mutant 9 and control mutant 107 are both
+compiled by Yosys as the same change: the reset of ``u_map.table_page[3]`` dropped. Sign-off's own
+proof cuts out the map cache's macro wrappers, so their read data are free in each copy, and it
+did not decide these mutants. ``make proof-mutants`` (``scripts/mutant_proof.py``, proofs
+``map_miss_page`` and ``map_table_page``) cuts the two wrappers out of both copies of
+``sq_map_cache`` as well. Here the read data and fail bits are inputs that the copies share, and
+what each copy drives into the wrappers is an output that must be equal. A wrapper's outputs depend
+only on what it was driven with, so this covers every content of the macros.
+
+The registers of the two copies are matched by name, all but the mutated entry. One more output
+carries an invariant over that entry, matched like the others, so that the induction may assume
+it in the cycles before and must prove it in the next:
+
+- ``miss_page[1]`` where ``miss_allocated[1]`` is set. The entry is read only when a fill starts,
+  from an allocated and answered entry, or in a compare gated by the same bit, and the miss that
+  allocates it writes it.
+- ``table_page[3]`` while entry 3 lies between the pop and the push pointer of the page-table
+  request queue. This leans on the relation that the push pointer minus the pop pointer equals
+  the count modulo 4. The mutated copy drives the relation's violation on an output matched to
+  the gold copy's constant 0, so the relation too is proved in every cycle.
+
+Both proofs pass (``equiv_induct -seq 2``, about 7 s each). Each fails with its invariant
+dropped (the output held at 0), ``map_miss_page`` also fails with the invariant unmasked, and
+``map_table_page`` fails without the relation.
+Each also fails for a wrong mutant that writes the entry with its lowest bit inverted, which is in
+``make proof-mutants``. The proofs start from equal registers, as after a reset; since ``rst_n``
+is an input of the proof, they cover resets in mid-traffic.
 
 Resets in mid-traffic
 ---------------------

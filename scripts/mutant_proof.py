@@ -6,7 +6,9 @@ writes the mutated copy of the module (renamed), models of the two kit cells tha
 instantiates (AND2 and OR2, by their function), and proves with Yosys that the outputs of the
 original and of the copy are equal in every cycle, by induction over all input sequences: from a
 start of zeros on a miter of the two ("miter"), or with the registers of the two matched by name,
-every register and wire of the copy then proved equal to the original's ("registers"). An asynchronous clear is turned into logic on the flops' outputs (async2sync),
+every register and wire of the copy then proved equal to the original's ("registers"). For the map
+cache ("map") the macro wrappers are cut out and shared, the mutated register is left unmatched, and
+an invariant over it is matched in its place. An asynchronous clear is turned into logic on the flops' outputs (async2sync),
 which keeps its zero-delay behaviour. With --bad it proves a mutant that does change the outputs,
 and must fail.
 """
@@ -44,7 +46,114 @@ PROOFS = {
     "completion_clamp": {
         "method": "clamp",
     },
+    # seed 11, control mutant 101: the reset of u_map.miss_page[1] lost; see prove_map
+    "map_miss_page": {
+        "method": "map",
+        "mutant": [("        miss_page[i] <= '0;\n", "        if (i != 1) miss_page[i] <= '0;\n")],
+        "bad": [("        miss_page[miss_push_pointer] <= update_page;\n",
+                 "        miss_page[miss_push_pointer] <= update_page ^ 16'd1;\n")],
+        "unmatched": "miss_page[1]",
+        # read only where allocated, and written by the miss that allocates it
+        "invariant": "miss_allocated[1] ? miss_page[1] : 16'd0",
+        "relation": None,
+    },
+    # seed 59, mutant 9 and control mutant 107: the reset of u_map.table_page[3] lost; see prove_map
+    "map_table_page": {
+        "method": "map",
+        "mutant": [("        table_page[i] <= '0;\n", "        if (i != 3) table_page[i] <= '0;\n")],
+        "bad": [("        table_page[table_push_pointer] <= writeback ? victim_page : update_page;\n",
+                 "        table_page[table_push_pointer] <= writeback ? victim_page : update_page ^ 16'd1;\n")],
+        "unmatched": "table_page[3]",
+        # read only between the pop and the push pointer, where each entry was pushed
+        "invariant": "(table_count >= 3'd4 || 2'(2'd3 - table_pop_pointer) < table_count[1:0]) ? table_page[3] : 16'd0",
+        "relation": "2'(table_push_pointer - table_pop_pointer) == table_count[1:0]",
+    },
 }
+
+# The map cache's two macro wrappers are cut out of both copies: their read data and BIST fail bits
+# become inputs that the two copies share, and what the copies drive into them becomes outputs that
+# must be equal. A wrapper's outputs depend only on what it was driven with, so equal drive in every
+# cycle gives equal read data, and shared free read data cover every content of the macros.
+MAP_CUTS = [(".rdata      (tag_rdata),", ".rdata      (),"), (".rdata      (entry_rdata),", ".rdata      (),"),
+            (".bist_fail  (bist_fail[0])", ".bist_fail  ()"), (".bist_fail  (bist_fail[1])", ".bist_fail  ()")]
+MAP_PORTS = """  input  logic [33:0] cut_tag_rdata,
+  input  logic [63:0] cut_entry_rdata,
+  input  logic [1:0]  cut_bist_fail,
+  output logic        cut_req,
+  output logic        cut_we,
+  output logic [7:0]  cut_addr,
+  output logic [33:0] cut_tag_wdata,
+  output logic [63:0] cut_entry_wdata,
+  output logic [15:0] cut_invariant,
+  output logic        cut_relation,
+"""
+MAP_ASSIGNS = """  assign tag_rdata = cut_tag_rdata;
+  assign entry_rdata = cut_entry_rdata;
+  assign bist_fail = cut_bist_fail;
+  assign cut_req = memory_req;
+  assign cut_we = memory_we;
+  assign cut_addr = memory_addr;
+  assign cut_tag_wdata = tag_wdata;
+  assign cut_entry_wdata = entry_wdata;
+"""
+
+
+def map_wrapper_stub(name, width):
+    return (f"module {name} #(parameter bit OUT_REG = 1) (input logic clk, input logic rst_n_sync, input logic req,\n"
+            f"  input logic we, input logic [7:0] addr, input logic [{width - 1}:0] wdata, output logic [{width - 1}:0] rdata,\n"
+            "  input logic bist_en, input logic bist_req, input logic bist_we, input logic [7:0] bist_addr,\n"
+            "  input logic bist_data, input logic bist_check, input logic bist_clear, output logic bist_fail);\nendmodule\n")
+
+
+def map_copy(module_name, changes, proof, gold):
+    """sq_map_cache with its macro wrappers cut out, the changes applied and the proof's invariant as an output."""
+    source = (ROOT / "rtl" / "sq_map_cache.sv").read_text()
+    if source.count("module sq_map_cache (\n") != 1:
+        return None
+    for old, new in changes + MAP_CUTS:
+        if source.count(old) != 1:
+            return None
+        source = source.replace(old, new)
+    source = source.replace("module sq_map_cache (\n", f"module {module_name} (\n{MAP_PORTS}", 1)
+    # The relation is an invariant of the design alone. The gold copy drives 0 and the mutated copy its
+    # violation, so that the proof must show the relation in every cycle, and may assume it.
+    relation = "1'b0" if gold or proof["relation"] is None else f"!({proof['relation']})"
+    end = source.rindex("endmodule")
+    return (source[:end] + MAP_ASSIGNS + f"  assign cut_invariant = {proof['invariant']};\n"
+            f"  assign cut_relation = {relation};\n" + source[end:])
+
+
+# seed 11 control 101, seed 59 9 and control 107: a lost reset of one entry of a register array in the
+# map cache. The copies' registers are matched by name except the mutated entry, which may differ; the
+# invariant output, masked to where the entry is read, is matched like an output, so the induction may
+# assume it and must prove it.
+def prove_map(name, bad):
+    proof = PROOFS[name]
+    changes = proof["bad" if bad else "mutant"]
+    gold = map_copy("gold", [], proof, True)
+    gate = map_copy("gate", changes, proof, False)
+    if gold is None or gate is None:
+        print(f"{name}: sq_map_cache.sv no longer holds the statements that the proof rewrites once")
+        return False
+    with tempfile.TemporaryDirectory() as folder:
+        folder = Path(folder)
+        (folder / "stubs.sv").write_text(map_wrapper_stub("sq_sram_256x34", 34) + map_wrapper_stub("sq_sram_256x64", 64))
+        (folder / "gold.sv").write_text(gold)
+        (folder / "gate.sv").write_text(gate)
+        (folder / "unmatched.txt").write_text(proof["unmatched"] + "\n")
+        script = (f"read_slang --ignore-assertions {folder}/stubs.sv {folder}/gold.sv {folder}/gate.sv "
+                  "--top gold --top gate; proc; memory; opt_clean; async2sync; "
+                  f"equiv_make -blacklist {folder}/unmatched.txt gold gate equiv; hierarchy -top equiv; "
+                  "equiv_simple -seq 2; equiv_induct -seq 2; equiv_status -assert")
+        result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True, timeout=600)
+    what = " and ".join(" ".join(new.split()) for _, new in changes)
+    if result.returncode != 0:
+        print(result.stdout[-1500:] + result.stderr[-1500:])
+        print(f"{name}: the outputs of sq_map_cache with '{what}' are NOT proved equal to the original's")
+        return False
+    print(f"{name}: the outputs of sq_map_cache with '{what}' equal the original's in every cycle "
+          f"(induction, registers matched but {proof['unmatched']}, macro wrappers cut and shared)")
+    return True
 
 
 # seed 11, mutant 11: the enable of the completion clamp's AND cell for cpl_data bit 84 held at 1, so
@@ -121,6 +230,8 @@ def prove(name, bad):
     proof = PROOFS[name]
     if proof["method"] == "clamp":
         return prove_clamp(name, bad)
+    if proof["method"] == "map":
+        return prove_map(name, bad)
     module = proof["module"]
     path = ROOT / proof["files"][-1]
     source = path.read_text()

@@ -129,6 +129,7 @@ proof-mutants:
 	! python3 scripts/mutant_proof.py --bad --name completion_clamp > /dev/null
 	! python3 scripts/mutant_proof.py --bad --name map_miss_page > /dev/null
 	! python3 scripts/mutant_proof.py --bad --name map_table_page > /dev/null
+	! python3 scripts/mutant_proof.py --bad --name sched_entry_written > /dev/null
 
 # hand-off views of the final database
 VIEWS := build/views

@@ -246,7 +246,9 @@ mutant   change                                              reason
                                                              made with the queues drained, where
                                                              both are equal
 92       reset of refill entry 7's beat count lost           equivalent in use: every take clears
-                                                             it, and it is read only in flight
+                                                             it, and it is read only in flight.
+                                                             Proved after release 1.1 (proof
+                                                             ``sched_entry_written``, below)
 94       write buffer ordering between entries 3 and 2       reachable: as seed 23's mutant 9,
          dropped                                             with a full write buffer while egress
                                                              holds one bank
@@ -301,8 +303,8 @@ Every reason above comes from reading the RTL at the mutated line; none was simu
 beyond the proofs of ``make proof-mutants``. Those marked reachable are weaknesses of the
 bench: each needs a run that builds its scenario, and none was written for release 1.1.
 
-Proofs of the map cache's lost resets
--------------------------------------
+Proofs of lost resets
+---------------------
 
 These were written after release 1.1 and are not part of its sign-off. Seed 11's control mutant 101
 drops the reset of ``u_map.miss_page[1]``. Seed 59's mutant 9 and control mutant 107 are both
@@ -326,12 +328,20 @@ it in the cycles before and must prove it in the next:
   the count modulo 4. The mutated copy drives the relation's violation on an output matched to
   the gold copy's constant 0, so the relation too is proved in every cycle.
 
-Both proofs pass (``equiv_induct -seq 2``, about 7 s each). Each fails with its invariant
-dropped (the output held at 0), ``map_miss_page`` also fails with the invariant unmasked, and
-``map_table_page`` fails without the relation.
-Each also fails for a wrong mutant that writes the entry with its lowest bit inverted, which is in
-``make proof-mutants``. The proofs start from equal registers, as after a reset; since ``rst_n``
-is an input of the proof, they cover resets in mid-traffic.
+Seed 37's control mutant 92 lets refill entry 7's beat count (``u_sched.entry_written[7]``) go on
+counting the entry's writes while ``rst_n_sync`` is low, where it should be cleared. Proof
+``sched_entry_written`` builds the mutated copy of ``sq_spill_sched`` with that update in reset. It
+leaves ``entry_written[7]`` unmatched, and matches the invariant "``entry_written[7]`` while entry 7
+is not free". The take that moves the entry out of ``ENTRY_FREE`` clears the count, and the count is
+read only in ``ENTRY_INFLIGHT``. The scheduler has no macro, so nothing is cut.
+
+The map cache's two proofs pass (``equiv_induct -seq 2``) in about 7 s each, and the scheduler's
+in about 100 s. Each of the three fails with its invariant output held at 0. ``map_miss_page``
+also fails with the invariant unmasked, and ``map_table_page`` fails without the relation. Each
+fails too for a wrong mutant, which ``make proof-mutants`` runs and requires to fail: for the map
+cache, one that writes the entry with its lowest bit inverted; for the scheduler, one that counts
+one write too many on entry 7. The proofs start from equal registers, as after a reset. The
+module's ``rst_n_sync`` is an input of the proof, so they cover resets in mid-traffic.
 
 Resets in mid-traffic
 ---------------------

@@ -161,8 +161,8 @@ Closed in this release:
 * the VDD_SW-off check with random region outputs, new at every edge, in which
   every always-on register and block output must equal a twin's (RTL and final
   netlist), beside the pass with unknown outputs;
-* proofs that six survivors change no output (`make proof-mutants`; the
-  map cache's three after release 1.1);
+* proofs that seven survivors change no output (`make proof-mutants`; the
+  four lost resets in the map cache and the scheduler after release 1.1);
 * seeds 23, 37 and 59 meet both bars, and coverage rose to 99.0% of lines and
   97.7% of branches (`so_rec11`).
 
@@ -218,7 +218,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts at
 | `make views` | the hand-off views of the final database in `build/views/` (GDS, netlists, SPEF, SDC, UPF, LEF, Liberty, pin table); LEF, Liberty and pin table are committed in `views/` |
 | `make views-paths` | every port's setup and hold slack from the Liberty models against the flat design at SS and FF, held to 1.5 ps (`rst_n`, `test_mode` excepted and reported) |
 | `make views-sdc-corners` | each mode timed one corner a session from its constraints and from its SDC copy, with the differences |
-| `make proof-mutants` | proofs that surviving mutants of other draws change no output: seed 59's 23 in `u_rst`, seed 11's 18 in `u_mbist`, seed 11's 11 in the completion clamp (proved at `u_order`), and three lost resets in `u_map` (seed 11's control 101, seed 59's 9 and control 107), with the macro wrappers cut out and shared; and wrong mutants that must fail |
+| `make proof-mutants` | proofs that surviving mutants of other draws change no output: seed 59's 23 in `u_rst`, seed 11's 18 in `u_mbist`, seed 11's 11 in the completion clamp (proved at `u_order`), three lost resets in `u_map` (seed 11's control 101, seed 59's 9 and control 107, with the macro wrappers cut out and shared) and one in `u_sched` (seed 37's control 92); and wrong mutants that must fail |
 | `make check-own` | the own checks (VDD_SW off with unknown and with random region outputs, MBIST, scan shift, SLVT share, clock tree), each also on a bad input |
 | `make signoff` | every result from the sources to GDS, the own checks, the whole sign-off run and the IR drop restated at 1.25 times the workload's power (`make check-ir`), outside CI |
 

@@ -216,6 +216,76 @@ def prove_masked(name, bad):
     return True
 
 
+# seed 11, mutant 11: the enable of the completion clamp's AND cell for cpl_data bit 84 held at 1, so
+# that bit passes while the region is isolated. The proof joins the clamp group u_clamp_completion and
+# its only reader, u_order, in one module, whose cpl_* inputs come through the clamp.
+CPL_PORTS = [("cpl_valid", 1), ("cpl_op", 2), ("cpl_tag", 4), ("cpl_slot", 2), ("cpl_error", 1), ("cpl_data", 256)]
+CPL_WIDTH = sum(width for _, width in CPL_PORTS)
+CPL_BIT = 84
+
+
+def clamped_tracker(module_name, passed_bit):
+    """sq_order_tracker with its completion inputs taken through sq_iso_and; passed_bit, if any, bypasses it."""
+    source = (ROOT / "rtl" / "sq_order_tracker.sv").read_text()
+    if source.count("module sq_order_tracker (") != 1:
+        return None
+    for port, width in CPL_PORTS:
+        found = [line for line in source.splitlines() if line.strip().startswith("input") and
+                 line.strip().rstrip(",").split()[-1] == port]
+        if len(found) != 1:
+            return None
+        source = source.replace(found[0], found[0].replace(port, f"sw_{port}"), 1)
+    source = source.replace("module sq_order_tracker (", f"module {module_name} (\n  input  logic         iso_en,", 1)
+    names = ", ".join(port for port, _ in CPL_PORTS)
+    inputs = ", ".join(f"sw_{port}" for port, _ in CPL_PORTS)
+    lines = [f"  logic [{CPL_WIDTH - 1}:0] clamped;",
+             f"  logic [{CPL_WIDTH - 1}:0] unclamped;"]
+    lines += [f"  logic {'' if width == 1 else f'[{width - 1}:0] '}{port};" for port, width in CPL_PORTS]
+    lines += [f"  assign unclamped = {{{inputs}}};",
+              f"  sq_iso_and #(.WIDTH({CPL_WIDTH})) u_clamp_completion (.iso_en(iso_en), .data_in(unclamped), "
+              ".data_out(clamped));"]
+    if passed_bit is None:
+        lines.append(f"  assign {{{names}}} = clamped;")
+    else:
+        parts = [f"clamped[{CPL_WIDTH - 1}:{passed_bit + 1}]"] if passed_bit < CPL_WIDTH - 1 else []
+        parts.append(f"unclamped[{passed_bit}]")
+        parts += [f"clamped[{passed_bit - 1}:0]"] if passed_bit > 0 else []
+        lines.append(f"  assign {{{names}}} = {{{', '.join(parts)}}};")
+    header_end = source.index(");", source.index(f"module {module_name}")) + 2
+    return source[:header_end] + "\n" + "\n".join(lines) + "\n" + source[header_end:]
+
+
+def prove_clamp(name, bad):
+    # the bad mutant passes cpl_valid (bit 265), which u_order does use while the region is isolated
+    passed = CPL_WIDTH - 1 if bad else CPL_BIT
+    gold = clamped_tracker("gold_copy", None)
+    gate = clamped_tracker("mutant_copy", passed)
+    if gold is None or gate is None:
+        print(f"{name}: sq_order_tracker.sv no longer has the completion inputs that the proof rewrites")
+        return False
+    with tempfile.TemporaryDirectory() as folder:
+        folder = Path(folder)
+        (folder / "cells.v").write_text(CELLS)
+        (folder / "gold.sv").write_text(gold)
+        (folder / "mutant.sv").write_text(gate)
+        # the clamp's outputs differ by the mutant's making; every register and output of u_order is matched
+        (folder / "unmatched.txt").write_text("".join(f"{port}\n" for port, _ in CPL_PORTS))
+        script = (f"read_slang --ignore-assertions {folder}/cells.v {ROOT}/rtl/sq_iso_and.sv {folder}/gold.sv "
+                  f"{folder}/mutant.sv --top gold_copy --top mutant_copy; "
+                  "proc; memory; opt_clean; rename gold_copy gold; rename mutant_copy gate; "
+                  f"async2sync; equiv_make -blacklist {folder}/unmatched.txt gold gate equiv; hierarchy -top equiv; "
+                  "equiv_simple -seq 2; equiv_induct -seq 2; equiv_status -assert")
+        result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True, timeout=600)
+    what = f"bit {passed} of u_clamp_completion passed unclamped"
+    if result.returncode != 0:
+        print(result.stdout[-1500:] + result.stderr[-1500:])
+        print(f"{name}: the outputs of u_order behind the clamp with {what} are NOT proved equal to the original's")
+        return False
+    print(f"{name}: the outputs of u_order behind the clamp with {what} equal the original's in every cycle "
+          "(induction, registers matched)")
+    return True
+
+
 def prove(name, bad):
     proof = PROOFS[name]
     if proof["method"] == "clamp":

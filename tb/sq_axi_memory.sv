@@ -85,6 +85,13 @@ module sq_axi_memory
   int r_error_percent = 0;
   int table_invalid_percent = 0;
 
+  // held responses: while set, free ring write responses and free ring read data wait until the test
+  // releases them, oldest first
+  bit ring_b_hold = 0;
+  bit ring_r_hold = 0;
+  bit table_r_hold = 0;
+  localparam longint HELD = 64'h7fff_ffff_ffff_ffff;
+
   // DRAM contents, one 32-byte line an entry
   logic [255:0] lines[logic [34:0]];
 
@@ -403,6 +410,10 @@ module sq_axi_memory
     for (int i = 0; i < 16; i++)
       transfer.data[256*i +: 256] = (i <= int'(arlen)) ? read_line(araddr[39:5] + 35'(i)) : '0;
     transfer.due = edge_count + between(r_latency_min, r_latency_max);
+    if (ring_r_hold && int'(transfer.request.kind) == KIND_RING)
+      transfer.due = HELD;
+    if (table_r_hold && int'(transfer.request.kind) == KIND_TABLE)
+      transfer.due = HELD;
     transfer.error_beats = '0;
     if (chance(r_error_percent))
       transfer.error_beats[between(0, int'(arlen))] = 1'b1;
@@ -503,9 +514,79 @@ module sq_axi_memory
       default: ;
     endcase
     transfer.due = edge_count + between(b_delay_min, b_delay_max);
+    if (ring_b_hold && int'(transfer.request.kind) == KIND_RING)
+      transfer.due = HELD;
     transfer.resp = chance(b_error_percent) ? 2'b10 : 2'b00;
     transfer.error_beats = '0;
     b_queue.push_back(transfer);
+  endfunction
+
+  // the oldest held free ring write response goes out from the next edge; 0 if none was held
+  function automatic bit release_ring_b();
+    for (int i = 0; i < b_queue.size(); i++)
+      if (int'(b_queue[i].request.kind) == KIND_RING && b_queue[i].due == HELD) begin
+        b_queue[i].due = edge_count;
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  function automatic bit release_ring_r();
+    for (int i = 0; i < r_queue.size(); i++)
+      if (int'(r_queue[i].request.kind) == KIND_RING && r_queue[i].due == HELD) begin
+        r_queue[i].due = edge_count;
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  // pages the block owns that hold no data and have no transfer: its free pool, near enough
+  function automatic int pages_unused();
+    int count;
+    count = 0;
+    foreach (owned[page])
+      if (page_idle(page))
+        count++;
+    return count;
+  endfunction
+
+  // every held page table read goes out from the next edge; returns how many were held
+  function automatic int release_table_r();
+    int count;
+    count = 0;
+    for (int i = 0; i < r_queue.size(); i++)
+      if (int'(r_queue[i].request.kind) == KIND_TABLE && r_queue[i].due == HELD) begin
+        r_queue[i].due = edge_count;
+        count++;
+      end
+    return count;
+  endfunction
+
+  function automatic int held_table_reads();
+    int count;
+    count = 0;
+    foreach (r_queue[i])
+      if (int'(r_queue[i].request.kind) == KIND_TABLE && r_queue[i].due == HELD)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int held_ring_writes();
+    int count;
+    count = 0;
+    foreach (b_queue[i])
+      if (int'(b_queue[i].request.kind) == KIND_RING && b_queue[i].due == HELD)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int held_ring_reads();
+    int count;
+    count = 0;
+    foreach (r_queue[i])
+      if (int'(r_queue[i].request.kind) == KIND_RING && r_queue[i].due == HELD)
+        count++;
+    return count;
   endfunction
 
   function automatic void match_writes();

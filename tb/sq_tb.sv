@@ -1034,6 +1034,128 @@ module sq_tb;
              segment_writes, segment_reads, table_reads, table_writes);
     if (table_reads == 0 || table_writes == 0)
       fail("mapset: refills did not miss the map");
+    ring_readback();
+  endtask
+
+  // Free ring reads of slots whose writes are in flight, presented as the command register frees while a
+  // page table read waits behind it. The block is reset and given 224 free pages. Queue 3 spills until the
+  // ring is empty, then drains, so that the pool returns batches to the ring; the memory holds their write
+  // responses. The first batch's response is then given, queue 3 takes the pool down towards its fetch
+  // level, and queues 0, 7 and 1 spill on shared map sets until the pool fetches that batch back, with its
+  // data held. The next fetch waits for that data, so the memory decides when it is presented: 14 edges
+  // after the data. For each later batch, while queue 0 reads back pages whose map entries the others
+  // evicted, the memory holds page table reads until one is held, stops taking read and write addresses,
+  // so that the command register fills and page table reads wait behind it, gives the held page table
+  // data, then the earlier fetch's data, and takes addresses again 11, 10 or 12 edges later, so that the
+  // command register frees at, before or after the edge at which the fetch is presented. The batch's write
+  // response follows 40 edges later, and the fetch must wait for it.
+  int raise_after[3] = '{11, 10, 12};
+
+  task automatic ring_readback();
+    int head;
+    longint released;
+    int batches;
+    int waited;
+    int held;
+    int held_total;
+    core_reset(4, 0);
+    setup_dram(224);
+    fast_dram();
+
+    // the ring empties into the pool and queue 3
+    traffic.all_qready(0);
+    cycles(4);
+    traffic.push_beats(3, 12000);
+    wait_accepted(60000, "queue 3 spilling the ring empty");
+    if (memory.ring_head_issued != 224)
+      fail($sformatf("readback: the pool took %0d of the ring's 224 pages", memory.ring_head_issued));
+
+    // queue 3 drains, and the pool returns batches to the empty ring
+    memory.ring_b_hold = 1;
+    traffic.set_qready(3, 1, 0);
+    wait_drained(60000, "queue 3 draining");
+    cycles(200);
+    batches = memory.held_ring_writes();
+    $display("readback: %0d batches returned to the ring, their write responses held", batches);
+    if (batches < 2)
+      fail($sformatf("readback: the pool returned %0d batches to the ring", batches));
+
+    // the first returned batch is written, and the pool fetches it back with its data held
+    void'(memory.release_ring_b());
+    memory.ring_r_hold = 1;
+    align_shared_sets();
+    traffic.set_qready(1, 0, 0);
+    traffic.set_qready(3, 0, 0);
+    traffic.push_beats(3, 7500);
+    waited = 0;
+    while (memory.pages_unused() > 84 && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+    end
+    foreach (shared[i]) begin
+      write_register(queue_register(shared[i], FIELD_QCONFIG), 64'h0000_0101);
+      traffic.set_qready(shared[i], 0, 0);
+    end
+    cycles(4);
+    push_interleaved(shared, 2048);
+    head = memory.ring_head_issued;
+    while (memory.ring_head_issued == head && traffic.pending.size() != 0)
+      @(posedge clk);
+    if (memory.ring_head_issued == head)
+      fail("readback: the pool never fetched the returned batch");
+
+    write_register(queue_register(0, FIELD_QCONFIG), 64'h0000_0f01);
+    traffic.set_qready(0, 1, 0);
+    traffic.push_beats(3, 3000);
+    held_total = 0;
+    for (int attempt = 1; attempt < batches; attempt++) begin
+      // the pool falls below the fetch level again while the fetch waits for its data
+      waited = 0;
+      while (memory.pages_unused() > 54 && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+      memory.table_r_hold = 1;
+      waited = 0;
+      while (memory.held_table_reads() == 0 && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      cycles(100);
+      memory.table_r_hold = 0;
+      memory.ar_ready_percent = 0;
+      memory.aw_ready_percent = 0;
+      cycles(100);
+      held = memory.release_table_r();
+      held_total += held;
+      cycles(200);
+      head = memory.ring_head_issued;
+      released = cycle;
+      void'(memory.release_ring_r());
+      while (cycle < released + raise_after[(attempt - 1) % 3])
+        @(posedge clk);
+      memory.ar_ready_percent = 100;
+      memory.aw_ready_percent = 100;
+      cycles(40);
+      void'(memory.release_ring_b());
+      while (memory.ring_head_issued == head && cycle < released + 4000)
+        @(posedge clk);
+      $display("readback: batch %0d fetched %0d edges after the earlier one's data, %0d page table reads held",
+               attempt + 1, cycle - released, held);
+      if (memory.ring_head_issued == head)
+        fail($sformatf("readback: batch %0d was never fetched", attempt + 1));
+    end
+    if (held_total == 0)
+      fail("readback: no page table read was held before any fetch");
+
+    memory.ring_r_hold = 0;
+    memory.ring_b_hold = 0;
+    while (memory.release_ring_r() || memory.release_ring_b())
+      ;
+    traffic.all_qready(1);
+    wait_drained(60000, "readback drain");
+    wait_quiet(20000, "readback");
+    check_registers("readback registers");
   endtask
 
   task automatic test_resets();

@@ -1205,6 +1205,22 @@ macros failing, the region powered and every always-on macro passing
 next read element finds them, which is what a real power cycle would also
 cause.
 
+The ``mapset`` run ends with free ring reads of slots whose writes are in
+flight (*Interface*: a free ring read of a slot being written waits for the
+write's B response). After a reset with 224 free pages, queue 3 spills
+until the ring is empty and then drains, so that the pool returns batches to
+the empty ring while the DRAM model holds their write responses. Queues 0,
+7 and 1 then spill on shared map sets until the pool fetches the first
+batch back, and the model holds each fetch's data, so that it decides when
+the next fetch is presented. For each later batch, the model holds
+page-table reads until one waits, stops taking read and write addresses so
+that the command register fills and page-table requests wait behind it,
+gives the held data, then the earlier fetch's data, and takes addresses
+again 10 to 12 edges later, so that the command register frees at about the
+edge at which the fetch is presented. The batch's write response follows
+40 edges later, and the model fails any read of a slot before its write's
+response.
+
 The testbench does not force the region's outputs to unknown or random
 values while the region is off: a bench that sign-off runs may not reach
 inside the design, and sign-off's mutant and gate-level builds flatten it.

@@ -12,29 +12,32 @@ commit ``5793136`` (RTL unchanged), all run on this machine four or five draws a
 Draws
 -----
 
-=========  =====================  =====================  =====================  ==========
-draw       1.0 bench, all / ctl   5793136, all / ctl     8f67309, all / ctl     8f67309
-=========  =====================  =====================  =====================  ==========
-default    28 of 30 / 15 of 20    28 of 30 / 15 of 20    28 of 30 / 15 of 20    passed
-seed 11    24 of 30 / 14 of 20    25 of 30 / 14 of 20    25 of 30 / 14 of 20    fails all
-seed 23    25 of 30 / 14 of 20    26 of 30 / 15 of 20    27 of 30 / 15 of 20    passed
-seed 37    26 of 30 / 17 of 20    28 of 30 / 17 of 20    28 of 30 / 17 of 20    passed
-seed 59    25 of 30 / 16 of 20    25 of 30 / 16 of 20    26 of 30 / 16 of 20    passed
-=========  =====================  =====================  =====================  ==========
+=========  =====================  =====================  =====================  =====================  ==========
+draw       1.0 bench, all / ctl   5793136, all / ctl     8f67309, all / ctl     8ca8ab0, all / ctl     8ca8ab0
+=========  =====================  =====================  =====================  =====================  ==========
+default    28 of 30 / 15 of 20    28 of 30 / 15 of 20    28 of 30 / 15 of 20    28 of 30 / 15 of 20    passed
+seed 11    24 of 30 / 14 of 20    25 of 30 / 14 of 20    25 of 30 / 14 of 20    26 of 30 / 14 of 20    passed
+seed 23    25 of 30 / 14 of 20    26 of 30 / 15 of 20    27 of 30 / 15 of 20    27 of 30 / 15 of 20    passed
+seed 37    26 of 30 / 17 of 20    28 of 30 / 17 of 20    28 of 30 / 17 of 20    28 of 30 / 17 of 20    passed
+seed 59    25 of 30 / 16 of 20    25 of 30 / 16 of 20    26 of 30 / 16 of 20    26 of 30 / 16 of 20    passed
+=========  =====================  =====================  =====================  =====================  ==========
 
-The columns are the bench of release 1.0 (commit ``3d5e6b3``), of commit ``5793136`` and of commit
-``8f67309``, the RTL unchanged throughout. The last column's draws ran together on this machine
-(``--out /var/cache/...`` folders ``m_default``, ``m_11``, ``m_23``, ``m_37``, ``m_59``), 743 to 784 s
-each. Seed 11 still fails the bar over all modules at 25 of 30 (83.3%); every other draw meets both
-bars. Of seed 11's five survivors over all modules, two are proved equivalent by the project
-(``make proof-mutants``), two are equivalent in use by argument, and one (31) is a real change that no
-run reaches; see below.
+The columns are the bench of release 1.0 (commit ``3d5e6b3``), of commits ``5793136``,
+``8f67309`` and ``8ca8ab0``, the RTL unchanged throughout. The ``8f67309`` draws ran together on
+this machine (``--out /var/cache/...`` folders ``m_default``, ``m_11``, ``m_23``, ``m_37``,
+``m_59``), 743 to 784 s each; with that bench seed 11 failed the bar over all modules at 25 of 30
+(83.3%). The ``8ca8ab0`` draws (folders ``n_default``, ``n_11``, ``n_23``, ``n_37``, ``n_59``) ran
+together on a new machine of the same kind, 862 to 937 s each, and every draw meets both bars. Of
+seed 11's four survivors over all modules, two are proved equivalent by the project (``make
+proof-mutants``) and two are equivalent in use by argument; see below.
 
 Tests added
 -----------
 
 All go into existing runs; the bench still has its 12 runs, which took 5.5 s together in the
-compiled simulator. ``power``, ``mbist`` and ``spill`` also passed in the event simulator, and
+compiled simulator before the read-back below and 13.4 s with it (``mapset`` alone 4.1 s),
+measured on a machine that was synthesizing beside them. The read-back passed in both simulators
+(``make bench``, all 24 runs passed). ``power``, ``mbist`` and ``spill`` also passed in the event simulator, and
 sign-off's gate-level runs of the new bench passed on the synthesized and the final netlist of
 ``so_rel`` (``signoff run signoff/dakara_sq.toml --only gatesim --out build/so_gatesim11`` at
 commit ``df87601``: 24 of 24 items).
@@ -57,16 +60,62 @@ commit ``df87601``: 24 of 24 items).
   failing, the region powered and every always-on macro passing (status ``c005``). In silicon the
   power cycle loses the macros' contents, which fails them as well.
 
+- ``+test=mapset``, free ring read-back (commit ``8ca8ab0``): after the run's own checks the block
+  is reset and given 224 free pages. Queue 3 spills until the ring is empty and then drains, so
+  that the pool returns four batches to the ring while the memory model holds their write
+  responses. The first batch's response is given, queue 3 takes the pool down towards its fetch
+  level, and queues 0, 7 and 1 spill on shared map sets until the pool fetches that batch back.
+  The model holds each fetch's data, so the next fetch is presented 14 edges after the model
+  gives it. For each of the other three batches, while queue 0 reads back pages whose map entries
+  the others evicted, the model holds page-table reads until one is held and for 100 edges more.
+  It then stops taking read and write addresses, so that the command register fills and
+  page-table requests wait behind it, gives the held page-table data 100 edges later and the
+  earlier fetch's data 200 edges after that, and takes addresses again 11, 10 or 12 edges after
+  the fetch's data, so that the command register frees at, before or after the edge at which the
+  next fetch is presented. The batch's write response follows 40 edges later. The
+  model fails a read of a ring slot before its write's response, as before. The run fails if the
+  pool never fetches a batch back, or if no page-table read was held before any of the fetches.
+
 Caught by them: seed 11 mutant 29 (a queue compare of the scheduler's lookahead read, ``spill``);
 seed 23 mutant 17 (``u_power``'s quiet count not cleared outside the drain, ``power``) and control
 mutant 92 (frame table, ``spill``); seed 37 mutant 5 (MBIST drain start inverted, ``mbist``) and
 mutant 10 (map miss entry, ``spill``); with the run across a power cycle, seed 59 mutant 14 (the
 reorder buffer wrapper's compare held off, ``mbist``) and seed 23 mutant 26 (the reorder buffer's
-fail bit stuck at 0 before its OR clamp, ``mbist``).
+fail bit stuck at 0 before its OR clamp, ``mbist``); with the read-back, seed 11 mutant 31 (the
+order tracker's turn register, ``mapset``).
 
 The clamp check caught no mutant of these draws: seed 23 mutant 18 (clamp of ``axi_wdata`` bit
 196 never closing) survived it, since the region's held write data had that bit at 0 at every
 power-down of the runs.
+
+Seed 11's mutant 31
+-------------------
+
+Mutant 31, ``issue_word`` inverted in the turn register's first term: a page-table request that waits
+with the turn gives it up as soon as a ring request is presented, and the ring request may then
+issue in the next cycle on the hold check that was registered for the page-table request, so a
+ring read can skip its own hold. Caught since commit ``8ca8ab0`` by the read-back of
+``+test=mapset`` (above), which fails it with "free ring read of a slot before its write's
+response" at the first of its three fetches.
+
+No run of release 1.1's earlier bench (``8f67309``) reached it. A probe of the unmutated RTL (a
+display of every cycle with the turn at the page table, a page-table request waiting and a ring
+request presented, built outside the project) counted no such cycle in its 12 runs. A run tried
+after that bench had been signed off (``1b8c991``) held the ring write responses and sent
+power-down requests near the fetch level, withdrawn before the block stopped, so that the pool's
+fetch and the map's page-table queue were both released as a drain ended. Its 77 runs, over four
+versions, never came to the mutant's cycle: where the fetch waited for a drain's end, the
+page-table write-back of the page just taken came four cycles after the ring read, since the map
+starts an insert only outside a drain, and page-table reads that the memory gave back inside
+drains did not meet the drain of the fetch. The read-back above takes the timing from the memory instead: the fetch is presented 14
+edges after the earlier fetch's data, and the page-table request waits behind a full command
+register, which frees when the memory takes addresses again. The same probe, rebuilt for the
+new run, counted the mutant's cycle at the first of the three fetches, with the command register
+freeing in that cycle; at the other two, no page-table request was waiting. The catch rests on
+that one fetch: the run checks that some page-table read was held before a fetch, which the bench
+can see, but not that one still waited when the fetch was presented, which it cannot, so a change
+of timing elsewhere in the run could lose the catch without failing it. This is listed as a
+weakness of the bench.
 
 Power-off in the bench
 ----------------------
@@ -117,57 +166,6 @@ Seed 11, all modules:
   runs while its enable is low, which happens only while the region is in reset and, outside test
   mode, isolated; it shows only in test mode with the region off, which scan and BIST exclude
   (argument).
-- 31, ``issue_word`` inverted in the turn register's first term: a page-table request that waits
-  with the turn gives it up as soon as a ring request is presented, and the ring request may then
-  issue in the next cycle on the hold check that was registered for the page-table request. The
-  order of the two on AR changes, which the bench does not predict, and a ring request can skip its
-  own hold. Not caught. A probe of the unmutated RTL (a display of every cycle with the turn at the
-  page table, a page-table request waiting and a ring request presented, built outside the project)
-  counted no such cycle in any of the 12 runs, so no run reaches the mutant. The map holds at most
-  four misses, as the order tracker holds four page-table reads, so a page-table read never waits
-  for a full order queue. The skipped hold shows only if the ring request is presented in the one
-  cycle in which a clean page-table request waits before it issues. The ring request must also be
-  a read of the slot whose write is still in flight. No run builds this, and it is listed as a
-  weakness of the bench.
-
-  A run that builds the read-back was written after release 1.1 and tried outside the project; it
-  was not added, because release 1.1's bench is the one signed off. After ``+test=mapset`` it
-  resets the block and gives it 200 free pages in a ring of 1,024 slots. Queue 3 takes all 25
-  batches. The memory model then holds the response to every free ring write. Queue 3 drains, so
-  the pool returns one batch to the empty ring. Queues 0 and 7 spill 2,900 to 3,900 beats each,
-  then queue 1, whose pages from 32 on fall on the same map sets, so every page it spills writes
-  back an entry. Near the fetch level the run sends power-down requests and withdraws each before
-  the block stops, at 6 to 40 cycles high and 2 to 8 low. A display of the unmutated RTL, built
-  outside the project, was read in 51 runs of four versions of this run. Earlier versions spilled
-  queue 4 alone, or queues 0, 7 and 1 together. 42 runs passed. The nine others belonged to a
-  version that filled queue 4 before moving queue 1 to page 32; they stopped in the bench's own
-  wait for queue 1, because queue 4's beats could not leave. That was a fault of the version, not
-  of the design.
-
-  The pool's count crossed below 64 inside a drain whenever the requests went on until the
-  crossing. The ring read of the slot whose write is in flight was then presented in the first
-  cycle after the drain, and waited for the write's response, as it must. The page-table
-  write-back of the page just taken came four cycles later. The map starts an insert only outside
-  a drain, and pops the page-table queue only outside one; the pool starts a batch only outside
-  one. So the two requests never met with the turn at the page table: no run counted a cycle with
-  the turn at the page table, a page-table request waiting and a ring request presented.
-
-  The mutant needs that cycle together with a ring read that conflicts. The pool's hysteresis
-  (fetch below 64 pages, return above 192) allows one such read per 250 or so pages moved.
-  Reaching the cycle would need page-table requests produced inside the drain itself, by fills or
-  lookups of refills running at the same time. Another way would be a refill's page-table read
-  that waits behind the write-back of its own entry, with the bench holding that write's response
-  and giving it back in the cycle in which the drain ends. Neither was built. A further 26 runs
-  let refills of queue 0 (or of queues 0 and 7) run during the requests. The memory model held
-  page-table read responses and gave back one or two inside each drain. Fills inside a drain then
-  did queue write-backs that met the drain's end. But the refills' lookups missed too seldom: 6 to
-  72 fills over up to 2,000 requests, and none in the drain of the fetch. With both queues
-  refilling, the pool never fell to its fetch level, so 14 of these runs failed the run's own check
-  that the returned batch is fetched. That was a fault of the version, not of the design. The run as tried is the first
-  in the project to read a ring slot back while its write is in flight. No run of release 1.1
-  does so, so the hold of ring reads behind ring writes is unchecked by the bench; this is listed
-  as a weakness too.
-
 Seed 11, control logic (at the bar, 14 of 20):
 
 =======  ==================================================  =====================================
@@ -373,7 +371,9 @@ without a reason here were not analysed.
 Release 1.1
 -----------
 
-Release 1.1 (commit ``1b8c991``) carries these tests with the RTL, constraints and layout of
-release 1.0. Its record run ``so_rec11`` and release run ``so_rel11`` both ended in
-``SIGNOFF PASS`` with the default draw at 28 of 30 and 15 of 20 (``signoff.rst``). Seed 11 still
-fails the bar over all modules at 25 of 30, as above, so not every draw named here meets both bars.
+Release 1.1 carries these tests with the RTL, constraints and layout of release 1.0. A first
+record of it, commit ``1b8c991`` with the bench of ``8f67309`` (record run ``so_rec11``, release
+run ``so_rel11``), ended in ``SIGNOFF PASS`` with the default draw at 28 of 30 and 15 of 20, but
+seed 11 failed the bar over all modules at 25 of 30. With the read-back of ``8ca8ab0`` every draw
+named here meets both bars, and release 1.1 is commit ``9ce8c59`` (record run ``so_rec11b``,
+release run ``so_rel11b``, ``signoff.rst``).

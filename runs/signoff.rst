@@ -387,6 +387,53 @@ seconds. The timing audits ended 3,965 to 3,970 s into it::
 Every check passed with the figures of ``so_rec11`` and ``so_rel``. The own checks are those of
 ``so_rec11``'s make run on the same sources.
 
+Release 1.1 record run ``so_rec11b``
+====================================
+
+Run ``so_rec11b`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+``2bcb75e`` placed beside the lock folder, with an empty home folder. Its sources are those of
+``so_rec11`` with one bench change, the free ring read-back of ``+test=mapset`` (``8ca8ab0``), and
+a paragraph of the specification. A continuous-integration test of the same commit shared the
+machine for its first eleven minutes, and a rebuild of a probe simulator, outside the project, for
+about three minutes of synthesis and the flow; nothing else ran while the timing audits did. It
+started at 23:02:53 and ended at 00:35:34, 92 minutes 41 seconds in all; the timing audits ended
+4,366 to 4,372 s into the sign-off command::
+
+  PASS  bench        16 of 16 items passed, 114 s
+  PASS  coverage     3 of 3 items passed, 172 s
+  PASS  gatesim      24 of 24 items passed, 1072 s
+  PASS  slack        96 of 96 items passed, 979 s
+  PASS  mutants      2 of 2 items passed, 1472 s
+  PASS  sdc          43 of 43 items passed, 4372 s
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dakara_sq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every other check passed as in ``so_rec11``. The 20 figures that it wrote to ``runs/signoff.csv``
+equal those already there, so the file did not change, and ``runs/signoff_excerpt.rst`` is now
+written from this run (it differs from ``so_rec11``'s only in the run's name). Coverage is 99.0% of
+lines and 97.8% of branches (2,725 of 2,752 and 1,142 of 1,168). The default mutant draw caught 28
+of 30 and 15 of 20, as before. The gate-level runs of the new bench passed on the synthesized and
+the final netlist. The make run's own checks all passed, as listed for ``so_rec11``.
+
+Release 1.1 release run ``so_rel11b``
+=====================================
+
+Run ``so_rel11b`` is ``signoff run signoff/dakara_sq.toml --release`` in the clone of ``so_rec11b``
+after the excerpt's commit (``9ce8c59``, records only beyond ``2bcb75e``), with the same empty home
+folder and no other run on the machine. It judged the build of ``so_rec11b`` and compared its
+figures with ``runs/signoff.csv``. It started at 00:35:56 and ended at 01:49:17, 73 minutes 21
+seconds. The timing audits ended 4,364 to 4,371 s into it::
+
+  PASS  bench        16 of 16 items passed, 102 s
+  PASS  gatesim      24 of 24 items passed, 912 s
+  PASS  mutants      2 of 2 items passed, 1156 s
+  PASS  sdc          43 of 43 items passed, 4371 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS dakara_sq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check passed with the figures of ``so_rec11b``; the default mutant draw again caught 28 of 30
+and 15 of 20. The own checks are those of ``so_rec11b``'s make run on the same sources.
+
 Sign-off runs
 =============
 
@@ -399,4 +446,6 @@ run             commit      command                                      verdict
 ``so_rel``      ``3d5e6b3`` ``make signoff SIGNOFF_FLAGS=--release``     ``SIGNOFF PASS``, 30 passed
 ``so_rec11``    ``4b13136`` ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 29 passed
 ``so_rel11``    ``1b8c991`` ``signoff run ... --release``                ``SIGNOFF PASS``, 30 passed
+``so_rec11b``   ``2bcb75e`` ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 29 passed
+``so_rel11b``   ``9ce8c59`` ``signoff run ... --release``                ``SIGNOFF PASS``, 30 passed
 ==============  ==========  ===========================================  ======================================

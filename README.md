@@ -18,20 +18,21 @@ south edge, the clamp band above it, and the map and pool macros in the
 south-east corner. `doc/layout.png` shows the same floorplan at global
 placement.
 
-**Status: release 1.1, signed off.** The release run `so_rel11`, `signoff run
-signoff/dakara_sq.toml --release` at commit `1b8c991` (tag `v1.1`), judged the
-build of the record run `so_rec11` (`make signoff SIGNOFF_FLAGS=--record` on a
-clean clone of `4b13136` beside the lock folder with an empty home folder,
+**Status: release 1.1, signed off.** The release run `so_rel11b`, `signoff run
+signoff/dakara_sq.toml --release` at commit `9ce8c59` (tag `v1.1`), judged the
+build of the record run `so_rec11b` (`make signoff SIGNOFF_FLAGS=--record` on a
+clean clone of `2bcb75e` beside the lock folder with an empty home folder,
 which rebuilt every result from the sources to GDS and the hand-off views and
 passed every own check) and ended in `SIGNOFF PASS` at `dakara_sq` in all four
 modes (`func`, `func_sw_off`, `scan_shift`, `mbist`) at every corner: 30 checks
 passed, the record among them, and frozen, antenna, levels and faults had
 nothing to judge. Release 1.1 changes tests and records only; its RTL,
 constraints and layout are those of release 1.0 (`3d5e6b3`, run `so_rel`).
-`runs/signoff.csv` holds the figures of `so_rec11`, which equal those of
+`runs/signoff.csv` holds the figures of `so_rec11b`, which equal those of
 `so_final`, `runs/signoff_excerpt.rst` its check lines and worst paths, and
 `runs/signoff.rst` records every sign-off run. The figures below come from
-`so_final` and were repeated by `so_rel`, `so_rec11` and `so_rel11` unless a
+`so_final` and were repeated by `so_rel`, `so_rec11`, `so_rel11`, `so_rec11b`
+and `so_rel11b` unless a
 run is named. The synthesis, layout, simulation and equivalence tools, their
 versions and the step each runs are in `tools/README.rst`.
 
@@ -54,7 +55,7 @@ reserve (`0fb692d` and `53db6cb`, review findings F3 and F1,
 | dequeue latency | at most 8 cycles | 7 cycles | bench `+test=latency`, `so_final` |
 | pass-through latency | exactly 2 cycles | 2 cycles | bench `+test=latency`, `so_final` |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 15 of 20 | sign-off mutants, `so_final` |
-| coverage | 90% of lines and branches | 99.0% of lines, 97.7% of branches | sign-off coverage, `so_rec11` (98.9%, 97.5% in `so_final`) |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.8% of branches | sign-off coverage, `so_rec11b` (98.9%, 97.5% in `so_final`) |
 | size | 50,000 cells planned | 90,524 cells at QUEUES 12 (plan corrected) | sign-off size, `so_final` |
 | SLVT share | at most 32% of cells | 6.4% of 117,829 cells in the final netlist | `make check-vt` in `so_final` |
 | outline | 2:1 at 52%, die at most 63,520 um2 | 356.40 x 178.20 um (63,510.5 um2), frozen; 55.7% routed | `so_final` |
@@ -107,8 +108,8 @@ Open:
   (80%, bar 85%) and 14 of 20 in control logic, and `--seed 23` 25 of 30
   (83.3%) and 14 of 20, against 28 of 30 and 15 of 20 in the default draw; their
   survivors are listed in `runs/2026-12-23-mutant-draws.rst`. No test was
-  changed in this release; after it, seeds 11 and 59 still fail that bar (see
-  below);
+  changed in this release; release 1.1's bench meets both bars in all five
+  draws named in that record (see below);
 * global-route overflow of 509 tracks in the corridor between the clamp band
   and the bank row; detailed routing ends clean, and the cause lies in the
   floorplan (`runs/2026-12-23-margins.rst`);
@@ -125,26 +126,29 @@ Open:
 
 ## Release 1.1
 
-Release 1.1 is commit `1b8c991`, tagged `v1.1`: the RTL, constraints and
+Release 1.1 is commit `9ce8c59`, tagged `v1.1`: the RTL, constraints and
 layout of release 1.0 with a stronger bench, a second pass of the VDD_SW-off
-check and their records. Its record run `so_rec11` (`make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of `4b13136`, the same sources but for
-records) passed 29 checks and every own check in 75 minutes and wrote
-`runs/signoff.csv` with the figures it already held. Its release run `so_rel11`
-(`signoff run signoff/dakara_sq.toml --release` in the same clone at
-`1b8c991`) ended in `SIGNOFF PASS` with 30 checks, the record among them, in
-67 minutes. Both are recorded in `runs/signoff.rst`.
+check and their records. Its record run `so_rec11b` (`make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of `2bcb75e`, the same sources but for
+records) passed 29 checks and every own check in 93 minutes and wrote
+`runs/signoff.csv` with the figures it already held. Its release run `so_rel11b` (`signoff run
+signoff/dakara_sq.toml --release` in the same clone at `9ce8c59`) ended in `SIGNOFF PASS` with 30 checks, the
+record among them, in 73 minutes. Both
+are recorded in `runs/signoff.rst`. An earlier record of release 1.1, at
+`1b8c991` with the bench of `8f67309` (runs `so_rec11` and `so_rel11`, both
+`SIGNOFF PASS`), left seed 11's draw below its bar; the free-ring read-back of
+`+test=mapset` (`8ca8ab0`) is the only bench change since.
 
 Mutant draws, each `signoff run signoff/dakara_sq.toml --only mutants [--seed N]`,
 caught over all modules and in control logic (bars 26 of 30 and 14 of 20):
 
-| draw | release 1.0 bench | release 1.1 bench |
-|---|---|---|
-| default | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 |
-| seed 11 | 24 of 30, 14 of 20 | 25 of 30 (83.3%, fails), 14 of 20 |
-| seed 23 | 25 of 30, 14 of 20 | 27 of 30, 15 of 20 |
-| seed 37 | 26 of 30, 17 of 20 | 28 of 30, 17 of 20 |
-| seed 59 | 25 of 30, 16 of 20 | 26 of 30, 16 of 20 |
+| draw | release 1.0 bench | bench of `8f67309` | release 1.1 bench (`8ca8ab0`) |
+|---|---|---|---|
+| default | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 |
+| seed 11 | 24 of 30, 14 of 20 | 25 of 30 (83.3%, fails), 14 of 20 | 26 of 30, 14 of 20 |
+| seed 23 | 25 of 30, 14 of 20 | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 |
+| seed 37 | 26 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
+| seed 59 | 25 of 30, 16 of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
 
 Seeds 37 and 59 were chosen and run before any of these tests was written.
 Every survivor of the five draws is listed with its reason in
@@ -158,30 +162,29 @@ Closed in this release:
 * the end of a BIST run timed to the edge through the TAP, and a BIST run across
   a power cycle of the region, which must fail both region macros and pass every
   always-on one;
+* free ring batches read back while their writes are in flight, each fetch
+  presented as the command register frees with a page-table read waiting
+  behind it, which catches seed 11's mutant 31 (the order tracker's turn
+  register);
 * the VDD_SW-off check with random region outputs, new at every edge, in which
   every always-on register and block output must equal a twin's (RTL and final
   netlist), beside the pass with unknown outputs;
-* proofs that seven survivors change no output (`make proof-mutants`; the
-  four lost resets in the map cache and the scheduler after release 1.1);
-* seeds 23, 37 and 59 meet both bars, and coverage rose to 99.0% of lines and
-  97.7% of branches (`so_rec11`).
+* proofs that seven survivors change no output (`make proof-mutants`);
+* every draw named in the record meets both bars.
 
 Open:
 
-* seed 11 fails the bar over all modules at 25 of 30. Of its five survivors,
-  two are proved equivalent by the project but not by sign-off's own proof
-  (which cuts out kit cells and did not decide the other), two are equivalent
-  in use by argument, and mutant 31 of the order tracker's turn register is a
-  real change that no run reaches: a probe of the unmutated RTL found no cycle
-  with a page-table read waiting while a ring request arrives;
+* survivors equivalent in use by argument, not proved: seed 11's 7 and 25, and
+  control mutants of several draws (listed in the draws' record);
 * survivors of every draw that are reachable with legal inputs but not built by
   any run (listed as weaknesses in the draws' record);
-* no run reads a free-ring slot back while its write is still in flight. A run
-  that does was tried after the release and not added; it did not reach mutant
-  31 either. The draws' record says why;
 * the bench does not force the region's outputs itself, since a bench that
   sign-off runs may not reach inside the design; the own check does;
-* the items left open by release 1.0 below: global-route overflow, churn at 20
+* the read-back catches mutant 31 at the first of its three fetches only, and
+  the bench cannot see whether a page-table read still waits when a fetch is
+  presented, so a timing change elsewhere in the run could lose the catch
+  without failing the run;
+* the items left open by release 1.0 above: global-route overflow, churn at 20
   queues, the default draw's survivors with arguments in place of proofs,
   review findings F4 and F8, and the typical-only SRAM models.
 

@@ -56,12 +56,12 @@ u_pool and their buffers) as well as from the traffic that cannot cross the bank
 =====================  ============  =========  ==========  =================  =============
 run                    density, pad  overflow   wire (um)   setup at GRT (ps)  final (ps)
 =====================  ============  =========  ==========  =================  =============
-``fix3``               0.62, 0      815        1,605,702   +25.8              +46.8
-``d52``                0.52, 0      574        1,544,748   +34.1              +57.3
-``d45``                0.45, 0      997        n/a         -29.9              +33.8
-``d52pad1``            0.52, 1      696        1,600,429   +7.9               +24.3
-``d62pad1``            0.62, 1      500        1,545,383   +19.1              +28.9
-``top6``               0.52, 0      571        1,551,916   +14.7              +23.5
+``fix3``               0.62, 0       815        1,605,702   +25.8              +46.8
+``d52``                0.52, 0       574        1,544,748   +34.1              +57.3
+``d45``                0.45, 0       997        n/a         -29.9              +33.8
+``d52pad1``            0.52, 1       696        1,600,429   +7.9               +24.3
+``d62pad1``            0.62, 1       500        1,545,383   +19.1              +28.9
+``top6``               0.52, 0       571        1,551,916   +14.7              +23.5
 =====================  ============  =========  ==========  =================  =============
 
 A lower density spreads the cells over the empty west and east bands and shortens the wires,

@@ -165,7 +165,12 @@ Seed 11, all modules:
 - 25, the region clock gate's test enable inverted: with ``scan_en`` low the region's clock then
   runs while its enable is low, which happens only while the region is in reset and, outside test
   mode, isolated; it shows only in test mode with the region off, which scan and BIST exclude
-  (argument).
+  (argument). The region's registers reset synchronously, so with the mutant they take their reset
+  values while the region is off, where they would otherwise hold; the clamps hide that outside
+  test mode, and power-up clocks the region 16 cycles in reset either way. Sign-off's set-aside
+  analysis, which leaves ``test_mode`` free, found an output that differs 23 cycles from a start
+  of zeros.
+
 Seed 11, control logic (at the bar, 14 of 20):
 
 =======  ==================================================  =====================================

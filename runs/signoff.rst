@@ -157,7 +157,8 @@ command:
 run        change to the layout flow                            setup        hold, removal
 =========  ===================================================  ===========  ===========================
 ``fix1``   bypass gate opened in the layout's constraints       +34.0 ps     removal -29.8 ps at SS
-           (``set_case_analysis 1`` on ``u_rst.u_bypass_and/A``)             (``rst_n`` to ``u_rst``)
+           (``set_case_analysis 1`` on                                       (``rst_n`` to ``u_rst``)
+           ``u_rst.u_bypass_and/A``)
 ``fix2``   and three BUFx2 from ``rst_n`` to the clears of      +20.3 ps     hold -1.16 ps at FF
            ``u_rst``, inserted after the repair in the                       (``pt_in[5]``)
            clock-tree hook
@@ -437,15 +438,15 @@ and 15 of 20. The own checks are those of ``so_rec11b``'s make run on the same s
 Sign-off runs
 =============
 
-==============  ==========  ===========================================  ======================================
-run             commit      command                                      verdict
-==============  ==========  ===========================================  ======================================
-``so_full2``    ``d6bcfa9`` ``signoff run`` on ``layout_route1``         no verdict recorded, fails listed
-``so_final``    ``7bc7e7b`` ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 29 passed
-``so_release``  ``14a8e06`` ``signoff run ... --release``                ``SIGNOFF FAIL``, audit time-out
-``so_rel``      ``3d5e6b3`` ``make signoff SIGNOFF_FLAGS=--release``     ``SIGNOFF PASS``, 30 passed
-``so_rec11``    ``4b13136`` ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 29 passed
-``so_rel11``    ``1b8c991`` ``signoff run ... --release``                ``SIGNOFF PASS``, 30 passed
-``so_rec11b``   ``2bcb75e`` ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 29 passed
-``so_rel11b``   ``9ce8c59`` ``signoff run ... --release``                ``SIGNOFF PASS``, 30 passed
-==============  ==========  ===========================================  ======================================
+==============  ============  ===========================================  ======================================
+run             commit        command                                      verdict
+==============  ============  ===========================================  ======================================
+``so_full2``    ``d6bcfa9``   ``signoff run`` on ``layout_route1``         no verdict recorded, fails listed
+``so_final``    ``7bc7e7b``   ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 29 passed
+``so_release``  ``14a8e06``   ``signoff run ... --release``                ``SIGNOFF FAIL``, audit time-out
+``so_rel``      ``3d5e6b3``   ``make signoff SIGNOFF_FLAGS=--release``     ``SIGNOFF PASS``, 30 passed
+``so_rec11``    ``4b13136``   ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 29 passed
+``so_rel11``    ``1b8c991``   ``signoff run ... --release``                ``SIGNOFF PASS``, 30 passed
+``so_rec11b``   ``2bcb75e``   ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 29 passed
+``so_rel11b``   ``9ce8c59``   ``signoff run ... --release``                ``SIGNOFF PASS``, 30 passed
+==============  ============  ===========================================  ======================================

@@ -20,7 +20,8 @@ proc driver_of { net } {
   return NULL
 }
 
-# SRAM clock pins join the register tree ahead of the registers that drive the SRAM
+# SRAM clock pins join the register tree ahead of the registers that drive the SRAM, each through
+# a buffer of its own
 # Below each pin's former net the nets that repeaters alone lead to are walked with their polarity,
 # so that no clock gate is crossed. From the clock pins of the SRAM's input registers the tree is
 # climbed to that ungated part, and one level further where the registers hang right on it.
@@ -84,11 +85,35 @@ foreach entry $::sram_clock_pins {
   if { [dict exists $direct $best] && $parent($target) != "NULL" } {
     set target $parent($target)
   }
+  # The SRAM's own clock buffer, at its pin, is driven from SQ_SRAM_CLOCK_LEVELS levels further
+  # up, so that the SRAM is clocked ahead of its input registers by about one level of the tree:
+  # its 55 ps hold check then needs no delay on its inputs.
+  for { set level 0 } { $level < $::env(SQ_SRAM_CLOCK_LEVELS) && $parent($target) != "NULL" } { incr level } {
+    set target $parent($target)
+  }
   while { $parity($target) != 0 && $parent($target) != "NULL" } {
     set target $parent($target)
   }
   $sram_pin connect $target
-  utl::info FLW 811 "clock tree: [$sram getName] on [$target getName], above the clock of [dict get $counts $best] of its input registers"
+  set box [$sram_pin getBBox]
+  set macro [$sram getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  if { $pin_x - [$macro xMin] / double($dbu) < [$macro xMax] / double($dbu) - $pin_x } {
+    set x [expr { [$macro xMin] / double($dbu) - $::env(SQ_SRAM_CLOCK_GAP) - 1.0 }]
+  } else {
+    set x [expr { [$macro xMax] / double($dbu) + $::env(SQ_SRAM_CLOCK_GAP) }]
+  }
+  set load {}
+  foreach pin [get_pins -of_objects [get_cells [$sram getName]]] {
+    if { [sta::sta_to_db_pin $pin] == $sram_pin } {
+      set load $pin
+    }
+  }
+  insert_buffer -buffer_cell $::env(SQ_SRAM_CLOCK_BUFFER) -load_pins $load -location [list $x $pin_y] \
+    -buffer_name sram_clock_buffer -net_name sram_clock
+  utl::info FLW 811 "clock tree: [$sram getName] by its own buffer on [$target getName], $level level(s) above the clock of [dict get $counts $best] of its input registers"
   array unset parity
   array unset parent
 }

@@ -105,7 +105,7 @@ foreach inst [$block getInsts] {
 # load are repaired to limits with a margin, once more after the hold buffers.
 repair_design -slew_margin $::env(SQ_ECO_SLEW_MARGIN) -cap_margin $::env(SQ_ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SQ_ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(SQ_ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(SQ_ECO_HOLD_MARGIN) -hold_missed_only -verbose
 repair_design -slew_margin $::env(SQ_ECO_SLEW_MARGIN) -cap_margin $::env(SQ_ECO_CAP_MARGIN) -verbose
 report_scenes repaired
 

@@ -40,8 +40,8 @@ proc size_of { inst } {
 source $::env(FLOW_DIR)/scan/swap.tcl
 
 # page buffer banks along the north core edge
-set bank_x0 70.0
-set channel 14.0
+set bank_x0 $::env(SQ_BANK_X0)
+set channel $::env(SQ_BANK_CHANNEL)
 set banks [macros_of fakeram_256x128 {u_pbuf}]
 if { [llength $banks] != 8 } {
   utl::error FLW 911 "expected 8 page buffer macros, found [llength $banks]"
@@ -63,6 +63,19 @@ for { set bank 0 } { $bank < 4 } { incr bank } {
   set x [expr { $bank_x0 + $bank * (2 * $bank_width + $channel) }]
   put_macro [lindex $pair 0] $x $bank_y R0
   put_macro [lindex $pair 1] [expr { $x + $bank_width }] $bank_y MY
+}
+
+# The channels between the pairs carry the banks' pins down to the corridor. Placement leaves
+# them to the repair and clock buffers, under soft blockages, when SQ_CHANNEL_BLOCKAGE is 1.
+if { $::env(SQ_CHANNEL_BLOCKAGE) } {
+  set dbu [$block getDbUnitsPerMicron]
+  for { set bank 0 } { $bank < 3 } { incr bank } {
+    set x0 [expr { $bank_x0 + $bank * (2 * $bank_width + $channel) + 2 * $bank_width }]
+    set blockage [odb::dbBlockage_create $block [expr { round($x0 * $dbu) }] [expr { round($bank_y * $dbu) }] \
+      [expr { round(($x0 + $channel) * $dbu) }] [expr { round($core_y1 * $dbu) }]]
+    $blockage setSoft
+  }
+  utl::info FLW 914 "bank channels: soft placement blockages over the three channels"
 }
 
 # map and pool macros in the south-east corner, tags and entries facing across one channel
@@ -125,5 +138,16 @@ set band_rows [expr { max(2, int(ceil($clamp_area / $::env(SQ_CLAMP_BAND_DENSITY
   / ($region_x1 - $region_x0) / $row_height))) }]
 set band_y1 [expr { $region_y1 + $band_rows * $row_height }]
 fence clamp_band $region_x0 $region_y1 $region_x1 $band_y1 {^u_iso[./]}
+
+# Placement may fill the corridor between the clamp band and the bank row to SQ_CORRIDOR_DENSITY
+# percent at most (100: no limit).
+if { $::env(SQ_CORRIDOR_DENSITY) < 100 } {
+  set dbu [$block getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create $block [expr { round($bank_x0 * $dbu) }] [expr { round($band_y1 * $dbu) }] \
+    [expr { round(($bank_x0 + 4 * (2 * $bank_width) + 3 * $channel) * $dbu) }] [expr { round($bank_y * $dbu) }]]
+  $blockage setMaxDensity $::env(SQ_CORRIDOR_DENSITY)
+  $blockage setSoft
+  utl::info FLW 915 "corridor: placement up to $::env(SQ_CORRIDOR_DENSITY)% between the clamp band and the bank row"
+}
 
 source $::env(FLOW_DIR)/power/isolation_hold.tcl

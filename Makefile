@@ -249,7 +249,7 @@ OWN_CHECKS := check-sw-off check-sw-off-netlist check-sw-off-placed check-sw-off
   check-sw-off-random check-sw-off-final-random check-sw-off-random-bad \
   check-mbist check-mbist-netlist check-mbist-final check-mbist-bad check-scan check-scan-bad \
   check-vt check-vt-bad check-clock
-.PHONY: check-own $(OWN_CHECKS) check-ir check-ir-bad check-clock
+.PHONY: check-own $(OWN_CHECKS) check-ir check-ir-bad check-clock hold-report
 
 check-sw-off:
 	$(call OWN_CHECK,sw_off_check.py,sw_off_rtl)
@@ -308,6 +308,21 @@ check-clock: $(FINAL_RESULTS)/6_final.gds
 	  CLOCK_SPEF=$(CURDIR)/$(FINAL_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=clock_slow)
 	$(call run_layout,run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CLOCK_STAGE=6_final CORNERS=fast FLOW_VARIANT=$(FINAL_VARIANT) \
 	  CLOCK_SPEF=$(CURDIR)/$(FINAL_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=clock_fast)
+
+# hold cells of the final database by group and stage, the worst paths of each group with the hold
+# cells taken out, and the layout's figures; a report, not a check
+HOLD_REPORT := $(CURDIR)/build/own/hold_cells.rpt
+hold-report: $(FINAL_RESULTS)/6_final.gds
+	@mkdir -p build/own
+	$(call run_layout,run RUN_SCRIPT=$(CURDIR)/scripts/hold_cells.tcl HOLD_STAGE=6_final FLOW_VARIANT=$(FINAL_VARIANT) \
+	  HOLD_REPORT=$(HOLD_REPORT) RUN_LOG_NAME_STEM=hold_cells)
+	$(call run_layout,run RUN_SCRIPT=$(CURDIR)/scripts/hold_paths.tcl HOLD_STAGE=6_final FLOW_VARIANT=$(FINAL_VARIANT) \
+	  CORNERS=fast HOLD_SPEF=$(CURDIR)/$(FINAL_RESULTS)/6_eco_final_fast.spef HOLD_ENDS=$(HOLD_REPORT).ends \
+	  HOLD_MODE=func HOLD_REPORT=$(CURDIR)/build/own/hold_paths_func.rpt RUN_LOG_NAME_STEM=hold_paths_func)
+	$(call run_layout,run RUN_SCRIPT=$(CURDIR)/scripts/hold_paths.tcl HOLD_STAGE=6_final FLOW_VARIANT=$(FINAL_VARIANT) \
+	  CORNERS=fast HOLD_SPEF=$(CURDIR)/$(FINAL_RESULTS)/6_eco_final_fast.spef HOLD_ENDS=$(HOLD_REPORT).ends \
+	  HOLD_MODE=scan_shift HOLD_REPORT=$(CURDIR)/build/own/hold_paths_scan_shift.rpt RUN_LOG_NAME_STEM=hold_paths_scan_shift)
+	python3 scripts/layout_figures.py build/layout $(HOLD_REPORT) | tee build/own/layout_figures.txt
 
 check-own: $(OWN_CHECKS)
 

@@ -1046,13 +1046,52 @@ SRAM hold and delay cells
 The macros' inputs need 50 x 1.1 = 55 ps of hold plus 8 ps of uncertainty,
 63 ps, at all corners, because their Liberty is typical-only. At the fast
 corner a register gives its output after 32 x 0.95 = 31 ps (early derate),
-which leaves 32 ps to cover. A hold buffer (HB1xp67) adds 13 x 0.95 =
-12.4 ps there. Three of them (37 ps) cover the gap without any help from
-the earlier SRAM clock. The area counts three on each of the 1,792 macro
-inputs other than clocks (5,376 cells). At the slow corner the registers'
-70 ps already meet the 63 ps. The buffers are needed at the fast corner
-alone, and they cost about 87 ps on the register-to-macro paths at the
-slow corner.
+so an SRAM clocked with its input registers would need about 32 ps more on
+each of its 1,792 inputs other than clocks.
+
+The plan is therefore to clock each SRAM ahead of its input registers.
+During the clock tree step each SRAM clock pin is held off the tree, and
+afterwards it gets a clock buffer of its own (BUFx12f) beside the pin. The
+buffer is fed from one level of the register tree above the ungated net
+over the clocks of the SRAM's input registers (``flow/clock/repair.tcl``,
+``SQ_SRAM_CLOCK_LEVELS``). The SRAM is then clocked about one tree level
+before those registers, and most inputs need no delay. The clock report of
+the final database gives each SRAM's clock arrival against the mean arrival
+at its input registers.
+
+At the slow corner the earlier SRAM clock costs the register-to-SRAM paths
+as much as it gains the SRAM-to-register paths, which hold the map's tag
+compare and way select. Those paths start from the macro's read (218 x 1.1
+= 240 ps), so the gain matters more. The runs record gives both budgets at
+SS.
+
+Where delay is still needed, repair uses the kit's hold cells HB1xp67 to
+HB4xp67. The flow bars the other fractional-drive cells (``*xp*``) as the
+kit's list does. The table below comes from
+``python3 scripts/hold_cell_table.py $FLOW_HOME/platforms/asap7/lib/NLDM``
+(RVT, mean of rise and fall, 20 ps input slew, 1 fF load).
+
+==========  ======  ==========  ============  ==========  ==========
+cell        corner  area (um2)  leakage (pW)  delay (ps)  ps per um2
+==========  ======  ==========  ============  ==========  ==========
+HB1xp67     FF      0.0583      37.0          19.0        326
+HB2xp67     FF      0.0729      33.2          27.6        378
+HB3xp67     FF      0.0875      33.3          36.4        416
+HB4xp67     FF      0.1021      33.8          46.1        452
+BUFx2       FF      0.0729      104.5         16.9        232
+BUFx4       FF      0.1021      196.1         21.6        211
+HB1xp67     SS      0.0583      791.9         35.4        607
+HB2xp67     SS      0.0729      701.2         53.0        727
+HB3xp67     SS      0.0875      679.5         72.5        829
+HB4xp67     SS      0.1021      669.8         93.9        921
+BUFx2       SS      0.0729      2,224.5       29.9        410
+BUFx4       SS      0.1021      4,146.8       38.1        373
+==========  ======  ==========  ============  ==========  ==========
+
+Per um2 a hold cell gives 1.4 to 2.1 times the delay of a buffer at FF.
+It also leaks a third to a sixth as much, at both corners. Its delay at SS is about
+twice that at FF, as with the buffers, so a hold cell on a path costs
+setup at SS about twice the hold that it buys at FF.
 
 Scan shift
 ~~~~~~~~~~

@@ -19,13 +19,13 @@ export SQ_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x3
 export ADDITIONAL_LEFS += $(foreach m,$(SQ_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS += $(foreach m,$(SQ_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 # Cells that repair may not use, by pattern:
-# - *x1p*, and the fractional drives (*xp*) of the logic, inverter, adder and filler families
-#   (A*, FILLER, HA, INV, MAJI, N*, O*, X*), as the kit's own list bars them: weak drives that
-#   repair would spread over long wires. The hold cells HB1xp67 to HB4xp67 stay free: per area
+# - *x1p*, and the fractional drives (*xp*) of the logic, inverter and adder families (A*, HA,
+#   INV, MAJI, N*, O*, X*), as the kit's own list bars them: weak drives that repair would spread
+#   over long wires. (Its *xp* also names FILLERxp5, which has no Liberty and needs no bar.) The hold cells HB1xp67 to HB4xp67 stay free: per area
 #   they give the most delay and the least leakage (doc/spec.rst, SRAM hold and delay cells).
 # - DFFHQx4, DFFLQx4, DHLx, DLLx, SDFL: registers and latches without a scan twin.
 # - ICGx2p67DC and ICGx3 to ICGx8: clock gates beyond the two that the design uses.
-override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* FILLERxp*_ASAP7* HAxp*_ASAP7* \
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* \
   INVxp*_ASAP7* MAJIxp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
   DFFHQx4* DFFLQx4* DHLx* DLLx* SDFL* ICGx2p67DC* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -903,6 +903,20 @@ M5. The AXI port registers drive their pins over the region on M5 and M7
 band the same way. The pass-through column does not cross the region, so
 none of its repeaters can fall there.
 
+Every signal pin keeps the layer and shape that release 1.1 gave it.
+``flow/floorplan/pins.tcl`` places them from ``flow/floorplan/pins_frozen.tcl``,
+which ``scripts/pin_freeze.py`` wrote from release 1.1's final DEF, after the first
+placement by which the scan chains are stitched. The macros and the fences may
+move without moving a pin.
+
+The channels between the bank pairs take the pins of two macros each, about
+530, and global routing ends about 500 tracks over its adjusted capacity in
+them and in the corridor below, on M2 and M6, with free tracks on every edge
+and no violation after detailed routing. Wider channels, blocked channels, a
+density cap on the corridor and a sparser clamp band were tried and did not
+lower it (``runs/2026-12-24-hold-and-routing-room.rst``). The floorplan stays
+as above.
+
 No always-on cell lies in the region. Taps, fill, clock buffers and repair
 buffers inside it connect to VDD_SW. Rows beside a macro that are too short
 to be tapped are blocked.

@@ -31,6 +31,12 @@ together on a new machine of the same kind, 862 to 937 s each, and every draw me
 seed 11's four survivors over all modules, two are proved equivalent by the project (``make
 proof-mutants``) and two are equivalent in use by argument; see below.
 
+Release 1.2 changes the layout flow, the views and the records; its RTL and bench are those of
+``8ca8ab0``. The five draws were run again on a clone of commit ``8074d19`` (release 1.2's flow),
+together and beside layout runs (folders ``mut12/n_default`` to ``mut12/n_59``), 885 to 1,097 s
+each. Each draw caught what the ``8ca8ab0`` column gives: default 28 of 30 and 15 of 20, seed 11
+26 and 14, seed 23 27 and 15, seed 37 28 and 17, seed 59 26 and 16. Every draw passed.
+
 Tests added
 -----------
 

@@ -4,12 +4,11 @@ Hand-off views
 Chip integration instances ``dakara_sq`` from its views alone. ``make views`` writes them into
 ``build/views/`` from the final routed database in ``FINAL_RESULTS`` (by default the layout's own
 results folder), and ``make signoff`` builds them before the sign-off run. The figures below come
-from the released database: the eco stage's final database that the release run ``so_rel``
-rebuilt from commit ``3d5e6b3`` (the sources of ``7bc7e7b``) and signed off, and the views that
-the ``make signoff`` of that run built. ``make views-paths`` and ``make views-sdc-corners``
-(scripts of commit ``a193969``, which change no view) were then run in the same clone on the same
-database. An earlier version of this record compared the views of ``layout_fix3``, an earlier
-layout; its figures are replaced here, and the few that were not measured again say so.
+from release 1.2's database: the eco stage's final database of the flow of commit ``8074d19``,
+built in a working tree (its final DEF is byte for byte that of run ``hold_m50``). The views
+and ``make views-paths`` and ``make views-sdc-corners`` ran on it; the record run ``so_rec12``
+rebuilt the same database from a clean clone (``runs/signoff.rst``). Release 1.0's figures
+(run ``so_rel``) are replaced here. The few that were measured on an earlier layout only say so.
 
 Views
 -----
@@ -44,10 +43,11 @@ one has the ports ``VDD``, ``VDD_SW`` and ``VSS`` and the supply pins of every c
 the database's global connections left them. The script counts them and fails if a cell of the
 group ``sw_region`` or of ``u_spill_refill`` is not on ``VDD_SW``. On the released database::
 
-  [INFO FLW-0911] supplies: 272149 cells on VDD, 26870 on VDD_SW (9850 of u_spill_refill,
-    2497 more of the group, 14523 placed in the region)
+  [INFO FLW-0911] supplies: 261364 cells on VDD, 25429 on VDD_SW (9862 of u_spill_refill,
+    1063 more of the group, 14504 placed in the region)
 
-12,347 cells are on ``VDD_SW``, all of them in the group; the count of cells placed in the
+10,925 cells are on ``VDD_SW``, all of them in the group (12,347 in release 1.0, whose hold
+buffers in the region are gone); the count of cells placed in the
 region includes taps and fill. Cells of other units that the flow moved into the region join the
 group, and every wire out of ``VDD_SW`` still ends on a clamp (see UPF).
 
@@ -67,21 +67,20 @@ port budgets count from the clock arrival at one register, which the first comme
 library name is taken off ``set_driving_cell``, so that any corner's library serves. ``make
 views`` then times each mode from the original SDC and from the copy in the same two-corner
 session (``flow/views/slack.tcl``) and compares the reports, which list the three worst paths of
-each group and the worst path of each interface's ports at both corners. In ``so_rel`` the
-reports were identical in all four modes (``build/views/sdc/MODE.same`` empty), and the copies
+each group and the worst path of each interface's ports at both corners. On release 1.2's
+database the reports were identical in all four modes (``build/views/sdc/MODE.same`` empty), and the copies
 read with no error. Worst slack of group ``clk`` in ps, original and copy alike:
 
 ===============  ==========  ==========  ==========  ==========
 mode             setup, SS   setup, FF   hold, SS    hold, FF
 ===============  ==========  ==========  ==========  ==========
-``func``         53.008      228.811     29.323      10.132
-``func_sw_off``  53.008      228.727     29.323      10.132
-``scan_shift``   5138.628    5505.597    29.323      10.132
-``mbist``        53.008      228.811     29.323      10.132
+``func``         91.307      247.294     18.566      6.027
+``func_sw_off``  91.307      247.239     18.566      5.972
+``scan_shift``   5184.340    5507.188    18.566      6.027
+``mbist``        91.307      247.294     18.566      6.027
 ===============  ==========  ==========  ==========  ==========
 
-These two-corner figures differ from sign-off's one-corner ones (+56.4 ps setup at SS, +10.1 ps
-hold at FF), because with both corners loaded the reference register of the port budgets is
+These two-corner figures differ from sign-off's one-corner ones (``runs/signoff.rst``), because with both corners loaded the reference register of the port budgets is
 chosen over both corners.
 
 Sign-off reads one corner a session. ``make views-sdc-corners`` times each mode so, one corner a
@@ -91,24 +90,26 @@ compares the worst slack of every section of the two reports (``build/views/sdc_
 ====================  =====================  =========================
 mode, corner          largest at the ports   largest in the design
 ====================  =====================  =========================
-``func``, SS          23.6 ps                0.34 ps
-``func``, FF          9.4 ps                 0.46 ps
-``func_sw_off``, SS   15.4 ps                0.34 ps
-``func_sw_off``, FF   0.9 ps                 0.30 ps
-``scan_shift``, SS    23.6 ps                1.24 ps
-``scan_shift``, FF    9.4 ps                 0.50 ps
-``mbist``, SS         23.6 ps                0.34 ps
-``mbist``, FF         9.4 ps                 0.46 ps
+``func``, SS          16.5 ps                1.34 ps
+``func``, FF          0.7 ps                 0.49 ps
+``func_sw_off``, SS   13.5 ps                1.34 ps
+``func_sw_off``, FF   10.6 ps                2.26 ps
+``scan_shift``, SS    16.5 ps                1.82 ps
+``scan_shift``, FF    0.7 ps                 0.49 ps
+``mbist``, SS         16.5 ps                1.34 ps
+``mbist``, FF         0.7 ps                 0.49 ps
 ====================  =====================  =========================
 
-The largest differences: egress outputs, setup at SS, 88.9 ps from the original and 65.3 ps from
-the copy; ingress and pass-through outputs, hold at SS, 148.9 and 108.8 ps against 133.4 and
-93.4 ps; pass-through outputs, hold at FF, 53.7 against 44.3 ps. The copy was also higher in a
-few sections, by at most 9.1 ps (test outputs, hold at SS, 92.6 against 101.7 ps) and 8.2 ps
-(egress outputs, hold at FF, 50.6 against 58.8 ps). The copy fixes the reference register that a
+The largest differences, in ``func`` at SS: power handshake outputs, setup 189.2 ps from the
+original and 172.7 ps from the copy, hold 165.4 against 148.9 ps; egress and pass-through
+outputs, setup, 11.6 ps lower in the copy; ingress outputs, hold, 193.6 against 182.0 ps. The
+copy was higher in a few sections: test outputs, hold at SS, 96.9 against 109.3 ps, and in
+``func_sw_off`` at FF the AXI and egress outputs by 2.3 to 2.6 ps (egress outputs' setup 7.4 ps
+lower there). Release 1.0's database gave up to 23.6 ps at the ports and 1.24 ps inside. The copy fixes the reference register that a
 two-corner session chose, while the original picks, one corner a session, the register nearest
 that corner's mean arrival, so the clock path that the reference shares with each port register
-changes, and with it the pessimism removed. Paths inside the block moved by at most 1.24 ps.
+changes, and with it the pessimism removed. Paths inside the block moved by at most 2.26 ps
+(``func_sw_off`` at FF); that difference was not traced.
 ``doc/integration.rst`` states which figures the chip budgets against. The comparison script was
 seen to fail on a copy of a report with one slack lowered by 27.8 ps.
 
@@ -136,12 +137,12 @@ signal pins. Its obstructions cover the whole block on every layer in use, the p
 implant layers included, so the script writes its own: on each of M1 to M9, the block less every
 pin grown by the layer's spacing. The supply pins are added before the writer runs, one square of
 strap width (2 um) on each bump feed point of ``[power]`` in ``signoff/dakara_sq.toml``, found on
-its M9 strap by query (``FLW-0904``: 144 squares on the released database). The coverage of the
+its M9 strap by query (``FLW-0904``: 144 squares on release 1.2's database). The coverage of the
 obstructions (100% of M1 to M3 and M8, 99.99% of M4 to M7, 99.26% of M9) was measured on the
 earlier layout and not again.
 
-``scripts/pin_table.py`` reads the LEF's pins against the DEF's before it writes the table. In
-``so_rel`` all 2,287 signal pins of the LEF agreed with the final DEF in name, direction, layer
+``scripts/pin_table.py`` reads the LEF's pins against the DEF's before it writes the table. On
+release 1.2's database, as in ``so_rel``, all 2,287 signal pins of the LEF agreed with the final DEF in name, direction, layer
 and rectangle, to the nanometre, and each ``pt_in[i]`` lay at the x of ``pt_out[i]``; the table
 it wrote equals the committed ``views/dakara_sq_pins.rst`` (sign-off ``rebuilt``). ``make
 views-bad`` moves ``pt_out[0]`` in a copy of the LEF, and the check failed as it must in the same
@@ -159,7 +160,8 @@ the ``func`` copy without ``set_driving_cell`` and ``set_load``. ``test_mode`` a
 are freed from case analysis, so that they and ``scan_in`` get arcs too (single-cycle, where the
 flow gives ``scan_en`` ten cycles). Every one of the 2,287 pins has an arc at each corner: setup
 and hold for inputs, clock-to-output for outputs, ``jtag_tdo`` on the falling edge of
-``jtag_tck``. The models of the released database equal the committed ones. Every model is an
+``jtag_tck``. The committed models are those of release 1.2's database; release 1.2 changed the
+Liberty models alone, and the LEF abstract and the pin table are byte for byte release 1.1's. Every model is an
 estimate, since the SRAM macros have typical-only views, and each file says so in a comment.
 
 Port paths from the model and from the flat design
@@ -173,41 +175,49 @@ hold (min) slack, and ``scripts/port_paths_compare.py`` groups them by interface
 clock-to-output arcs are nominal delays, so the wrapper applies the ±5% cell-delay derate of the
 SDC, as a top does to every cell. The hold slacks of inputs are negative at zero input delay,
 because the clock reaches the registers 250 to 370 ps after the port, which the real budgets
-(counted from the registers' mean arrival) absorb. Worst slack in ps on the released database
+(counted from the registers' mean arrival) absorb. Worst slack in ps on release 1.2's database
 (``build/views/compare/``), and the largest difference model minus flat:
 
 =================  ======  =====  =========  =========  =========  =========  ==========================
 interface          corner  ports  flat max   model max  flat min   model min  largest difference
 =================  ======  =====  =========  =========  =========  =========  ==========================
-ingress            SS      263    249.6      248.8      -236.0     -236.0     -0.8 (``in_ready`` max)
-egress             SS      275    183.2      182.2      -241.6     -241.6     -1.2 (``out_data[24]`` max)
-AXI                SS      682    337.9      337.1      -249.7     -249.7     -1.1 (``axi_araddr[24]`` max)
-pass-through       SS      1024   328.5      327.8      -243.3     -243.3     -1.1 (``pt_out[502]`` max)
-power handshake    SS      2      360.0      359.1      -197.9     -197.9     -0.9 (``pwr_ack`` max)
-JTAG               SS      4      19437.2    19437.2    8.2        8.2        0.0
-scan and test      SS      34     -211.1     -211.1     -248.2     -248.2     +5.9 (``test_mode`` max)
-reset              SS      1      170.1      413.7      none       none       +243.6 (``rst_n`` max)
-ingress            FF      263    554.0      553.5      -144.5     -144.5     -0.5 (``in_ready`` max)
-egress             FF      275    512.0      511.8      -147.0     -146.9     -0.7 (``out_qid[2]`` max)
-AXI                FF      682    604.1      603.6      -147.6     -147.6     -0.6 (``axi_araddr[17]`` max)
-pass-through       FF      1024   604.0      603.6      -149.0     -149.0     -0.6 (``pt_out[15]`` max)
-power handshake    FF      2      620.1      619.9      -134.3     -134.3     -0.2 (``pwr_ack`` max)
-JTAG               FF      4      19671.8    19671.6    -11.2      -11.2      -0.2 (``jtag_tdo`` max)
-scan and test      FF      34     360.0      360.0      -146.7     -146.7     -0.6 (``scan_out[14]`` max)
-reset              FF      1      504.4      633.0      none       none       +128.6 (``rst_n`` max)
+ingress            SS      263    338.1      337.3      -209.9     -209.9     -0.8 (``in_ready`` max)
+egress             SS      275    279.8      279.1      -111.8     -111.8     -0.9 (``out_data[112]`` max)
+AXI                SS      682    446.3      446.1      -214.9     -214.9     -0.7 (``axi_awsize[0]`` max)
+pass-through       SS      1024   426.2      425.6      -214.3     -214.2     -0.7 (``pt_out[340]`` max)
+power handshake    SS      2      495.2      494.6      -163.8     -163.8     -0.6 (``pwr_ack`` max)
+JTAG               SS      4      19702.0    19701.8    -8.0       -8.0       -0.2 (``jtag_tdo`` max)
+scan and test      SS      34     -128.5     -128.5     -180.8     -180.8     -2.6 (``scan_out[15]`` max)
+reset              SS      1      194.8      378.7      none       none       +183.9 (``rst_n`` max)
+ingress            FF      263    549.8      549.3      -141.1     -141.1     -0.5 (``in_ready`` max)
+egress             FF      275    521.4      520.9      -88.5      -88.5      -0.6 (``out_data[155]`` max)
+AXI                FF      682    629.9      629.4      -143.8     -143.8     -0.5 (``axi_araddr[16]`` max)
+pass-through       FF      1024   627.3      626.9      -144.5     -144.4     -0.5 (``pt_out[111]`` max)
+power handshake    FF      2      666.9      666.6      -130.2     -130.2     -0.3 (``pwr_ack`` max)
+JTAG               FF      4      19835.2    19835.0    -19.2      -19.2      -0.2 (``jtag_tdo`` max)
+scan and test      FF      34     411.5      411.5      -133.1     -133.1     -1.2 (``scan_out[15]`` max)
+reset              FF      1      499.5      609.2      none       none       +109.7 (``rst_n`` max)
 =================  ======  =====  =========  =========  =========  =========  ==========================
 
-Every port but two agrees within 1.2 ps at both corners, the model slightly pessimistic on outputs.
-The script holds them to 1.5 ps (``PORT_PATH_TOLERANCE``) and fails otherwise; held to 1.0 ps it
-failed with 20 differences, as it must. Two ports are excepted (``PORT_PATH_EXCEPT``) and reported:
+The script holds every port to 1.5 ps (``PORT_PATH_TOLERANCE``), and on release 1.2's database
+it failed: ``make views-paths`` ended with two differences beyond 1.5 ps. At SS, ``scan_out[14]``'s
+setup slack was 327.3 ps on the flat design and 324.9 ps from the model, and ``scan_out[15]``'s
+296.5 against 293.9 ps. Both are the outputs of the region's two scan chains. Their cause was
+not traced. The model is the more pessimistic, by 2.4 and 2.6 ps, on outputs that are timed in
+shift at 10 ns. Every other port agrees within 1.2 ps at both corners, the model slightly
+pessimistic on outputs. On release 1.0's database every port but the two excepted agreed within
+1.2 ps; held to 1.0 ps the script failed with 20 differences, as it must. Two ports are excepted
+(``PORT_PATH_EXCEPT``) and reported:
 
 - ``rst_n``: its budget is a maximum delay of one ``clk`` period from the pin that ignores clock
   latency (``constraints/reset.sdc``). The model can only give it as a setup arc to the ``clk``
   pin, which adds the capture clock's insertion back, so the model's slack is larger by about the
-  insertion delay (243.6 ps at SS, 128.6 ps at FF). The model is optimistic there: the chip must
-  time ``rst_n`` from the pin with the maximum delay, as the block's constraints do.
-- ``test_mode``: 5.9 ps larger in the model at SS, with case analysis freed on both sides; the cause
-  was not traced. ``test_mode`` is static in functional use.
+  insertion delay (183.9 ps at SS, 109.7 ps at FF; 243.6 and 128.6 ps in release 1.0, whose tree
+  was longer). The model is optimistic there: the chip must time ``rst_n`` from the pin with the
+  maximum delay, as the block's constraints do.
+- ``test_mode``: in release 1.0 it was 5.9 ps larger in the model at SS, with case analysis freed on
+  both sides, cause not traced; on release 1.2's database it is within the tolerance. ``test_mode``
+  is static in functional use.
 
 Checks seen to fail
 -------------------

@@ -363,6 +363,86 @@ Runs
      - 0
      - 56%
      - `2026-12-23-eco-stage`_
+   * - hold_lvl1
+     - SRAM clock buffers one level up, HB cells, hold -10 (6 threads)
+     - eco, final database and GDS
+     - +37.79
+     - 0
+     - +6.02
+     - 588
+     - 0
+     - 54%
+     - `2026-12-24-hold-and-routing-room`_
+   * - hold_lvl0
+     - as hold_lvl1, SRAM buffers on release 1.1's net (6 threads)
+     - eco, stopped on slew at 6 pins
+     - +19.22
+     - 0
+     - +5.69
+     - 473
+     - 0
+     - 54%
+     - `2026-12-24-hold-and-routing-room`_
+   * - hold_m50
+     - as hold_lvl1, setup aims 50 / 47 ps, pins frozen (release 1.2's flow)
+     - eco, final database and GDS
+     - +91.31
+     - 0
+     - +6.03
+     - 472
+     - 0
+     - 54%
+     - `2026-12-24-hold-and-routing-room`_
+   * - room_ch24
+     - hold_m50 with 24 um channels, bank row from x 60
+     - eco, stopped on slew at 2 pins
+     - +64.94
+     - 0
+     - +3.55
+     - 1,292
+     - 0
+     - 54%
+     - `2026-12-24-hold-and-routing-room`_
+   * - room_soft
+     - hold_m50 with soft blockages over the channels
+     - eco, final database and GDS
+     - +67.04
+     - 0
+     - +6.01
+     - 1,000
+     - 0
+     - 54%
+     - `2026-12-24-hold-and-routing-room`_
+   * - room_corr50
+     - hold_m50 with the corridor filled to 50% at most
+     - eco, stopped on slew at 6 pins
+     - +66.61
+     - 0
+     - +5.62
+     - 613
+     - 0
+     - 54%
+     - `2026-12-24-hold-and-routing-room`_
+   * - room_band40
+     - hold_m50 with the clamp band at 40% density
+     - eco, stopped on slew at 9 pins
+     - +69.06
+     - 0
+     - +4.73
+     - 683
+     - 0
+     - 54%
+     - `2026-12-24-hold-and-routing-room`_
+   * - room_rc85
+     - hold_m50 with placement aiming demand at 85% of capacity
+     - eco, final database and GDS
+     - +73.91
+     - 0
+     - +5.61
+     - 488
+     - 0
+     - 54%
+     - `2026-12-24-hold-and-routing-room`_
 
 The clock-tree runs (``layout_cts*``) were timed again on their global-route databases with the
 constraints as they stood at 07:02, after the change to the reset input delay, so that they
@@ -388,6 +468,7 @@ Records
 .. _2026-12-23-margins: 2026-12-23-margins.rst
 .. _2026-12-23-scheduler-findings: 2026-12-23-scheduler-findings.rst
 .. _2026-12-23-mutants: 2026-12-23-mutants.rst
+.. _2026-12-24-hold-and-routing-room: 2026-12-24-hold-and-routing-room.rst
 
 * `2026-12-22-scan-enable-paths`_: the die size from the first real netlist, and the scan enable paths.
 * `2026-12-22-grid-study`_: static drop and routing cost of the power grid.
@@ -404,3 +485,4 @@ Records
 * `2026-12-23-margins`_: the VSS drop at the south-east corner and the global-route overflow.
 * `2026-12-23-scheduler-findings`_: review findings F1 and F3 fixed in the scheduler and frame table.
 * `2026-12-23-mutants`_: tests for the surviving mutants, and the reasons of those left.
+* `2026-12-24-hold-and-routing-room`_: hold cells by what they fix, their causes and fixes, and the routing-room attempts.

@@ -80,7 +80,7 @@ reserve (`0fb692d` and `53db6cb`, review findings F3 and F1,
 
 ## Release 1.0
 
-Release 1.0 is commit `3d5e6b3`, tagged `v1.0`: the sources that `so_final`
+Release 1.0 is commit `3d5e6b3`: the sources that `so_final`
 signed off (`7bc7e7b`) with their records and `patience = 5` in the sign-off
 configuration. Its release run `so_rel` passed as above; the earlier release
 run `so_release` had failed only because a timing audit ran past its time-out of
@@ -126,7 +126,7 @@ Open:
 
 ## Release 1.1
 
-Release 1.1 is commit `9ce8c59`, tagged `v1.1`: the RTL, constraints and
+Release 1.1 is commit `9ce8c59`: the RTL, constraints and
 layout of release 1.0 with a stronger bench, a second pass of the VDD_SW-off
 check and their records. Its record run `so_rec11b` (`make signoff
 SIGNOFF_FLAGS=--record` on a clean clone of `2bcb75e`, the same sources but for

@@ -6,7 +6,7 @@ and global routing ended some 500 tracks over the adjusted capacity. This record
 hold cells by what they fix, finds why each group was padded, and gives the runs that removed most
 of them. It also gives the runs that tried to bring the overflow down inside the frozen outline,
 with the same RTL, constraints, pins and bump sites. The released layout's figures are those of
-the record run ``so_rec12`` (``runs/signoff.rst``).
+the record run ``so_rec12`` (``runs/signoff.rst``), below.
 
 How the figures were made
 -------------------------
@@ -150,6 +150,58 @@ The clock report of ``hold_m50`` at FF (``make check-clock``) clocks ten of the 
 18.4 ps after their input registers: banks 1, 2 and 3 low (not traced further). The 427 SRAM
 hold cells left lie on SRAM inputs of all kinds; this record does not split them by macro. Every register then lies within 39.8 ps of every other (138.6
 to 178.4 ps, mean 153.8 ps), and the port registers lie within 16.4 ps of the mean.
+
+Sign-off of the released layout
+-------------------------------
+
+``so_rec12`` rebuilt ``hold_m50``'s layout from a clean clone and signed it off (``SIGNOFF PASS``,
+``runs/signoff.rst``). Beside release 1.1 (``so_rec11b``):
+
+=================================  ===============  ===============
+figure                             release 1.1      release 1.2
+=================================  ===============  ===============
+placed cells                       117,829          105,121
+hold cells                         13,922           1,786
+standard cell area (um2)           18,098           16,939
+utilization                        55.7%            53.8%
+wire length (um)                   1,364,474        1,376,843
+global-route overflow, first       509              472
+global-route overflow, last        482              539
+detailed-route violations          0                0
+setup at SS, eco and sign-off      +53.0, +56.4     +91.3, +96.9
+hold at FF, eco and sign-off       +10.1, +10.1     +6.0, +0.8
+power at the workload (mW)         126.06           125.74
+drop at the workload, VDD          1.67%            1.90%
+drop at the workload, VDD_SW       0.77%            0.77%
+drop at the workload, VSS          1.84%            1.92%
+drop at 1.25 times, VDD            2.09%            2.38%
+drop at 1.25 times, VDD_SW         0.96%            0.96%
+drop at 1.25 times, VSS            2.29%            2.40%
+clock insertion at SS (ps)         317.0 to 406.2   215.2 to 274.5
+clock insertion at FF (ps)         170.4 to 225.4   138.6 to 178.4
+port-register skew, largest (ps)   70.5             27.0
+=================================  ===============  ===============
+
+The setup slack rose and the tree is about 100 ps shorter at SS. Two figures moved the wrong way,
+within the specification's limits but against this job's rule that no margin be traded:
+
+* Hold at FF. The eco's extracted timing read +6.0 ps, sign-off +0.8 ps. Release 1.1 had read
+  +10.1 ps in both. Sign-off's worst hold ends are inputs of ``u_pbuf.u_bank[1].u_low`` and
+  ``u_pbuf.u_bank[2].u_low`` (+0.8, +2.3 and +2.9 ps), two of the three SRAMs that the clock
+  report shows clocked after their input registers. On SRAM inputs the eco's timing and
+  sign-off's differ by about 5 ps, where release 1.1 had padded them so far that the difference
+  never set the worst slack. The difference itself was not traced. Two fixes are open: clocking
+  those SRAMs a level earlier, and an eco hold margin that covers it.
+* Static drop on VDD and VSS. Total power on each rail is unchanged (110 mW on VDD, 126 mW on
+  VSS), but the worst points moved to strong clock buffers in the channel between banks 0 and 1.
+  On VDD it is the top of the channel, beside ``sram_clock_buffer18469`` (a BUFx12f for bank 0
+  high's clock pin, 19 uW), 13.3 mV against 11.7 mV there in release 1.1. On VSS it is the
+  channel's mouth, at ``clkbuf_leaf_11_clk`` (BUFx12f, 40 uW), 13.4 mV. Compared tap by tap,
+  the drop rose most (by 4.4 to 6.6 mV) beside such buffers: at (115.3, 105.6), at the SRAM clock buffer
+  ``sram_clock_buffer18468`` of a south-east macro at (305.3, 43.5), and in the channel between
+  banks 1 and 2 at (162.8, 147.7). Averaged over 40 um squares it changed by under 1 mV
+  everywhere. Not fixed in this release: a smaller SRAM clock
+  buffer, or straps over the channels, are the next tries.
 
 Routing room
 ------------

@@ -435,6 +435,69 @@ seconds. The timing audits ended 4,364 to 4,371 s into it::
 Every check passed with the figures of ``so_rec11b``; the default mutant draw again caught 28 of 30
 and 15 of 20. The own checks are those of ``so_rec11b``'s make run on the same sources.
 
+Release 1.2 record run ``so_rec12``
+===================================
+
+Run ``so_rec12`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+``1566a45`` placed beside the lock folder, with an empty home folder. Its sources are release
+1.1's RTL, constraints and bench with the layout flow of ``6936558`` and ``8074d19``
+(``runs/2026-12-24-hold-and-routing-room.rst``) and the views of ``023ca89``. A
+continuous-integration test of the same commit shared the machine for its first twelve minutes.
+An earlier start of the same run, an hour in, was stopped when the shell that ran it was
+restarted; it had failed no check. ``so_rec12`` started at 04:52:23 and ended at 06:16:51, 84
+minutes 28 seconds in all. Its final DEF is byte for byte that of run ``hold_m50``. The timing
+audits ended 3,890 to 3,900 s into the sign-off command::
+
+  PASS  bench        16 of 16 items passed, 132 s
+  PASS  coverage     3 of 3 items passed, 247 s
+  PASS  gatesim      24 of 24 items passed, 1245 s
+  PASS  slack        96 of 96 items passed, 822 s
+  PASS  ir           3 of 3 items passed, 1874 s
+  PASS  mutants      2 of 2 items passed, 1603 s
+  PASS  sdc          43 of 43 items passed, 3900 s
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dakara_sq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Figures beside release 1.1's record run ``so_rec11b``:
+
+==================================  ==============  ==============
+figure                              ``so_rec11b``   ``so_rec12``
+==================================  ==============  ==============
+placed cells                        117,829         105,121
+standard cell area (um2)            18,098          16,939
+utilization                         55.7%           53.8%
+wire length (um)                    1,364,474       1,376,843
+vias                                1,265,309       1,214,322
+setup at SS (ps)                    +56.4           +96.9
+setup at SS, ``scan_shift`` (ps)    +750.1          +712.4
+hold at FF (ps)                     +10.1           +0.8
+hold at SS (ps)                     +27.7           +16.7
+power at the workload (mW)          126.06          125.74
+of it macros, clock (mW)            86.36, 11.19    86.45, 11.46
+leakage (mW)                        1.80            1.85
+drop VDD, VDD_SW, VSS               1.67, 0.77,     1.90, 0.77,
+                                    1.84%           1.92%
+the same at 1.25 times              2.09, 0.96,     2.38, 0.96,
+                                    2.29%           2.40%
+mean clock arrival at SS, FF (ps)   336.9, 185.3    238.2, 154.0
+port-register skew, largest (ps)    70.5            27.0
+clock slew at TT (ps)               28.2            28.2
+wire capacitance (pF)               234.4           236.1
+==================================  ==============  ==============
+
+The own checks of the make run all passed: VDD_SW off on the RTL and on the synthesized, placed
+and final netlists with unknown region outputs, and on the RTL and the final netlist with random
+ones, each with its bad case failing as it must; March C- on all 13 macros on the RTL and the
+synthesized and final netlists, and the planted stuck cell found; all 16 scan chains shift their
+pattern through (25,108 flops), and all fail with every length off by one; SLVT 10.1% of 105,121
+cells; the clock report (insertion 215.2 to 274.5 ps at SS, 138.6 to 178.4 ps at FF, no port
+register beyond 46.9 ps from the mean); the restated drop at 1.25 times (``make check-ir``, with
+its bad case). The worst hold ends at FF are the inputs of ``u_pbuf.u_bank[1].u_low.u_macro``
+(+0.8 ps, ``access_data[111]``; +2.3 ps, ``access_write``) and of bank 2 low (+2.9 ps). The eco's
+own extracted timing gave +6.0 ps at FF there. Sign-off's report folder of this run was emptied
+by the release run that followed; the figures above were read from its ``report.json`` before
+that, and ``runs/signoff_excerpt.rst`` keeps its check lines and worst paths.
+
 Sign-off runs
 =============
 
@@ -449,4 +512,5 @@ run             commit        command                                      verdi
 ``so_rel11``    ``1b8c991``   ``signoff run ... --release``                ``SIGNOFF PASS``, 30 passed
 ``so_rec11b``   ``2bcb75e``   ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 29 passed
 ``so_rel11b``   ``9ce8c59``   ``signoff run ... --release``                ``SIGNOFF PASS``, 30 passed
+``so_rec12``    ``1566a45``   ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 29 passed
 ==============  ============  ===========================================  ======================================

@@ -11,30 +11,33 @@ in two register stages. The block is `dakara_sq`, built flat in ASAP7 at
 
 ![routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of run `layout_eco3` (commit `7bc7e7b`,
-the eco stage's final database): the four page-buffer banks along the north
+The picture shows the routed design of release 1.2 (the eco stage's final
+database of run `hold_m50`, which `so_rec12` rebuilt): the four page-buffer banks along the north
 edge, the switched region with its staging and reorder buffers against the
 south edge, the clamp band above it, and the map and pool macros in the
 south-east corner. `doc/layout.png` shows the same floorplan at global
 placement.
 
-**Status: release 1.1, signed off.** The release run `so_rel11b`, `signoff run
-signoff/dakara_sq.toml --release` at commit `9ce8c59` (tag `v1.1`), judged the
-build of the record run `so_rec11b` (`make signoff SIGNOFF_FLAGS=--record` on a
-clean clone of `2bcb75e` beside the lock folder with an empty home folder,
-which rebuilt every result from the sources to GDS and the hand-off views and
-passed every own check) and ended in `SIGNOFF PASS` at `dakara_sq` in all four
-modes (`func`, `func_sw_off`, `scan_shift`, `mbist`) at every corner: 30 checks
-passed, the record among them, and frozen, antenna, levels and faults had
-nothing to judge. Release 1.1 changes tests and records only; its RTL,
-constraints and layout are those of release 1.0 (`3d5e6b3`, run `so_rel`).
-`runs/signoff.csv` holds the figures of `so_rec11b`, which equal those of
-`so_final`, `runs/signoff_excerpt.rst` its check lines and worst paths, and
-`runs/signoff.rst` records every sign-off run. The figures below come from
-`so_final` and were repeated by `so_rel`, `so_rec11`, `so_rel11`, `so_rec11b`
-and `so_rel11b` unless a
-run is named. The synthesis, layout, simulation and equivalence tools, their
-versions and the step each runs are in `tools/README.rst`.
+**Status: release 1.2, signed off.** Release 1.2 is commit `19660b6` and keeps
+release 1.1's RTL, constraints, bench, outline, pins and bump sites. Its layout
+flow cuts the hold cells from 13,922 to 1,786 and aims setup at 5% of the period.
+Every limit of the specification holds, but two margins were traded away: the
+static drop at 1.25 times the power is worse than release 1.0's on VDD and VSS,
+and hold at FF is +0.8 ps where release 1.1 had +10.1 ps (see Release 1.2, Open).
+The release run `so_rel12`, `signoff run signoff/dakara_sq.toml --release` at
+`19660b6`, judged the build of the record run `so_rec12`. That run was `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of `1566a45` beside the lock folder
+with an empty home folder, which rebuilt every result from the sources to GDS
+and the hand-off views and passed every own check. `so_rel12` ended in
+`SIGNOFF PASS` at `dakara_sq` in all four modes (`func`, `func_sw_off`,
+`scan_shift`, `mbist`) at every corner: 30 checks passed, the record among
+them, and frozen, antenna, levels and faults had nothing to judge.
+`runs/signoff.csv` holds the figures of `so_rec12`, `runs/signoff_excerpt.rst`
+its check lines and worst paths, and `runs/signoff.rst` records every sign-off
+run. The figures below come from `so_rec12` unless a run is named. Releases
+are named by their commits: the repository carries no tags. The synthesis,
+layout, simulation and equivalence tools, their versions and the step each runs
+are in `tools/README.rst`.
 
 **RTL freeze** is declared at commit `d6bcfa9`. From then on an RTL change
 needs a reason from a report, a review or a failing test. Four changes came
@@ -46,37 +49,40 @@ reserve (`0fb692d` and `53db6cb`, review findings F3 and F1,
 
 ## Targets
 
+Figures of release 1.2's record run `so_rec12` unless another run is named;
+release 1.1's are in the Release 1.2 section below.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| ingress, egress at full stream | 34.1 GB/s | 34.12 GB/s (one queue) | bench `+test=stream`, `so_final` |
-| ingress, egress with spill and refill | 34.1 GB/s | 34.12 / 34.12 GB/s | bench `+test=workload`, `so_final` |
-| spill, refill | 15 GB/s each | 17.06 / 17.02 GB/s | bench `+test=workload`, `so_final` |
-| egress with refills missing the map | no goal | 30.00 GB/s | bench `+test=workload_miss`, `so_final` |
-| dequeue latency | at most 8 cycles | 7 cycles | bench `+test=latency`, `so_final` |
+| ingress, egress at full stream | 34.1 GB/s | 34.12 GB/s (one queue) | bench `+test=stream`, `so_rec12` |
+| ingress, egress with spill and refill | 34.1 GB/s | 34.12 / 34.12 GB/s | bench `+test=workload`, `so_rec12` |
+| spill, refill | 15 GB/s each | 17.06 / 17.02 GB/s | bench `+test=workload`, `so_rec12` |
+| egress with refills missing the map | no goal | 30.00 GB/s | bench `+test=workload_miss`, `so_rec12` |
+| dequeue latency | at most 8 cycles | 7 cycles | bench `+test=latency`, `so_rec12` |
 | pass-through latency | exactly 2 cycles | 2 cycles | bench `+test=latency`, `so_final` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 15 of 20 | sign-off mutants, `so_final` |
-| coverage | 90% of lines and branches | 99.0% of lines, 97.8% of branches | sign-off coverage, `so_rec11b` (98.9%, 97.5% in `so_final`) |
-| size | 50,000 cells planned | 90,524 cells at QUEUES 12 (plan corrected) | sign-off size, `so_final` |
-| SLVT share | at most 32% of cells | 6.4% of 117,829 cells in the final netlist | `make check-vt` in `so_final` |
-| outline | 2:1 at 52%, die at most 63,520 um2 | 356.40 x 178.20 um (63,510.5 um2), frozen; 55.7% routed | `so_final` |
-| setup at SS, 938 ps | slack >= 0 | +56.4 ps in `func`, `func_sw_off` and `mbist`, +750.1 ps in `scan_shift` | `so_final` |
-| hold | slack >= 0 | +10.1 ps at FF in every mode | `so_final` |
-| clock tree | port registers within 46.9 ps of the mean, clock slew 60 ps at TT | 29.8 ps at SS, slew 28.2 ps; insertion 317.0 to 406.2 ps at SS, 170.4 to 225.4 ps at FF | sign-off clocks and `make check-clock` in `so_final` |
-| detailed-route violations | none | 0 | `so_final` |
-| global-route overflow | none, or near it | 509 tracks, every edge with free tracks (open) | `layout_eco3` |
-| static IR drop | 2.4% of 0.7 V at the workload's power | VDD 1.67%, VDD_SW 0.77%, VSS 1.84% | `so_final` |
-| IR drop at 1.25 times the power | 3% | VDD 2.09%, VDD_SW 0.96%, VSS 2.29% | `make check-ir` in `so_final` |
-| power at the workload | estimate | 126.1 mW at TT, 86.4 mW of it in the macros | sign-off power, `so_final` |
-| DRC, LVS | clean | DRC clean (258 rules), LVS clean | `so_final` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 15 of 20 | sign-off mutants, `so_rec12` |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.8% of branches | sign-off coverage, `so_rec12` |
+| size | 50,000 cells planned | 90,524 cells at QUEUES 12 (plan corrected) | sign-off size, `so_rec12` |
+| SLVT share | at most 32% of cells | 10.1% of 105,121 cells in the final netlist | `make check-vt` in `so_rec12` |
+| outline | 2:1 at 52%, die at most 63,520 um2 | 356.40 x 178.20 um (63,510.5 um2), frozen; 53.8% routed | `so_rec12` |
+| setup at SS, 938 ps | slack >= 0, 5% of the period kept | +96.9 ps in `func`, `func_sw_off` and `mbist`, +712.4 ps in `scan_shift` | `so_rec12` |
+| hold | slack >= 0 | +0.8 ps at FF in every mode (open: thin, see Release 1.2) | `so_rec12` |
+| clock tree | port registers within 46.9 ps of the mean, clock slew 60 ps at TT | at most 27.0 ps, slew 28.2 ps; insertion 215.2 to 274.5 ps at SS, 138.6 to 178.4 ps at FF | sign-off clocks and `make check-clock` in `so_rec12` |
+| detailed-route violations | none | 0 | `so_rec12` |
+| global-route overflow | none, or near it | 472 tracks, every edge with free tracks (open) | `hold_m50`, the released flow |
+| static IR drop | 2.4% of 0.7 V at the workload's power | VDD 1.90%, VDD_SW 0.77%, VSS 1.92% | `so_rec12` |
+| IR drop at 1.25 times the power | 3% | VDD 2.38%, VDD_SW 0.96%, VSS 2.40% | `make check-ir` in `so_rec12` |
+| power at the workload | estimate | 125.7 mW at TT, 86.4 mW of it in the macros | sign-off power, `so_rec12` |
+| DRC, LVS | clean | DRC clean, LVS clean | `so_rec12` |
 
 ## Exit criteria
 
 | criterion | result | run |
 |---|---|---|
-| sign-off in all four modes | `SIGNOFF PASS`, 29 checks, slack 96 of 96 items, electrical 25 of 25; release run `SIGNOFF PASS`, 30 checks | `so_final` at `7bc7e7b`, `so_rel` at `3d5e6b3` |
-| VDD_SW-off four-state simulation | no unknown at an always-on register or block output, on the RTL and on the synthesized, placed and final netlists; with random region outputs, every always-on register and block output equal to the twin's on the RTL and the final netlist | `make check-sw-off*` in `so_final` at `7bc7e7b`; random pass in `so_rec11` at `4b13136` |
-| MBIST on the final netlist in simulation | March C- passes on all 13 macros | `make check-mbist-final` in `so_final` at `7bc7e7b` |
-| IR drop on all three rails | VDD 1.67%, VDD_SW 0.77%, VSS 1.84% against 2.4%; 2.09%, 0.96%, 2.29% against 3% at 1.25 times | `so_final` at `7bc7e7b` |
+| sign-off in all four modes | `SIGNOFF PASS`, 29 checks, slack 96 of 96 items, electrical 25 of 25; release run `SIGNOFF PASS`, 30 checks | `so_rec12` at `1566a45`, `so_rel12` at `19660b6` |
+| VDD_SW-off four-state simulation | no unknown at an always-on register or block output, on the RTL and on the synthesized, placed and final netlists; with random region outputs, every always-on register and block output equal to the twin's on the RTL and the final netlist | `make check-sw-off*` in `so_rec12` at `1566a45` |
+| MBIST on the final netlist in simulation | March C- passes on all 13 macros | `make check-mbist-final` in `so_rec12` at `1566a45` |
+| IR drop on all three rails | VDD 1.90%, VDD_SW 0.77%, VSS 1.92% against 2.4%; 2.38%, 0.96%, 2.40% against 3% at 1.25 times | `so_rec12` at `1566a45` |
 
 ## Release 1.0
 
@@ -187,6 +193,101 @@ Open:
 * the items left open by release 1.0 above: global-route overflow, churn at 20
   queues, the default draw's survivors with arguments in place of proofs,
   review findings F4 and F8, and the typical-only SRAM models.
+
+## Release 1.2
+
+Release 1.2 is commit `19660b6`: the RTL, constraints, bench, outline, pins and
+bump sites of release 1.1, with a layout flow that puts far fewer hold cells in
+(`runs/2026-12-24-hold-and-routing-room.rst`). Its record run `so_rec12`
+(`make signoff SIGNOFF_FLAGS=--record` on a clean clone of `1566a45`) passed 29
+checks and every own check, and wrote `runs/signoff.csv`. Its release run
+`so_rel12` (`signoff run signoff/dakara_sq.toml --release` in the same clone at
+`19660b6`) ended in `SIGNOFF PASS` with 30 checks, the record among them. Both are
+recorded in `runs/signoff.rst`. Releases 1.0 (`3d5e6b3`) and 1.1 (`9ce8c59`)
+rebuild from their own commits.
+
+What changed in the flow:
+
+* each SRAM clock pin gets a buffer of its own, fed one tree level above the
+  net over its input registers, so that most SRAMs are clocked ahead of the
+  registers that feed them;
+* the hold cells HB1xp67 to HB4xp67 are free for repair. The other fractional
+  drives stay barred, each pattern with its reason in `flow/config.mk`, and the
+  specification's table gives the cells' delay, area and leakage;
+* the clock tree and global-route repairs mend only hold misses beyond 10 ps,
+  and the eco mends the rest to its 6 ps margin without padding ends that meet
+  it;
+* setup repair aims at 50 ps (47 ps in the eco), the specification's 5% of the
+  period;
+* every pin is placed from `flow/floorplan/pins_frozen.tcl`, release 1.1's pin
+  shapes, so that the floorplan can change without moving a pin.
+
+| figure | release 1.1 (`so_rec11b`) | release 1.2 (`so_rec12`) |
+|---|---|---|
+| placed cells | 117,829 | 105,121 |
+| hold cells (tree, global route, eco) | 13,922 (9,022, 2,719, 2,181), BUFx2 and BUFx4 | 1,786 (272, 310, 1,204), HB1xp67 to HB4xp67 |
+| standard cell area (sign-off) | 18,098 um2 | 16,939 um2 |
+| utilization | 55.7% | 53.8% |
+| routed wire length (sign-off) | 1,364,474 um | 1,376,843 um |
+| global-route overflow, first and last report | 509, 482 tracks | 472, 539 tracks |
+| detailed-route violations | 0 | 0 |
+| setup at SS, `func`, `func_sw_off`, `mbist` | +56.4 ps | +96.9 ps |
+| setup at SS, `scan_shift` | +750.1 ps | +712.4 ps |
+| hold at FF, every mode | +10.1 ps | +0.8 ps (SRAM inputs of bank 1 low) |
+| eco's final slack, setup SS / hold FF | +53.0 / +10.1 ps | +91.3 / +6.0 ps |
+| power at the workload (TT) | 126.1 mW | 125.7 mW |
+| static drop at the workload, VDD / VDD_SW / VSS | 1.67 / 0.77 / 1.84% | 1.90 / 0.77 / 1.92% |
+| static drop at 1.25 times | 2.09 / 0.96 / 2.29% | 2.38 / 0.96 / 2.40% |
+| clock insertion at SS / FF (`make check-clock`) | 317.0 to 406.2 / 170.4 to 225.4 ps | 215.2 to 274.5 / 138.6 to 178.4 ps |
+| port-register skew, largest of all modes and corners (sign-off `clocks`) | 70.5 ps (`scan_shift` at SS; 29.8 ps in `func`) | 27.0 ps |
+| SLVT share | 6.4% | 10.1% |
+| coverage, mutants (default draw) | 99.0% / 97.8%, 28 of 30 and 15 of 20 | the same |
+
+Aims of this release:
+
+* at least 40% fewer hold cells than release 1.1: met, 87% fewer (1,786 against 13,922);
+* placed cell area and power at the workload below release 1.1's: met, 16,939 against 18,098 um2 (-6.4%) and 125.7 against 126.1 mW (-0.2%);
+* global-route overflow zero: not met. The released flow's run gave 472 tracks in the
+  first report, the best of the six runs. Wider channels, blocked channels, a capped
+  corridor, a sparser clamp band and a tighter placement target gave 488 to 1,292. The cause is the pins
+  of two banks that each 14 um channel feeds into the corridor.
+
+Closed in this release:
+
+* the hold cells counted by what they fix and by stage, before and after
+  (`make hold-report`), with each group's cause;
+* the SRAM clock arrival that the specification's plan intends, and one choice
+  of hold cell, in the plan and the flow alike;
+* the eco's overshoot of its hold margin (+10.1 ps against 6 ps): +6.0 ps now;
+* setup at SS kept at the specification's 5% by the flow's own aim, where it
+  had come from the tool's reserve;
+* the five mutant draws run again on release 1.2's sources, each equal to
+  release 1.1's (`runs/2026-12-23-mutant-draws.rst`);
+* the views rebuilt: the Liberty models change, the LEF abstract and the pin
+  table are byte for byte release 1.1's;
+* the README names releases by commit; the repository carries no tags.
+
+Open:
+
+* two rules of this release are not kept, although every limit of the specification
+  holds and both runs passed. First, the static drop at 1.25 times the power is worse than
+  release 1.0's on VDD (2.38% against 2.09%) and VSS (2.40% against 2.29%); VDD_SW equals
+  it. The worst points moved to strong clock buffers in the channel between banks 0 and 1:
+  an SRAM's new clock buffer at its top (VDD) and a clock leaf buffer at its mouth (VSS).
+  Second, hold at FF is +0.8 ps at sign-off where the eco saw +6.0 ps. The worst ends are
+  the inputs of the SRAMs that are still clocked after their registers (banks 1 and 2
+  low), where the eco's timing and sign-off's disagree by about 5 ps. Neither was fixed
+  in this release (`runs/2026-12-24-hold-and-routing-room.rst`);
+* global-route overflow, as above; detailed routing ends with no violation;
+* `make views-paths` fails on release 1.2's database: the region's two scan
+  outputs `scan_out[14]` and `scan_out[15]` differ between the Liberty model and
+  the flat design by 2.4 and 2.6 ps at SS, against the script's 1.5 ps, the
+  model the more pessimistic; not traced (`runs/2026-12-23-views.rst`);
+* three SRAMs (banks 1, 2 and 3 low) are still clocked 6.8 to 18.4 ps after
+  their input registers at FF, and the SRAM inputs keep 427 hold cells;
+* in four of the study's runs the eco's own check stopped on slew missed at 2
+  to 9 pins after its routing; the released flow's run passed it;
+* the items left open by release 1.1 above.
 
 ## Layout of the repository
 

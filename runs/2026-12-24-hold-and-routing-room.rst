@@ -190,8 +190,16 @@ within the specification's limits but against this job's rule that no margin be 
   ``u_pbuf.u_bank[2].u_low`` (+0.8, +2.3 and +2.9 ps), two of the three SRAMs that the clock
   report shows clocked after their input registers. On SRAM inputs the eco's timing and
   sign-off's differ by about 5 ps, where release 1.1 had padded them so far that the difference
-  never set the worst slack. The difference itself was not traced. Two fixes are open: clocking
-  those SRAMs a level earlier, and an eco hold margin that covers it.
+  never set the worst slack. On the final database with the eco's fast extraction, the layout
+  tool reads the worst end (``access_data[111]`` to ``wd_in[111]`` of bank 1 low) at +8.5 ps:
+  the register is clocked at 146.0 ps and the SRAM at 174.4 ps. The SRAM's own clock buffer
+  (``sram_clock_buffer18472``, at the channel's top beside the pin) takes 59.5 ps, most of it
+  the wire of about 70 um from its driver ``clkbuf_leaf_11_clk`` at the channel's mouth. The
+  eco's extraction leaves out the resistance of each cut, which sign-off's adds (see
+  ``flow/eco/eco.tcl``), and on a clock wire that long this is the likely source of the
+  7.7 ps between the two; it was not confirmed. Open fixes: the SRAM clock buffer's feed taken
+  from a net near the pin, those SRAMs clocked a level earlier, or an eco hold margin on SRAM
+  inputs that covers the difference.
 * Static drop on VDD and VSS. Total power on each rail is unchanged (110 mW on VDD, 126 mW on
   VSS), but the worst points moved to strong clock buffers in the channel between banks 0 and 1.
   On VDD it is the top of the channel, beside ``sram_clock_buffer18469`` (a BUFx12f for bank 0

@@ -276,7 +276,9 @@ Open:
   an SRAM's new clock buffer at its top (VDD) and a clock leaf buffer at its mouth (VSS).
   Second, hold at FF is +0.8 ps at sign-off where the eco saw +6.0 ps. The worst ends are
   the inputs of the SRAMs that are still clocked after their registers (banks 1 and 2
-  low), where the eco's timing and sign-off's disagree by about 5 ps. Neither was fixed
+  low). On the worst end the layout tool reads +8.5 ps and sign-off +0.8 ps; the likely
+  cause, not confirmed, is the 70 um wire into that SRAM's own clock buffer, which the
+  eco's extraction reads without the resistance of its cuts. Neither was fixed
   in this release (`runs/2026-12-24-hold-and-routing-room.rst`);
 * global-route overflow, as above; detailed routing ends with no violation;
 * `make views-paths` fails on release 1.2's database: the region's two scan

@@ -498,6 +498,27 @@ own extracted timing gave +6.0 ps at FF there. Sign-off's report folder of this 
 by the release run that followed; the figures above were read from its ``report.json`` before
 that, and ``runs/signoff_excerpt.rst`` keeps its check lines and worst paths.
 
+Release 1.2 release run ``so_rel12``
+====================================
+
+Run ``so_rel12`` is ``signoff run signoff/dakara_sq.toml --release`` in the clone of ``so_rec12``
+after the commit of its figures and excerpt (``19660b6``, records only beyond ``1566a45``), with
+the same empty home folder and no other run on the machine. It judged the build of ``so_rec12`` and
+compared its figures with ``runs/signoff.csv``. It started at 06:23:22 and ended at 07:23:43, 60
+minutes 21 seconds. The timing audits ended 3,582 to 3,588 s into it::
+
+  PASS  rebuilt      5 of 5 items passed, 9 s
+  PASS  bench        16 of 16 items passed, 112 s
+  PASS  gatesim      24 of 24 items passed, 1097 s
+  PASS  mutants      2 of 2 items passed, 1490 s
+  PASS  clocks       32 of 32 items passed, 3584 s
+  PASS  sdc          43 of 43 items passed, 3588 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS dakara_sq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check passed with the figures of ``so_rec12``; the default mutant draw again caught 28 of 30
+and 15 of 20. The own checks are those of ``so_rec12``'s make run on the same sources.
+
 Sign-off runs
 =============
 
@@ -513,4 +534,5 @@ run             commit        command                                      verdi
 ``so_rec11b``   ``2bcb75e``   ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 29 passed
 ``so_rel11b``   ``9ce8c59``   ``signoff run ... --release``                ``SIGNOFF PASS``, 30 passed
 ``so_rec12``    ``1566a45``   ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 29 passed
+``so_rel12``    ``19660b6``   ``signoff run ... --release``                ``SIGNOFF PASS``, 30 passed
 ==============  ============  ===========================================  ======================================

@@ -256,8 +256,8 @@ Closed in this release:
 
 * the hold cells counted by what they fix and by stage, before and after
   (`make hold-report`), with each group's cause;
-* the SRAM clock arrival that the specification's plan intends, and one choice
-  of hold cell, in the plan and the flow alike;
+* the SRAM clock arrival that the specification's plan intends, for ten of the
+  13 SRAMs, and one choice of hold cell, in the plan and the flow alike;
 * the eco's overshoot of its hold margin (+10.1 ps against 6 ps): +6.0 ps now;
 * setup at SS kept at the specification's 5% by the flow's own aim, where it
   had come from the tool's reserve;
@@ -325,6 +325,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts at
 | `make views-paths` | every port's setup and hold slack from the Liberty models against the flat design at SS and FF, held to 1.5 ps (`rst_n`, `test_mode` excepted and reported) |
 | `make views-sdc-corners` | each mode timed one corner a session from its constraints and from its SDC copy, with the differences |
 | `make proof-mutants` | proofs that surviving mutants of other draws change no output: seed 59's 23 in `u_rst`, seed 11's 18 in `u_mbist`, seed 11's 11 in the completion clamp (proved at `u_order`), three lost resets in `u_map` (seed 11's control 101, seed 59's 9 and control 107, with the macro wrappers cut out and shared) and one in `u_sched` (seed 37's control 92); and wrong mutants that must fail |
+| `make hold-report` | the final database's hold cells by what they fix and by stage, each group's worst hold paths with the hold cells taken out, and the layout's figures, in `build/own/` (a report, not a check) |
 | `make check-own` | the own checks (VDD_SW off with unknown and with random region outputs, MBIST, scan shift, SLVT share, clock tree), each also on a bad input |
 | `make signoff` | every result from the sources to GDS, the own checks, the whole sign-off run and the IR drop restated at 1.25 times the workload's power (`make check-ir`), outside CI |
 

@@ -26,6 +26,11 @@ $(EQUIVALENCE_SCRIPT) $(1) $(2) $(3) $(QUEUES) $(RTL) > $(3).log 2>&1; test $$? 
   || { tail -5 $(3).log; echo "the equivalence check did not find the fault"; exit 1; }
 endef
 
+# Options of the layout tool's own for the eco's hold repair (flow/eco/eco.tcl): pad no end that
+# already meets the hold margin. Without it the tool pads ends that meet the margin narrowly
+# (tools/README.rst, Hold repair).
+export SQ_ECO_HOLD_OPTIONS := -hold_missed_only
+
 # layout flow up to target $(1), in build/layout
 LAYOUT_RESULTS := build/layout/results/asap7/dakara_sq/base
 LAYOUT_THREADS ?= 8

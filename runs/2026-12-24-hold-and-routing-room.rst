@@ -81,11 +81,11 @@ paths show why each group was padded:
 * Ports. AXI read data is timed from the mean arrival with no minimum delay, and its clamp-band
   registers are clocked up to 47 ps after the mean (``u_iso.sw_rdata[83]`` at 210.0 ps).
   Nearly every port end needed a cell or two.
-* Eco. The eco found no hold miss under its 6 ps margin (worst +6.24 ps at FF). The layout tool
-  then padded 2,535 ends that met hold narrowly, "for coupling and variation" (its message
-  RSZ-9495), with 2,181 cells, and the worst hold slack rose to +10.19 ps. That padding is the
-  overshoot over the 6 ps target. A ``-hold_margin`` under zero, or ``-hold_missed_only``, turns
-  it off.
+* Eco. The eco found no hold miss under its 6 ps margin (worst +6.24 ps at FF). The layout
+  tool's hold repair then padded 2,535 ends that met hold narrowly, which it does by default
+  for coupling and variation, with 2,181 cells, and the worst hold slack rose to +10.19 ps. That
+  padding is the overshoot over the 6 ps target. A hold margin under zero, or an option of the
+  tool (``tools/README.rst``, Hold repair), turns it off.
 * The kit's list of barred cells, kept in ``flow/config.mk``, named ``*xp*``. That pattern bars
   the hold cells HB1xp67 to HB4xp67, so every hold cell was a BUFx2 or a BUFx4.
 
@@ -103,7 +103,8 @@ pins and the bump sites are those of release 1.1.
   drives family by family (the spec's table gives their delay, area and leakage).
 * The clock tree and global-route repairs mend only hold misses beyond 10 ps on their estimated
   wires (``HOLD_SLACK_MARGIN`` = -10, which also ends their padding). The eco mends the rest on the
-  extracted wires to its 6 ps margin, with ``-hold_missed_only``.
+  extracted wires to its 6 ps margin, and pads no end that meets it (the tool's option is set in
+  ``tools/tools.mk``).
 * Setup: the tree and global-route repairs aim at 50 ps (``SETUP_SLACK_MARGIN``), the eco at 47
   ps (``SQ_ECO_SETUP_MARGIN``), the specification's 5% of the period. Before this change, setup
   at SS came out between +19 and +53 ps in the runs here (``hold_lvl1`` +37.8 ps), since the flow
@@ -251,7 +252,7 @@ run              change                                                      ove
 ``room_band40``  clamp band at 40% density (``SQ_CLAMP_BAND_DENSITY``)       683             633             stopped: slew at 9
                                                                                                              pins
 ``room_rc85``    placement aims routing demand at 85% of capacity            488             473             +73.9 / +5.6 ps
-                 (``-routability_target_rc_metric 0.85``)
+                 (the placer's routability target at 0.85)
 ===============  ==========================================================  ==============  ==============  ====================
 
 ``room_corr50`` first ended in an error: a hard partial blockage stopped detailed placement on
@@ -264,7 +265,7 @@ nearly equal settings (about 200 tracks, ``runs/2026-12-23-margins.rst``).
 
 The aim of zero overflow is not met. Its best figure is 472 tracks (``hold_m50``, the flow of release 1.2).
 Its cause is the number of bank pins that the channels feed into the corridor. Every
-edge over its adjusted capacity still has free tracks (GRT-9010), and detailed routing ends with
+edge over its adjusted capacity still has free tracks, and detailed routing ends with
 no violation. Moves left untried: pins facing into the pairs, a channel per pair instead of
 between pairs, or a bank row split around the clock entry. They change the floorplan's
 data flow more than this job allowed.

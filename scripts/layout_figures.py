@@ -4,8 +4,9 @@
 usage: layout_figures.py LAYOUT_DIR [HOLD_REPORT]
 
 LAYOUT_DIR is a build's layout folder (build/layout). The figures come from the final report's
-metrics of the eco variant, the global-route log, the detailed-route metrics, the eco's timing
-table and, if given, the hold-cell report of scripts/hold_cells.tcl. Any figure that cannot be
+metrics of the eco variant, the detailed-route metrics, the eco's timing
+table, the global-route stage's congestion reports and, if given, the hold-cell report of
+scripts/hold_cells.tcl. Any figure that cannot be
 read stops the script with exit status 1.
 """
 import json
@@ -51,22 +52,19 @@ def main(argv):
         ("detailed-route violations", f"{metric(route, 'detailedroute__route__drc_errors')}"),
     ]
 
-    grt_log = logs / "base/5_1_grt.log"
-    if not grt_log.is_file():
-        fail(f"no {grt_log}")
-    text = grt_log.read_text()
-    overflow = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)", text, re.M)
-    if not overflow:
-        fail(f"no congestion total in {grt_log}")
-    rows.insert(4, ("global-route overflow (tracks), first report", overflow[0]))
-    later = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", text)
-    if later:
-        final_overflow = later[-1][1]
-    elif all(value == "0" for value in overflow):
-        final_overflow = "0"
-    else:
-        fail(f"cannot tell the last overflow in {grt_log}")
-    rows.insert(5, ("global-route overflow (tracks), last report", final_overflow))
+    # overflow: the congestion reports of the global-route stage, the first one and the one
+    # written after the last incremental route, each the sum of its edges' congestion
+    reports = layout / "reports/asap7/dakara_sq/base"
+    for label, name in (("first", "congestion.rpt"), ("last", "congestion_post_recover_power.rpt")):
+        report = reports / name
+        if not report.is_file():
+            fail(f"no {report}")
+        text = report.read_text()
+        edges = re.findall(r"comment: capacity:\d+ usage:\d+ congestion:(\d+)", text)
+        if text.strip() and not edges:
+            fail(f"no congested edge read in the non-empty {report}")
+        rows.insert(4 if label == "first" else 5,
+                    (f"global-route overflow (tracks), {label} report", f"{sum(int(e) for e in edges)}"))
 
     timing = layout / "reports/asap7/dakara_sq/eco/6_eco_timing.rpt"
     if not timing.is_file():

@@ -105,7 +105,8 @@ foreach inst [$block getInsts] {
 # load are repaired to limits with a margin, once more after the hold buffers.
 repair_design -slew_margin $::env(SQ_ECO_SLEW_MARGIN) -cap_margin $::env(SQ_ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SQ_ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(SQ_ECO_HOLD_MARGIN) -hold_missed_only -verbose
+# SQ_ECO_HOLD_OPTIONS (tools/tools.mk) keeps the repair from padding ends that meet the margin.
+repair_timing -hold -hold_margin $::env(SQ_ECO_HOLD_MARGIN) {*}$::env(SQ_ECO_HOLD_OPTIONS) -verbose
 repair_design -slew_margin $::env(SQ_ECO_SLEW_MARGIN) -cap_margin $::env(SQ_ECO_CAP_MARGIN) -verbose
 report_scenes repaired
 

@@ -12,6 +12,13 @@ $(GATESYN) --run-record $(1)/run.json tools/synth.tcl $(1) $(QUEUES) $(RTL) > $(
   || { tail -20 $(1)/synth.log; exit 1; }
 endef
 
+# synthesis of a change's patch module: $(1) is the output folder, $(2) the module, $(3) its source,
+# $(4) its constraints
+define synthesize_patch
+$(GATESYN) --run-record $(1)/run.json tools/eco_patch.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1 \
+  || { tail -20 $(1)/synth.log; exit 1; }
+endef
+
 EQUIVALENCE_SCRIPT := tools/eqcheck.sh
 
 # equivalence of netlist $(1) with the rtl, given the synthesis hints $(2), in folder $(3)

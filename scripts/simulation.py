@@ -41,7 +41,10 @@ def macro_models():
 
 
 def rtl_sources():
-    rtl = ROOT / "rtl"
+    # the design's RTL; the Makefile names the copy with the change applied
+    rtl = Path(os.environ.get("SQ_RTL_DIR", ROOT / "rtl"))
+    if not rtl.is_absolute():
+        rtl = ROOT / rtl
     packages = sorted(rtl.glob("*_pkg.sv"))
     # the macro model in rtl/ gives way to the one in tests/own, which can also plant a fault
     others = sorted(path for path in rtl.glob("*.sv")

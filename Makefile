@@ -21,12 +21,14 @@ CHANGE := first_error
 CHANGE_PATCHES := $(sort $(wildcard eco/$(CHANGE)/*.patch))
 
 build/eco/src.sha: FORCE
-	$(call stamp,$(wildcard rtl/* tb/* model/*) $(CHANGE_PATCHES),$(CHANGE))
+	$(call stamp,$(wildcard rtl/* tb/* model/* tests/own/*) $(CHANGE_PATCHES),$(CHANGE))
 
 $(ECO_SRC)/done: build/eco/src.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/own $(ECO_SRC)/tests/
 	for patch in $(CHANGE_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
@@ -313,7 +315,7 @@ views-bad: $(VIEWS)/dakara_sq.lef
 	grep -q 'pt_in\[0\] and pt_out\[0\] lie at different x' $(VIEWS)/bad/pins.log
 
 # own simulation checks: isolation with VDD_SW off, memory test, scan shift
-OWN_CHECK = SQ_RTL_DIR=$(ECO_SRC)/rtl python3 scripts/$(1) --simulator '$(OWN_SIMULATE)' --work build/own/$(2)
+OWN_CHECK = SQ_RTL_DIR=$(ECO_SRC)/rtl SQ_OWN_DIR=$(ECO_SRC)/tests/own python3 scripts/$(1) --simulator '$(OWN_SIMULATE)' --work build/own/$(2)
 FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 OWN_CHECKS := check-sw-off check-sw-off-netlist check-sw-off-placed check-sw-off-final check-sw-off-bad \
   check-sw-off-random check-sw-off-final-random check-sw-off-random-bad \
@@ -394,6 +396,19 @@ hold-report: $(FINAL_RESULTS)/6_final.gds
 	  HOLD_MODE=scan_shift HOLD_REPORT=$(CURDIR)/build/own/hold_paths_scan_shift.rpt RUN_LOG_NAME_STEM=hold_paths_scan_shift)
 	python3 scripts/layout_figures.py build/layout $(HOLD_REPORT) | tee build/own/layout_figures.txt
 
+# clock arrival at the change's registers against the registers beside them, one corner a session;
+# a report, not a check
+.PHONY: change-skew
+CHANGE_REPORT := build/layout/reports/asap7/dakara_sq/change/5_change.rpt
+change-skew: $(FINAL_RESULTS)/6_final.gds
+	@mkdir -p build/own
+	$(call run_layout,run RUN_SCRIPT=$(CURDIR)/scripts/change_skew.tcl CORNERS=slow FLOW_VARIANT=$(FINAL_VARIANT) \
+	  CLOCK_SPEF=$(CURDIR)/$(FINAL_RESULTS)/6_eco_final.spef CHANGE_REPORT=$(CURDIR)/$(CHANGE_REPORT) \
+	  SKEW_REPORT=$(CURDIR)/build/own/change_skew_slow.rpt RUN_LOG_NAME_STEM=change_skew_slow)
+	$(call run_layout,run RUN_SCRIPT=$(CURDIR)/scripts/change_skew.tcl CORNERS=fast FLOW_VARIANT=$(FINAL_VARIANT) \
+	  CLOCK_SPEF=$(CURDIR)/$(FINAL_RESULTS)/6_eco_final.spef CHANGE_REPORT=$(CURDIR)/$(CHANGE_REPORT) \
+	  SKEW_REPORT=$(CURDIR)/build/own/change_skew_fast.rpt RUN_LOG_NAME_STEM=change_skew_fast)
+
 check-own: $(ECO_SRC)/done base-bad $(OWN_CHECKS)
 
 # continuous integration
@@ -408,7 +423,7 @@ ci: ci-bench place equiv early check-floorplan
 # times the workload's power, restated from its report
 SIGNOFF_FLAGS ?=
 
-signoff: eco views check-own check-ir-bad
+signoff: eco views check-own change-skew check-ir-bad
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) check-ir && exit $$status
 
 SIGNOFF_REPORT ?= build/signoff/dakara_sq/report.json

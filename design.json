@@ -82,7 +82,8 @@
       "+test=latency",
       "+test=workload",
       "+test=workload_miss",
-      "+test=churn"
+      "+test=churn",
+      "+test=first_error"
     ],
     "timescale": "1ns/1ps"
   },

@@ -32,15 +32,16 @@ def components(path):
 
 
 def purpose(name, master):
+    """What a cell is for, by the names that the flow's steps give their cells."""
     if master.startswith(('FILLER', 'DECAP', 'TAPCELL')):
         return 'fill'
     if name.endswith('_scan'):
         return 'scan'
-    if master.startswith('HB') or 'hold' in name:
+    if name.startswith('hold'):
         return 'hold'
     if name.startswith(('clkbuf', 'clkload', 'clk_')) or master.startswith('ICG'):
         return 'clock'
-    if master.startswith(('BUF', 'INV')) and not re.match(r'^u_\w+\.eco_', name):
+    if name.startswith(('load_slew', 'rebuffer', 'split', 'wire', 'max_cap', 'input', 'output')):
         return 'buffer'
     return 'logic'
 

@@ -8,7 +8,7 @@ from pathlib import Path
 import simulation
 from simulation import CheckFailed
 
-TESTBENCH = [simulation.ROOT / "tests" / "own" / "jtag_master.sv", simulation.ROOT / "tests" / "own" / "mbist_tb.sv"]
+TESTBENCH = [simulation.OWN / "jtag_master.sv", simulation.OWN / "mbist_tb.sv"]
 
 # fail bits of MBIST_STAT, from bit 3 up
 MACROS = [

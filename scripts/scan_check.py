@@ -9,7 +9,7 @@ import netlist
 import simulation
 from simulation import CheckFailed
 
-TESTBENCH = [simulation.ROOT / "tests" / "own" / "scan_tb.sv"]
+TESTBENCH = [simulation.OWN / "scan_tb.sv"]
 CHAINS = 16
 SWITCHED = (14, 15)
 PASSING = re.compile(r"^(BUF|HB)")

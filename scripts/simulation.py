@@ -35,9 +35,15 @@ def kit_models():
 
 
 def macro_models():
-    files = [ROOT / "tests" / "own" / "sram_model.sv"]
-    files += [ROOT / "tests" / "own" / f"{macro}.sv" for macro in MACROS]
+    files = [OWN / "sram_model.sv"]
+    files += [OWN / f"{macro}.sv" for macro in MACROS]
     return files
+
+
+# the own checks' benches and models; the Makefile names the copy with the change applied
+OWN = Path(os.environ.get("SQ_OWN_DIR", ROOT / "tests" / "own"))
+if not OWN.is_absolute():
+    OWN = ROOT / OWN
 
 
 def rtl_sources():

@@ -16,7 +16,7 @@ from simulation import CheckFailed
 
 CLAMP = re.compile(r"u_iso\.(u_clamp_\w+\.g_bit\[\d+\]\.u_clamp|scan_clamp_\d+)")
 NOISE_BITS = 4096
-TESTBENCH = [simulation.ROOT / "tests" / "own" / name for name in ("jtag_master.sv", "dram_model.sv", "sw_off_tb.sv")]
+TESTBENCH = [simulation.OWN / name for name in ("jtag_master.sv", "dram_model.sv", "sw_off_tb.sv")]
 
 
 def arguments():

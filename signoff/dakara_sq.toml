@@ -14,6 +14,8 @@ gds = "build/layout/results/asap7/dakara_sq/eco/6_final.gds"
 [frozen]
 start = "build/base/src/build/layout/results/asap7/dakara_sq/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_order.first_error*"]
+reason = "The change's 32 registers are new sinks on clock tree leaves of their own group, which no other clock tree change may bring. netlist and logic are left out because the change adds logic on purpose, and base_layers because its cells and wires need every layer."
 
 [[mode]]
 name = "func"

@@ -460,7 +460,7 @@ foreach entry $assignment {
   [$next findITerm SI] disconnect
   if { $cost > $::env(SQ_CHANGE_SCAN_REACH) * $dbu } {
     set buffer [odb::dbInst_create $block $scan_buffer "[$flop getName]_scan"]
-    set out [odb::dbNet_create $block "[$flop getName]_scan"]
+    set out [odb::dbNet_create $block "[$flop getName]_scan_link"]
     [$buffer findITerm A] connect [[$flop findITerm QN] getNet]
     [$buffer findITerm Y] connect $out
     [$next findITerm SI] connect $out

@@ -325,6 +325,123 @@ Findings in the RTL
        scheduler's chain rule changes.
      - none
 
+The first-error record
+----------------------
+
+Release 1.3 changes the RTL for C1, a finding of a review of release 1.2.
+The change's specification (spec, First error) was then reviewed before
+its RTL was written, by hunting faults across reset, VDD_SW off and
+power-up, BIST, scan shift and errors close together on B and R. E1 to E12
+are that review's findings. The completion orders of E1 and E2 were settled
+by simulating ``sq_spill_refill`` alone, and the rest by reading the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - Software that sees ``AXI_ERRORS`` rise cannot tell which transfer
+       failed, so it cannot tell which queue's data is suspect, or which
+       DRAM page or ring batch to retire. The data of a failed read is used
+       as it is, and [63:32] read 0.
+     - medium
+     - ``AXI_ERRORS`` [63:32] holds the first failed transfer since
+       ``rst_n``: valid, channel, kind, AXI ID and address bits [33:11]
+       (patch ``eco/first_error/rtl.patch``, layout change
+       ``flow/change/apply.tcl``)
+     - ``first_error`` (each kind of transfer in turn, a later error, a B
+       and an R error in one cycle), ``random`` (all 64 bits against the
+       first error), sign-off ``equiv`` and ``rtl`` on the changed layout
+   * - E1
+     - The draft held a B error that arrives before a segment read
+       completes as the first. The region prefers a done segment read to a
+       waiting write, so a B sampled one or two cycles after beat 15 still
+       completes after the segment read.
+     - medium
+     - "First" is defined as the order of the completion channel, and the
+       rule is stated (spec, First error). No RTL change.
+     - ``first_error``, the bench's order rules in ``random``
+   * - E2
+     - A B error sampled one cycle before a word read's R error completes
+       after it.
+     - low
+     - Stated in the specification and the interface.
+     - ``first_error`` (B and R in one cycle)
+   * - E3
+     - Two segment reads done in one cycle complete lowest reorder slot
+       first, not lowest tag.
+     - low
+     - Stated.
+     - none at the ports; the bench accepts either of two errors whose
+       order the ports cannot decide
+   * - E4
+     - ``test_mode`` opens the clamps. ``rst_n`` released with
+       ``test_mode`` still high after a shift lets the region's shifted
+       completion register reach ``u_order`` for two edges, which can set a
+       made-up record and count up to 2. The hazard exists in release 1.2
+       for the counter and ``u_sched``.
+     - medium
+     - ``test_mode`` must be 0 before ``rst_n`` is released after scan
+       (integration notes, Scan). No RTL change.
+     - none; an integration rule
+   * - E5
+     - The draft tied BIST to ``test_mode`` high, but a BIST run with
+       VDD_SW off keeps it at 0. Nothing of BIST reaches the completions.
+     - low
+     - Stated: BIST does not change the record, and the ``rst_n`` after a
+       run clears it.
+     - ``mbist`` (unchanged)
+   * - E6
+     - The draft named ``jtag_tck`` for the TAP's reset.
+     - low
+     - ``jtag_trst_n``, which leaves the record alone; ``rst_n`` clears it
+       in test mode too.
+     - ``resets`` (unchanged)
+   * - E7
+     - A hand-made clock gate on the 32 flops would need the reset in its
+       enable, or ``rst_n`` could not clear them.
+     - low
+     - None needed: synthesis of the changed RTL gives the record no clock
+       gate, and the patch keeps a load enable with the reset in it.
+     - ``first_error`` (reset between kinds), sign-off ``equiv``
+   * - E8
+     - The 16-to-1 choice loads ``completion_tag`` and the ``entry_addr``
+       flops, and 32 new flops lengthen the scan chains.
+     - low
+     - The patch decodes the tag first, so each tag bit gets 3 to 5 loads.
+       The flops are spread over the 14 always-on chains so that their
+       lengths stay within one flop, and the chain table is updated.
+     - ``make check-scan``, the eco's timing
+   * - E9
+     - [54:32] is a DRAM page number only for segments and locates a
+       transfer only within one 16 GiB window.
+     - low
+     - Named "address bits [33:11]", with both limits stated.
+     - none
+   * - E10
+     - A queue number needs 5 bits at 20 queues.
+     - low
+     - Corrected, and the page-table queue is given from the address.
+     - none
+   * - E11
+     - Only ``rst_n`` re-arms the record, the counter wraps under it, and
+       the ``ID`` version is unchanged.
+     - low
+     - Stated in the interface.
+     - none
+   * - E12
+     - The model and the bench compare ``AXI_ERRORS``, so the random run
+       fails once the record exists unless they learn it.
+     - low
+     - The model predicts the record, and the bench compares all 64 bits
+       where errors are injected.
+     - ``random``, ``first_error``, ``power``
+
 Changes since the review
 ------------------------
 

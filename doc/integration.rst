@@ -434,21 +434,24 @@ Scan
 ~~~~
 
 Every register but those of the TAP and the reset synchronizer is a scan
-flop, 25,108 in all in ``so_rec12b``. Scan shifts on the ``clk`` pin with
+flop, 25,140 in all in release 1.3. Scan shifts on the ``clk`` pin with
 ``test_mode`` and ``scan_en`` at 1. ``scan_in[i]`` and
 ``scan_out[i]`` are the ends of chain i.
 
 ========  ======  ====================  ==========================================
 chains    supply  flops per chain       ends
 ========  ======  ====================  ==========================================
-0 to 13   VDD     1,584 or 1,585        north edge
+0 to 13   VDD     1,587 or 1,588        north edge
 14, 15    VDD_SW  1,460 and 1,461       south edge, ``scan_out`` through an AND
                                         clamp
 ========  ======  ====================  ==========================================
 
-The chain lengths are those of ``so_rec12b``, as in ``so_final``. Chains are stitched by placement
+The chain lengths are those of release 1.3. Chains are stitched by placement
 after the first global placement, so their order can change with each layout,
-and patterns must be generated on the delivered netlist. ``test_mode``
+and patterns must be generated on the delivered netlist. Release 1.3's change
+put its 32 registers into the always-on chains, two or three to a chain, each
+before the chain flop that cost the least extra wire, so that the chains still
+differ by one flop at most (``build/layout/change/scan_chains.json``). ``test_mode``
 bypasses the reset synchronizer and opens every clamp, so VDD_SW must be on,
 with ``pwr_ack`` low, before ``test_mode`` rises and for as long as it stays
 high. Every clock gate outside the TAP, the region's included, takes
@@ -457,6 +460,11 @@ registers lie in the chains, so ``pt_out`` does not follow ``pt_in`` during
 shift. Capture with ``test_mode`` high is timed at the functional period in
 the ``mbist`` mode. Because ``scan_en`` is timed at the shift period alone, it
 must settle within one shift period before the capture edge.
+After scan, set ``test_mode`` to 0 before ``rst_n`` is released. With
+``test_mode`` high the completion clamps are open, and the region's
+shifted completion register can reach ``u_order`` for two edges after the
+release, where it would count in ``AXI_ERRORS`` and could set its first-error
+record.
 
 TAP
 ~~~

@@ -183,7 +183,9 @@ address                   access  fields
 0x0014 ``MAP_MISSES``     RO      [31:0] map lookups that read the page table
 0x0015 ``WRITEBACKS``     RO      [31:0] map entries written to the page table
 0x0016 ``DROPPED``        RO      [31:0] data beats dropped
-0x0017 ``AXI_ERRORS``     RO      [31:0] transfers answered with a non-zero resp
+0x0017 ``AXI_ERRORS``     RO      [31:0] transfers answered with a non-zero resp,
+                                  [63:32] the first of them since ``rst_n`` (see
+                                  below)
 0x0100 + 4q ``QCONFIG``   RW      [0] enable (reset 1), [11:8] lookahead (reset 8)
 0x0101 + 4q ``QHEAD``     RO      [21:0] head, [53:32] published tail
 0x0102 + 4q ``QSPILL``    RO      [17:0] ``spill_lo``, [49:32] ``spill_hi``
@@ -250,6 +252,36 @@ transfers outstanding on each of the read and write channels, with IDs
 follow the order of the AW requests. A response with a non-zero resp is
 counted once in ``AXI_ERRORS``, per transfer, however many of its beats
 carry it. The data of a failed read is used as it is.
+
+``AXI_ERRORS`` [63:32] holds the first failed transfer since ``rst_n``,
+in the order in which the block completes transfers, and keeps it until the
+next ``rst_n``. Later failures only count in [31:0], which wraps while
+bit 63 stays set. A read returns both halves as they stood at the read.
+
+========  ================================================================
+bits      content
+========  ================================================================
+[63]      1 once a transfer has failed
+[62]      1 for a read (R), 0 for a write (B)
+[61:59]   0 segment write, 1 segment read, 2 page table entry read,
+          3 page table entry write, 4 free ring batch read, 5 free ring
+          batch write
+[58:55]   AXI ID
+[54:32]   address bits [33:11]: for a segment, bits [22:0] of its DRAM
+          page number; for a page table entry or a ring batch, the 2 KiB
+          block that holds it
+========  ================================================================
+
+The block completes a word read (page table entry or ring batch) in the
+cycle after its R beat, a segment read once its last beat has been
+written into the page buffer, and a write after its B response, one a
+cycle, with word reads first, then segment reads (lowest of the four
+reorder slots first), then writes (lowest ID first). A segment read whose
+failure came on an early beat is therefore held only if no other failed
+transfer completes before its last beat is written, and of a word read and
+a write answered in the same cycle the word read is held. Address bits
+[39:34] are not held. A release of the block before 1.3 reads [63:32]
+as 0, and the ``ID`` register's version is 1 in both.
 
 Page table entries are written only when a map entry is evicted dirty, and
 read only when a lookup misses the map. The map is cleared after reset and

@@ -510,6 +510,62 @@ presented. Page frees do not count. The power controller's idle input is
 this flag and the condition that ``u_sched`` holds no spill that it has
 applied but not yet handed to ``u_order``.
 
+First error
+~~~~~~~~~~~
+
+``AXI_ERRORS`` [63:32] records the first transfer since ``rst_n`` that
+completed with an error, and [31:0] still counts every such transfer.
+``u_order`` writes the record from its completion register and the
+in-flight entry of the completion's tag, at the edge at which the counter
+counts, and only while bit 63 is 0. A later error only counts. ``rst_n``
+clears the record, also in test mode through the synchronizer's bypass.
+``jtag_trst_n`` leaves it alone.
+
+========  ================================================================
+bits      content
+========  ================================================================
+[63]      valid, set by the first error
+[62]      channel: 0 for B (a write), 1 for R (a read)
+[61:59]   kind: 0 segment write, 1 segment read, 2 page-table entry read,
+          3 page-table entry write, 4 free-ring batch read, 5 free-ring
+          batch write
+[58:55]   AXI ID, which is the transfer's tag
+[54:32]   address bits [33:11] of the transfer
+========  ================================================================
+
+The kind follows from the completion's op and the entry's ring bit. For a
+segment, [54:32] is bits [22:0] of its DRAM page number. For a page-table
+entry or a ring batch it is the 2 KiB block that holds the word. Address
+bits [39:34] do not fit, so the record locates a transfer only when all
+DRAM that the block uses lies in one aligned 16 GiB window. The queue is
+not recorded, because ``u_order`` holds none for a transfer in flight, and
+keeping one would need 5 bits for each of the 16 tags. For a page-table
+entry the queue is (address - ``PT_BASE``) >> 18.
+
+"First" is the order of the region's completion channel, not the order of
+the responses at the port. In each cycle the region completes the word read
+whose R beat it sampled in that cycle, or else the done segment read of the
+lowest reorder slot, or else the done write of the lowest tag. A write is
+done from the edge after its B is sampled, and a segment read from the edge
+at which its beat 15 leaves for the banks. So a word read's R error
+completes ahead of a B error sampled in the same cycle or the one before,
+and a segment read whose error came on an early beat can complete after a
+B error that arrived later, or before one that arrived while its last beats
+were still moving.
+
+The record is only as good as the completions. With VDD_SW off and
+``test_mode`` at 0 the region's completion outputs are clamped to 0, so
+the record does not change across power-down, the off period and power-up.
+BIST does not reach the completion path, and the ``rst_n`` that follows a
+BIST run clears the record. A scan shift leaves arbitrary values in the
+record, as in every register. After a shift, ``test_mode`` must be 0 before
+``rst_n`` is released, because with the clamps open the region's shifted
+completion register could otherwise reach ``u_order`` for two edges.
+
+The record costs 32 scan flops, the 16-to-1 choice of the completing tag's
+23 address bits and ring bit, and 32 gates that put the record into the
+read value. It adds no storage per transfer.
+
 AXI manager
 -----------
 
@@ -1128,10 +1184,11 @@ flat timing takes from a block (4 to 6 ps worse than the block alone).
 Scan shift
 ~~~~~~~~~~
 
-The synthesized netlist has 24,927 flops to be scanned, 2,921 of them in
-the region. The two region chains hold 1,460 and 1,461 flops and the 14
-AON chains 1,571 or 1,572 each. A full load through the longest chain
-takes 1,572 x 10 ns = 15.7 us.
+Release 1.3's layout has 25,140 scan flops, 2,921 of them in the region.
+The two region chains hold 1,460 and 1,461 flops and the 14 AON chains
+1,587 or 1,588 each, 32 more than release 1.2's 1,584 or 1,585, since the
+first-error record's flops were spread over them. A full load through the
+longest chain takes 1,588 x 10 ns = 15.9 us.
 
 IR drop
 ~~~~~~~

@@ -473,6 +473,39 @@ Runs
      - 0
      - 54%
      - `2026-12-24-extraction-and-channel-rails`_
+   * - change_p938
+     - release 1.2's final database with the first-error patch synthesized at 938 ps
+     - eco, first repair (stopped)
+     - -296.36
+     - -6,092
+     - +7.07
+     - n/a
+     - n/a
+     - 54%
+     - `2026-12-24-first-error-eco`_
+   * - change_p560
+     - the patch synthesized at 560 ps, scan links from the new flops unbuffered
+     - change stage, timed on placement wires
+     - -161.6
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 54%
+     - `2026-12-24-first-error-eco`_
+   * - change_scan
+     - scan links over 10 um buffered (release 1.3's flow)
+     - eco, final database and GDS
+     - +48.31
+     - 0
+     - +7.07
+     - n/a
+     - 0
+     - 54%
+     - `2026-12-24-first-error-eco`_
+
+The change runs start from release 1.2's routed database and route only the nets that the change
+touches, so they have no global-route overflow of their own.
 
 The clock-tree runs (``layout_cts*``) were timed again on their global-route databases with the
 constraints as they stood at 07:02, after the change to the reset input delay, so that they
@@ -500,6 +533,7 @@ Records
 .. _2026-12-23-mutants: 2026-12-23-mutants.rst
 .. _2026-12-24-hold-and-routing-room: 2026-12-24-hold-and-routing-room.rst
 .. _2026-12-24-extraction-and-channel-rails: 2026-12-24-extraction-and-channel-rails.rst
+.. _2026-12-24-first-error-eco: 2026-12-24-first-error-eco.rst
 
 * `2026-12-22-scan-enable-paths`_: the die size from the first real netlist, and the scan enable paths.
 * `2026-12-22-grid-study`_: static drop and routing cost of the power grid.
@@ -518,3 +552,4 @@ Records
 * `2026-12-23-mutants`_: tests for the surviving mutants, and the reasons of those left.
 * `2026-12-24-hold-and-routing-room`_: hold cells by what they fix, their causes and fixes, and the routing-room attempts.
 * `2026-12-24-extraction-and-channel-rails`_: the eco's extraction against sign-off's, and M5 pairs at the bank channels' row ends.
+* `2026-12-24-first-error-eco`_: release 1.3, the first-error record as a functional ECO on release 1.2's database.

@@ -257,25 +257,37 @@ foreach region [$block getRegions] {
   }
 }
 
-# tree ports: each pin takes the nearest net of the tree that has the root's polarity
+# Tree ports: each pin takes the nearest leaf net of the buffer tree, one that feeds logic and
+# not only buffers, so that the root's own load is left as it was.
 proc tree_nets { root } {
-  set nets [list $root]
+  set leaves {}
   set queue [list $root]
   while { [llength $queue] > 0 } {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
+    set leaf 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
         set out [[$inst findITerm Y] getNet]
         if { $out != "NULL" } {
-          lappend nets $out
           lappend queue $out
         }
+      } else {
+        set leaf 1
       }
     }
+    if { $leaf && $net != $root } {
+      lappend leaves $net
+    }
   }
-  return $nets
+  if { [llength $leaves] == 0 } {
+    utl::error FLW 944 "change: the tree of [$root getName] has no leaf net"
+  }
+  return $leaves
 }
 
 # the clock path of a flop, as the gates and buffers between its pin and the port

@@ -558,6 +558,12 @@ foreach name [lsort $rerouted] {
 }
 close $report
 
+# The timing eco that follows may size and buffer the change's cells, but no cell of the base:
+# a base cell that it upsized was moved a row by legalization.
+foreach inst $base_insts {
+  $inst setDoNotTouch 1
+}
+
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(SQ_CHANGE_BASE)/6_final.sdc $::env(RESULTS_DIR)/5_route.sdc
 puts "change done in [expr { [clock seconds] - $start }] s"

@@ -187,7 +187,8 @@ doc/layout.png: build/layout/placed.def
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
 
 doc/layout_routed.png: $(FINAL_RESULTS)/6_final.def
-	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_MARKS='u_order.eco* u_order.first_error*' QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_picture.tcl
 
 # surviving mutants of other draws proved equivalent at their module's outputs, and wrong mutants that must fail
 .PHONY: proof-mutants

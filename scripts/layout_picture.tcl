@@ -25,6 +25,13 @@ gui::show {
   # the switched region's cells and the clamp band stand out
   select -type Inst -name {u_spill_refill.*} -highlight 1
   select -type Inst -name {u_iso.*} -highlight 3
+
+  # and the cells of a change, where its patterns are given
+  if { [info exists ::env(LAYOUT_MARKS)] } {
+    foreach pattern $::env(LAYOUT_MARKS) {
+      select -type Inst -name $pattern -highlight 5
+    }
+  }
   gui::clear_selections
 
   gui::fit

@@ -76,14 +76,13 @@
       "+test=random +seed=1",
       "+test=spill",
       "+test=mapset",
-      "+test=resets",
+      "+test=resets +then=first_error",
       "+test=power",
       "+test=mbist",
       "+test=latency",
       "+test=workload",
       "+test=workload_miss",
-      "+test=churn",
-      "+test=first_error"
+      "+test=churn"
     ],
     "timescale": "1ns/1ps"
   },

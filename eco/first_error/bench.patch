@@ -1,132 +1,6 @@
-diff --git a/model/sq_model.py b/model/sq_model.py
-index 37570a9..be0d1de 100644
---- a/model/sq_model.py
-+++ b/model/sq_model.py
-@@ -62,6 +62,10 @@ WRITE_MASKS = {
- DRAM_REGISTERS = (PT_BASE, RING_BASE, RING_SIZE, RING_HEAD, RING_TAIL)
- QCONFIG_MASK = 0xF01
- 
-+# kinds of transfer in AXI_ERRORS[61:59]; the reads come back on R, the writes on B
-+SEGMENT_WRITE, SEGMENT_READ, TABLE_READ, TABLE_WRITE, RING_READ, RING_WRITE = range(6)
-+READ_KINDS = (SEGMENT_READ, TABLE_READ, RING_READ)
-+
- # reply check kinds in the vector files
- CHECK_EXACT = 0
- CHECK_WINDOW_EMPTY = 1
-@@ -115,6 +119,14 @@ def split_beat(beat):
-     }
- 
- 
-+def first_error_field(kind, tag, address):
-+    """AXI_ERRORS[63:32] for an error on a transfer of this kind, AXI ID and DRAM address."""
-+    if kind not in range(6) or not 0 <= tag < 16:
-+        raise ValueError(f"no transfer of kind {kind} with ID {tag}")
-+    channel = 1 if kind in READ_KINDS else 0
-+    return (1 << 31) | (channel << 30) | (kind << 27) | (tag << 23) | ((address >> 11) & ((1 << 23) - 1))
-+
-+
- class Unspecified(Exception):
-     """A request whose outcome interface.rst leaves open."""
- 
-@@ -127,6 +139,7 @@ class Model:
-     def reset(self):
-         self.registers = {address: 0 for address in WRITE_MASKS}
-         self.counters = {address: 0 for address in COUNTERS}
-+        self.first_error = 0
-         self.enable = [1] * self.queues
-         self.lookahead = [8] * self.queues
-         self.contents = [[] for _ in range(self.queues)]
-@@ -164,6 +177,19 @@ class Model:
-     def count(self, counter, amount=1):
-         self.counters[counter] = (self.counters[counter] + amount) & MASK32
- 
-+    # DRAM completions, in the order in which the region completes them
-+
-+    def completion(self, kind, tag, address, error):
-+        """A transfer completed; an error counts, and the first since reset is kept."""
-+        field = first_error_field(kind, tag, address)
-+        if error:
-+            self.count(AXI_ERRORS)
-+            if not self.first_error:
-+                self.first_error = field
-+
-+    def axi_errors(self):
-+        return self.counters[AXI_ERRORS] | (self.first_error << 32)
-+
-     # egress
- 
-     def egress(self, queue):
-@@ -237,6 +263,8 @@ class Model:
-         if address in COUNTERS:
-             if not self.quiet():
-                 raise Unspecified("counter moves with traffic")
-+            if address == AXI_ERRORS:
-+                return self.axi_errors()
-             return self.counters[address]
-         queue, field = divmod(address - QUEUE_BASE, 4)
-         if field == QCONFIG:
-@@ -476,10 +504,56 @@ def self_test():
-     except Unspecified:
-         pass
-     assert Model(12).ingress(12, 0) == make_reply(OP_DROPPED, 0, NO_QUEUE, 12)
-+
-+    # AXI_ERRORS: the count, and the first error since reset, which later errors leave alone
-+    model = Model()
-+    assert model.read(AXI_ERRORS) == 0
-+    model.completion(SEGMENT_WRITE, 3, 0x12_3456_7800, error=False)
-+    assert model.read(AXI_ERRORS) == 0
-+    model.completion(TABLE_READ, 9, 0x40_0000_1004, error=True)
-+    first = (1 << 31) | (1 << 30) | (TABLE_READ << 27) | (9 << 23) | 0x000002
-+    assert model.read(AXI_ERRORS) == 1 | (first << 32)
-+    model.completion(RING_WRITE, 15, 0xFF_FFFF_FFE0, error=True)
-+    model.completion(SEGMENT_READ, 0, 0x8_0000_0600, error=True)
-+    assert model.read(AXI_ERRORS) == 3 | (first << 32)
-+    reply = model.ingress(CONFIG_QID, make_packet(OP_READ, 4, AXI_ERRORS))
-+    assert split_reply(reply)["value"] == 3 | (first << 32)
-+    assert model.ingress(CONFIG_QID, make_packet(OP_WRITE, 5, AXI_ERRORS, 0)) == \
-+        make_reply(OP_WRITE, 5, READ_ONLY)
-+    assert model.read(AXI_ERRORS) >> 32 == first
-+    model.reset()
-+    assert model.read(AXI_ERRORS) == 0
-+    fields = {kind: first_error_field(kind, 5, 0x3_FFFF_F800) for kind in range(6)}
-+    assert [fields[kind] >> 30 & 1 for kind in range(6)] == [0, 1, 1, 0, 1, 0]
-+    assert all(fields[kind] >> 27 & 7 == kind and fields[kind] >> 23 & 0xF == 5
-+               and fields[kind] & 0x7FFFFF == 0x7FFFFF for kind in range(6))
-+    # address bits above [33:11] do not fit the field
-+    assert first_error_field(RING_READ, 1, 1 << 34) & 0x7FFFFF == 0
-+    for kind in range(6):
-+        model = Model()
-+        model.completion(kind, kind + 2, 0x1000 * (kind + 1), error=True)
-+        model.completion((kind + 1) % 6, 0, 0, error=True)
-+        assert model.read(AXI_ERRORS) == 2 | first_error_field(kind, kind + 2, 0x1000 * (kind + 1)) << 32
-+    try:
-+        first_error_field(6, 0, 0)
-+        raise AssertionError("a seventh kind of transfer was accepted")
-+    except ValueError:
-+        pass
-     case = config_case(12)
-     assert case.expected and len(case.stimulus) > len(case.expected) // 2
-     drops = sum(1 for _, reply in case.expected if reply & 0xF == OP_DROPPED)
-     assert drops >= 20
-+
-+    # the vectors have no DRAM, so every AXI_ERRORS read gives 0 in all 64 bits
-+    replay = Model(12)
-+    errors_read = []
-+    for flags, qid, data in case.stimulus:
-+        if flags & FLAG_QUIET:
-+            replay.drain()
-+        reply = replay.ingress(qid, data)
-+        if qid == CONFIG_QID and data & 0xF == OP_READ and (data >> 16) & 0xFFFF == AXI_ERRORS:
-+            errors_read.append(split_reply(reply))
-+    assert len(errors_read) >= 2 and all(read["status"] == DONE and read["value"] == 0 for read in errors_read)
-     print("model self-test: 1 passed, 0 failed")
- 
- 
-diff --git a/tb/sq_axi_memory.sv b/tb/sq_axi_memory.sv
-index 1f5473e..c24a9af 100644
 --- a/tb/sq_axi_memory.sv
 +++ b/tb/sq_axi_memory.sv
-@@ -47,6 +47,9 @@ module sq_axi_memory
+@@ -47,6 +47,9 @@
    output int            ring_batches_written,
    output int            error_responses,
    output longint        last_segment_write_edge,
@@ -136,7 +10,7 @@ index 1f5473e..c24a9af 100644
    output logic          idle
  );
  
-@@ -92,6 +95,39 @@ module sq_axi_memory
+@@ -92,6 +95,39 @@
    bit table_r_hold = 0;
    localparam longint HELD = 64'h7fff_ffff_ffff_ffff;
  
@@ -176,7 +50,7 @@ index 1f5473e..c24a9af 100644
    // DRAM contents, one 32-byte line an entry
    logic [255:0] lines[logic [34:0]];
  
-@@ -288,6 +324,15 @@ module sq_axi_memory
+@@ -288,6 +324,15 @@
      previous_aw = 0;
      previous_w = 0;
      previous_ar = 0;
@@ -192,7 +66,7 @@ index 1f5473e..c24a9af 100644
    endfunction
  
    initial begin
-@@ -419,6 +464,12 @@ module sq_axi_memory
+@@ -419,6 +464,12 @@
        transfer.error_beats[between(0, int'(arlen))] = 1'b1;
      if (chance(r_error_percent))
        transfer.error_beats[int'(arlen)] = 1'b1;
@@ -205,7 +79,7 @@ index 1f5473e..c24a9af 100644
      r_queue.push_back(transfer);
    endfunction
  
-@@ -518,6 +569,12 @@ module sq_axi_memory
+@@ -518,6 +569,12 @@
        transfer.due = HELD;
      transfer.resp = chance(b_error_percent) ? 2'b10 : 2'b00;
      transfer.error_beats = '0;
@@ -218,7 +92,7 @@ index 1f5473e..c24a9af 100644
      b_queue.push_back(transfer);
    endfunction
  
-@@ -589,6 +646,191 @@ module sq_axi_memory
+@@ -589,6 +646,191 @@
      return count;
    endfunction
  
@@ -410,7 +284,7 @@ index 1f5473e..c24a9af 100644
    function automatic void match_writes();
      while (aw_queue.size() != 0 && w_data.size() != 0) begin
        if (w_index == 0) begin
-@@ -647,6 +889,7 @@ module sq_axi_memory
+@@ -647,6 +889,7 @@
      endcase
      if (b_active.resp != 0)
        error_responses++;
@@ -418,7 +292,7 @@ index 1f5473e..c24a9af 100644
      writes_outstanding--;
      b_busy = 0;
    endfunction
-@@ -661,6 +904,7 @@ module sq_axi_memory
+@@ -661,6 +904,7 @@
      end
      if (r_active.error_beats != 0)
        error_responses++;
@@ -426,7 +300,7 @@ index 1f5473e..c24a9af 100644
      page = r_active.request.address[39:11];
      case (int'(r_active.request.kind))
        KIND_SEGMENT: begin
-@@ -811,6 +1055,24 @@ module sq_axi_memory
+@@ -811,6 +1055,24 @@
        awready <= chance(aw_ready_percent);
        wready <= chance(w_ready_percent);
        arready <= chance(ar_ready_percent);
@@ -451,11 +325,9 @@ index 1f5473e..c24a9af 100644
      end
      idle = aw_queue.size() == 0 && w_data.size() == 0 && b_queue.size() == 0 && !b_busy
             && r_queue.size() == 0 && !r_busy && writes_outstanding == 0 && reads_outstanding == 0
-diff --git a/tb/sq_tb.sv b/tb/sq_tb.sv
-index a2f0108..d4748d9 100644
 --- a/tb/sq_tb.sv
 +++ b/tb/sq_tb.sv
-@@ -74,6 +74,9 @@ module sq_tb;
+@@ -74,6 +74,9 @@
    int ring_batches_written;
    int error_responses;
    longint last_segment_write_edge;
@@ -465,7 +337,7 @@ index a2f0108..d4748d9 100644
  
    dakara_sq dut (
      .clk(clk),
-@@ -152,6 +155,9 @@ module sq_tb;
+@@ -152,6 +155,9 @@
      .ring_batches_written(ring_batches_written),
      .error_responses(error_responses),
      .last_segment_write_edge(last_segment_write_edge),
@@ -475,7 +347,7 @@ index a2f0108..d4748d9 100644
      .dram_enable(dram_enable),
      .table_base(table_base),
      .ring_base(ring_base),
-@@ -209,6 +215,9 @@ module sq_tb;
+@@ -209,6 +215,9 @@
      .ring_batches_written(ring_batches_written),
      .error_responses(error_responses),
      .last_segment_write_edge(last_segment_write_edge),
@@ -485,7 +357,15 @@ index a2f0108..d4748d9 100644
      .idle(dram_idle)
    );
  
-@@ -1235,6 +1244,7 @@ module sq_tb;
+@@ -223,6 +232,7 @@
+   // run settings
+   real period_ns = 0.938;
+   string test_name = "";
++  string then_name = "";
+   int seed = 1;
+   longint watchdog_cycles = 200000;
+   longint cycle = 0;
+@@ -1235,6 +1245,7 @@
  
    task automatic test_power();
      int waited;
@@ -493,7 +373,7 @@ index a2f0108..d4748d9 100644
      setup_dram(512);
      fast_dram();
      memory.r_latency_min = 60;
-@@ -1243,6 +1253,10 @@ module sq_tb;
+@@ -1243,6 +1254,10 @@
      for (int q = 0; q < queues; q++)
        write_register(queue_register(q, FIELD_QCONFIG), 64'h0000_0201);
  
@@ -504,7 +384,7 @@ index a2f0108..d4748d9 100644
      // power-down with refills, spills and write-backs in flight
      shared_set_fill(600);
      wait_accepted(40000, "deep traffic");
-@@ -1258,15 +1272,23 @@ module sq_tb;
+@@ -1258,15 +1273,23 @@
      end
      if (waited >= 20000)
        fail("power: no moment with refills, spills and write-backs in flight");
@@ -528,7 +408,7 @@ index a2f0108..d4748d9 100644
  
      // core reset while the region is off, with pwr_ack following pwr_req in reset
      traffic.all_qready(0);
-@@ -1303,15 +1325,20 @@ module sq_tb;
+@@ -1303,15 +1326,20 @@
        fail("pwr_ack high after a core reset with pwr_req low");
      cycles(400);
      setup_dram(512);
@@ -549,7 +429,7 @@ index a2f0108..d4748d9 100644
      $display("power: %0d power-downs, %0d power-ups", power_downs, power_ups);
    endtask
  
-@@ -1646,6 +1673,172 @@ module sq_tb;
+@@ -1646,6 +1674,172 @@
      check_registers("churn registers");
    endtask
  
@@ -722,7 +602,7 @@ index a2f0108..d4748d9 100644
    // spilled segments as the W channel shows them: a 16-beat burst is a segment, and its first beat
    // names the queue and position
    bit spill_watch = 0;
-@@ -1892,6 +2085,7 @@ module sq_tb;
+@@ -1892,6 +2086,7 @@
        "mbist": test_mbist();
        "latency": test_latency();
        "churn": test_churn();
@@ -730,9 +610,19 @@ index a2f0108..d4748d9 100644
        "far_first": begin
          setup_dram(512);
          fast_dram();
-@@ -1902,6 +2096,9 @@ module sq_tb;
+@@ -1901,7 +2096,19 @@
+       "workload_miss": workload(1, 2048);
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
++
++    // Sign-off takes twelve runs at most, so a further test can follow the first in one run.
++    if ($value$plusargs("then=%s", then_name)) begin
++      $display("then test %s", then_name);
++      case (then_name)
++        "first_error": test_first_error();
++        default: fail($sformatf("unknown test '%s'", then_name));
++      endcase
++    end
      cycles(20);
 +    if (memory.first_error_decisions != 0)
 +      $display("%s: first error decided %0d times, %0d of them among more than one error (at most %0d)", test_name,
@@ -740,11 +630,9 @@ index a2f0108..d4748d9 100644
      $display("%s: %0d cycles", test_name, cycle);
      finish_run();
    end
-diff --git a/tb/sq_tb_pkg.sv b/tb/sq_tb_pkg.sv
-index 2e5048f..65c5def 100644
 --- a/tb/sq_tb_pkg.sv
 +++ b/tb/sq_tb_pkg.sv
-@@ -47,6 +47,7 @@ package sq_tb_pkg;
+@@ -47,6 +47,7 @@
    localparam int CHECK_STATUS_BITS = 4;
    localparam int CHECK_LEARN = 5;
    localparam int CHECK_MOVING = 6;
@@ -752,7 +640,7 @@ index 2e5048f..65c5def 100644
    localparam int CHECK_END = 255;
  
    // ingress entry kinds
-@@ -72,8 +73,19 @@ package sq_tb_pkg;
+@@ -72,8 +73,19 @@
      longint low;
      longint second;
      int counter;
@@ -772,11 +660,9 @@ index 2e5048f..65c5def 100644
    // queue count of the design, read from the ID register at the start of a run
    int queues = 16;
  
-diff --git a/tb/sq_traffic.sv b/tb/sq_traffic.sv
-index 82b4f76..597de14 100644
 --- a/tb/sq_traffic.sv
 +++ b/tb/sq_traffic.sv
-@@ -21,6 +21,9 @@ module sq_traffic
+@@ -21,6 +21,9 @@
    input  int                 ring_batches_written,
    input  int                 error_responses,
    input  longint             last_segment_write_edge,
@@ -786,7 +672,7 @@ index 82b4f76..597de14 100644
    output logic               dram_enable,
    output logic [39:0]        table_base,
    output logic [39:0]        ring_base,
-@@ -88,6 +91,10 @@ module sq_traffic
+@@ -88,6 +91,10 @@
    reply_expect_t vector_replies[$];
    int replies_seen;
  
@@ -797,7 +683,7 @@ index 82b4f76..597de14 100644
    // egress checks
    longint edge_count = 0;
    longint release_edge = 0;
-@@ -439,6 +446,15 @@ module sq_traffic
+@@ -439,6 +446,15 @@
        result.check = CHECK_FIELDS;
      if (result.check == CHECK_WINDOW_EMPTY)
        result.value_mask = 64'h0003_ffff_0003_ffff;
@@ -813,7 +699,7 @@ index 82b4f76..597de14 100644
      return result;
    endfunction
  
-@@ -543,6 +559,11 @@ module sq_traffic
+@@ -543,6 +559,11 @@
        fail($sformatf("reply %h, expected %h", data, expected.reply));
        return;
      end
@@ -825,7 +711,7 @@ index 82b4f76..597de14 100644
      case (expected.check)
        CHECK_EXACT:
          if (value != expected.reply[127:64])
-@@ -572,10 +593,32 @@ module sq_traffic
+@@ -572,10 +593,32 @@
          if ((value & ~expected.value_mask) != 0 || !moving_register_ok(expected, value))
            fail($sformatf("register %04h read %h, outside what traffic allows (appended %0d, dequeued %0d when read)",
                           expected.counter, value, expected.low, expected.second));
@@ -858,11 +744,131 @@ index 82b4f76..597de14 100644
    // counters and positions read in mid-traffic lie between their values at the read and at the reply
    function automatic bit moving_register_ok(reply_expect_t expected, logic [63:0] value);
      int queue;
-diff --git a/tests/own/dram_model.sv b/tests/own/dram_model.sv
-index 9f66e1b..a024fff 100644
+--- a/model/sq_model.py
++++ b/model/sq_model.py
+@@ -62,6 +62,10 @@
+ DRAM_REGISTERS = (PT_BASE, RING_BASE, RING_SIZE, RING_HEAD, RING_TAIL)
+ QCONFIG_MASK = 0xF01
+ 
++# kinds of transfer in AXI_ERRORS[61:59]; the reads come back on R, the writes on B
++SEGMENT_WRITE, SEGMENT_READ, TABLE_READ, TABLE_WRITE, RING_READ, RING_WRITE = range(6)
++READ_KINDS = (SEGMENT_READ, TABLE_READ, RING_READ)
++
+ # reply check kinds in the vector files
+ CHECK_EXACT = 0
+ CHECK_WINDOW_EMPTY = 1
+@@ -115,6 +119,14 @@
+     }
+ 
+ 
++def first_error_field(kind, tag, address):
++    """AXI_ERRORS[63:32] for an error on a transfer of this kind, AXI ID and DRAM address."""
++    if kind not in range(6) or not 0 <= tag < 16:
++        raise ValueError(f"no transfer of kind {kind} with ID {tag}")
++    channel = 1 if kind in READ_KINDS else 0
++    return (1 << 31) | (channel << 30) | (kind << 27) | (tag << 23) | ((address >> 11) & ((1 << 23) - 1))
++
++
+ class Unspecified(Exception):
+     """A request whose outcome interface.rst leaves open."""
+ 
+@@ -127,6 +139,7 @@
+     def reset(self):
+         self.registers = {address: 0 for address in WRITE_MASKS}
+         self.counters = {address: 0 for address in COUNTERS}
++        self.first_error = 0
+         self.enable = [1] * self.queues
+         self.lookahead = [8] * self.queues
+         self.contents = [[] for _ in range(self.queues)]
+@@ -164,6 +177,19 @@
+     def count(self, counter, amount=1):
+         self.counters[counter] = (self.counters[counter] + amount) & MASK32
+ 
++    # DRAM completions, in the order in which the region completes them
++
++    def completion(self, kind, tag, address, error):
++        """A transfer completed; an error counts, and the first since reset is kept."""
++        field = first_error_field(kind, tag, address)
++        if error:
++            self.count(AXI_ERRORS)
++            if not self.first_error:
++                self.first_error = field
++
++    def axi_errors(self):
++        return self.counters[AXI_ERRORS] | (self.first_error << 32)
++
+     # egress
+ 
+     def egress(self, queue):
+@@ -237,6 +263,8 @@
+         if address in COUNTERS:
+             if not self.quiet():
+                 raise Unspecified("counter moves with traffic")
++            if address == AXI_ERRORS:
++                return self.axi_errors()
+             return self.counters[address]
+         queue, field = divmod(address - QUEUE_BASE, 4)
+         if field == QCONFIG:
+@@ -476,10 +504,56 @@
+     except Unspecified:
+         pass
+     assert Model(12).ingress(12, 0) == make_reply(OP_DROPPED, 0, NO_QUEUE, 12)
++
++    # AXI_ERRORS: the count, and the first error since reset, which later errors leave alone
++    model = Model()
++    assert model.read(AXI_ERRORS) == 0
++    model.completion(SEGMENT_WRITE, 3, 0x12_3456_7800, error=False)
++    assert model.read(AXI_ERRORS) == 0
++    model.completion(TABLE_READ, 9, 0x40_0000_1004, error=True)
++    first = (1 << 31) | (1 << 30) | (TABLE_READ << 27) | (9 << 23) | 0x000002
++    assert model.read(AXI_ERRORS) == 1 | (first << 32)
++    model.completion(RING_WRITE, 15, 0xFF_FFFF_FFE0, error=True)
++    model.completion(SEGMENT_READ, 0, 0x8_0000_0600, error=True)
++    assert model.read(AXI_ERRORS) == 3 | (first << 32)
++    reply = model.ingress(CONFIG_QID, make_packet(OP_READ, 4, AXI_ERRORS))
++    assert split_reply(reply)["value"] == 3 | (first << 32)
++    assert model.ingress(CONFIG_QID, make_packet(OP_WRITE, 5, AXI_ERRORS, 0)) == \
++        make_reply(OP_WRITE, 5, READ_ONLY)
++    assert model.read(AXI_ERRORS) >> 32 == first
++    model.reset()
++    assert model.read(AXI_ERRORS) == 0
++    fields = {kind: first_error_field(kind, 5, 0x3_FFFF_F800) for kind in range(6)}
++    assert [fields[kind] >> 30 & 1 for kind in range(6)] == [0, 1, 1, 0, 1, 0]
++    assert all(fields[kind] >> 27 & 7 == kind and fields[kind] >> 23 & 0xF == 5
++               and fields[kind] & 0x7FFFFF == 0x7FFFFF for kind in range(6))
++    # address bits above [33:11] do not fit the field
++    assert first_error_field(RING_READ, 1, 1 << 34) & 0x7FFFFF == 0
++    for kind in range(6):
++        model = Model()
++        model.completion(kind, kind + 2, 0x1000 * (kind + 1), error=True)
++        model.completion((kind + 1) % 6, 0, 0, error=True)
++        assert model.read(AXI_ERRORS) == 2 | first_error_field(kind, kind + 2, 0x1000 * (kind + 1)) << 32
++    try:
++        first_error_field(6, 0, 0)
++        raise AssertionError("a seventh kind of transfer was accepted")
++    except ValueError:
++        pass
+     case = config_case(12)
+     assert case.expected and len(case.stimulus) > len(case.expected) // 2
+     drops = sum(1 for _, reply in case.expected if reply & 0xF == OP_DROPPED)
+     assert drops >= 20
++
++    # the vectors have no DRAM, so every AXI_ERRORS read gives 0 in all 64 bits
++    replay = Model(12)
++    errors_read = []
++    for flags, qid, data in case.stimulus:
++        if flags & FLAG_QUIET:
++            replay.drain()
++        reply = replay.ingress(qid, data)
++        if qid == CONFIG_QID and data & 0xF == OP_READ and (data >> 16) & 0xFFFF == AXI_ERRORS:
++            errors_read.append(split_reply(reply))
++    assert len(errors_read) >= 2 and all(read["status"] == DONE and read["value"] == 0 for read in errors_read)
+     print("model self-test: 1 passed, 0 failed")
+ 
+ 
 --- a/tests/own/dram_model.sv
 +++ b/tests/own/dram_model.sv
-@@ -47,6 +47,9 @@ module dram_model #(
+@@ -47,6 +47,9 @@
    int           accepted_writes = 0;
    int           accepted_reads = 0;
  
@@ -872,7 +878,7 @@ index 9f66e1b..a024fff 100644
    initial begin
      awready = 1'b0;
      wready = 1'b0;
-@@ -134,8 +137,14 @@ module dram_model #(
+@@ -134,8 +137,14 @@
            rid <= reads[0].id;
            rdata <= word(reads[0].address + 40'(32 * beat));
            rresp <= 2'b00;
@@ -887,11 +893,9 @@ index 9f66e1b..a024fff 100644
              void'(reads.pop_front());
              beat = 0;
            end else begin
-diff --git a/tests/own/sw_off_tb.sv b/tests/own/sw_off_tb.sv
-index 55bbb7f..886b2dc 100644
 --- a/tests/own/sw_off_tb.sv
 +++ b/tests/own/sw_off_tb.sv
-@@ -510,6 +510,16 @@ module tb;
+@@ -510,6 +510,16 @@
      status = data[15:0];
    endtask
  
@@ -908,7 +912,7 @@ index 55bbb7f..886b2dc 100644
    // the region goes off by the handshake, then its outputs become unknown
    task automatic power_down();
      pwr_req <= 1'b1;
-@@ -536,6 +546,7 @@ module tb;
+@@ -536,6 +546,7 @@
      logic [63:0] value;
      logic [15:0] bist_status;
      int spilled;
@@ -916,7 +920,7 @@ index 55bbb7f..886b2dc 100644
  
      isolation_off = $test$plusargs("isolation_off");
      region_random = $test$plusargs("region_random");
-@@ -598,13 +609,16 @@ module tb;
+@@ -598,13 +609,16 @@
        @(posedge clk);
      end
      $display("cycle %0d: %0d dram writes", cycle, u_dram.accepted_writes);
@@ -933,7 +937,7 @@ index 55bbb7f..886b2dc 100644
      sending = '0;
      wait_cycles(300);
      read_register(16'h0002, value);
-@@ -616,14 +630,24 @@ module tb;
+@@ -616,14 +630,24 @@
        fail($sformatf("bist status %h while off: expected region fail bits 1 and region not powered", bist_status));
      end
  
@@ -958,7 +962,7 @@ index 55bbb7f..886b2dc 100644
      sending = '0;
      while (in_valid) @(posedge clk);
      @(negedge clk);
-@@ -637,6 +661,7 @@ module tb;
+@@ -637,6 +661,7 @@
      if (pwr_ack !== 1'b1) begin
        fail("pwr_ack fell after a core reset while off");
      end
@@ -966,7 +970,7 @@ index 55bbb7f..886b2dc 100644
      sending = '1;
      wait_cycles(400);
      drain_queues(600);
-@@ -644,6 +669,7 @@ module tb;
+@@ -644,6 +669,7 @@
      if (value[2:1] !== 2'b10) begin
        fail($sformatf("status %h after reset while off", value));
      end

@@ -62,7 +62,7 @@ build/layout/inputs.sha: build/synth/dakara_sq.v FORCE
 	$(call stamp,build/synth/dakara_sq.v constraints/*.sdc $(LAYOUT_INPUTS),$(LAYOUT_VERSION))
 
 $(LAYOUT_RESULTS)/3_3_place_gp.odb: build/layout/inputs.sha
-	rm -rf build/layout/results build/layout/logs build/layout/reports build/layout/objects
+	rm -rf $(foreach kind,results logs reports objects,build/layout/$(kind)/asap7/dakara_sq/base)
 	mkdir -p $(LAYOUT_RESULTS)
 	cp build/synth/dakara_sq.v $(LAYOUT_RESULTS)/1_2_yosys.v
 	cp constraints/flow.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc

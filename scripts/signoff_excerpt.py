@@ -44,6 +44,13 @@ def main():
         lines.append("  %-6s %-12s %d of %d items passed" % (check["status"].upper(), name, passed, len(items)))
     lines += ["", "Verdict: %s" % report["verdict"], ""]
 
+    frozen = report["checks"].get("frozen", {})
+    if frozen.get("status") not in (None, "n/a"):
+        lines += ["Frozen", "------", "", "Against the start database of the ``[frozen]`` table:", "", "::", ""]
+        for figure, entry in frozen.get("figures", {}).items():
+            lines.append("  %-16s %s" % (figure, entry["value"]))
+        lines.append("")
+
     lines += ["Worst paths", "-----------", "",
               "Slack in ps, setup at the slow corner and hold at the fast one.", "",
               ".. list-table::", "   :header-rows: 1", "",

@@ -334,6 +334,8 @@ its RTL was written, by hunting faults across reset, VDD_SW off and
 power-up, BIST, scan shift and errors close together on B and R. E1 to E12
 are that review's findings. The completion orders of E1 and E2 were settled
 by simulating ``sq_spill_refill`` alone, and the rest by reading the RTL.
+``first_error`` is the test that follows ``resets`` in that bench run
+(``+then=first_error``).
 
 .. list-table::
    :header-rows: 1

@@ -37,6 +37,19 @@ together and beside layout runs (folders ``mut12/n_default`` to ``mut12/n_59``),
 each. Each draw caught what the ``8ca8ab0`` column gives: default 28 of 30 and 15 of 20, seed 11
 26 and 14, seed 23 27 and 15, seed 37 28 and 17, seed 59 26 and 16. Every draw passed.
 
+Release 1.3 changes the RTL (the first-error record of ``AXI_ERRORS``) and adds to the bench,
+both as patches on a copy (``eco/first_error``). The four seeded draws ran on its sources (commit
+``67d5587``, whose RTL and bench the release keeps) in a working tree, two at a time beside a
+record run (folders ``mut13b_s11`` to ``mut13b_s59``), 468 to 602 s each; the default draw ran in
+the record run ``so_rec13``. Seed 11 caught 26 of 30 and 14 of 20, seed 23 28 and 15, seed 37 28
+and 17, and seed 59 26 and 16: each at or above release 1.2's, seed 23 one more over all modules.
+Their survivors are those listed below for the same seeds, less seed 23's mutant 18 (the clamp
+of ``axi_wdata`` bit 196), which the ``power`` run now catches with the traffic that it makes
+before its power-down to provoke errors. None lies in the new logic of
+``sq_order_tracker`` and ``sq_config``, whose lines the draws reach as before, since a draw comes
+from each expression's own text. The same four draws on the bench before its new test moved into
+the ``resets`` run gave the same figures.
+
 Tests added
 -----------
 

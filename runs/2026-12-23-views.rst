@@ -4,11 +4,11 @@ Hand-off views
 Chip integration instances ``dakara_sq`` from its views alone. ``make views`` writes them into
 ``build/views/`` from the final routed database in ``FINAL_RESULTS`` (by default the layout's own
 results folder), and ``make signoff`` builds them before the sign-off run. The figures below come
-from release 1.2's database: the eco stage's final database of run ``ext_m7``
-(``runs/2026-12-24-extraction-and-channel-rails.rst``), built in a working tree from the flow of
-commit ``3b971bc``. The views and ``make views-paths`` and ``make views-sdc-corners`` ran on it,
-and the record run ``so_rec12b`` rebuilt the views from a clean clone (``runs/signoff.rst``). The
-SPEF views are OpenROAD's extraction of the final DEF, the eco's own (``flow/eco/extract.tcl``).
+from release 1.3's database: release 1.2's with the first-error change applied and the eco run
+again (``runs/2026-12-24-first-error-eco.rst``), built in a working tree from the sources that the
+record run ``so_rec13`` rebuilt from a clean clone (``runs/signoff.rst``). The views, ``make
+views-paths`` and ``make views-sdc-corners`` ran on it. The SPEF views are OpenROAD's extraction
+of the final DEF, the eco's own (``flow/eco/extract.tcl``).
 Earlier releases' figures are replaced here. The few that were measured on an earlier layout only
 say so.
 
@@ -45,12 +45,12 @@ one has the ports ``VDD``, ``VDD_SW`` and ``VSS`` and the supply pins of every c
 the database's global connections left them. The script counts them and fails if a cell of the
 group ``sw_region`` or of ``u_spill_refill`` is not on ``VDD_SW``. On the released database::
 
-  [INFO FLW-0911] supplies: 261364 cells on VDD, 25429 on VDD_SW (9862 of u_spill_refill,
-    1063 more of the group, 14504 placed in the region)
+  [INFO FLW-0911] supplies: 263650 cells on VDD, 25452 on VDD_SW (9845 of u_spill_refill,
+    1099 more of the group, 14508 placed in the region)
 
-10,925 cells are on ``VDD_SW``, all of them in the group (12,347 in release 1.0, whose hold
-buffers in the region are gone); the count of cells placed in the
-region includes taps and fill. Cells of other units that the flow moved into the region join the
+10,944 cells are on ``VDD_SW``, all of them in the group ``sw_region``, whose members are
+release 1.2's: the change put no cell there (12,347 in release 1.0, whose hold buffers in the
+region are gone). The count of cells placed in the region includes taps and fill. Cells of other units that the flow moved into the region join the
 group, and every wire out of ``VDD_SW`` still ends on a clamp (see UPF).
 
 SPEF
@@ -71,17 +71,17 @@ port budgets count from the clock arrival at one register, which the first comme
 library name is taken off ``set_driving_cell``, so that any corner's library serves. ``make
 views`` then times each mode from the original SDC and from the copy in the same two-corner
 session (``flow/views/slack.tcl``) and compares the reports, which list the three worst paths of
-each group and the worst path of each interface's ports at both corners. On release 1.2's
+each group and the worst path of each interface's ports at both corners. On release 1.3's
 database the reports were identical in all four modes (``build/views/sdc/MODE.same`` empty), and the copies
 read with no error. Worst slack of group ``clk`` in ps, original and copy alike:
 
 ===============  ==========  ==========  ==========  ==========
 mode             setup, SS   setup, FF   hold, SS    hold, FF
 ===============  ==========  ==========  ==========  ==========
-``func``         91.307      247.294     18.566      6.027
-``func_sw_off``  91.307      247.239     18.566      5.972
-``scan_shift``   5184.340    5507.188    18.566      6.027
-``mbist``        91.307      247.294     18.566      6.027
+``func``         53.466      232.297     16.028      6.863
+``func_sw_off``  53.466      232.255     16.028      6.821
+``scan_shift``   5193.861    5501.915    16.028      6.863
+``mbist``        53.466      232.297     16.028      6.863
 ===============  ==========  ==========  ==========  ==========
 
 These two-corner figures differ from sign-off's one-corner ones (``runs/signoff.rst``), because with both corners loaded the reference register of the port budgets is
@@ -94,25 +94,26 @@ compares the worst slack of every section of the two reports (``build/views/sdc_
 ====================  =====================  =========================
 mode, corner          largest at the ports   largest in the design
 ====================  =====================  =========================
-``func``, SS          0.9 ps                 0.95 ps
-``func``, FF          11.7 ps                4.81 ps
-``func_sw_off``, SS   7.7 ps                 0.95 ps
-``func_sw_off``, FF   10.1 ps                5.13 ps
-``scan_shift``, SS    0.9 ps                 0.95 ps
-``scan_shift``, FF    11.7 ps                0.69 ps
-``mbist``, SS         0.9 ps                 0.95 ps
-``mbist``, FF         11.7 ps                4.81 ps
+``func``, SS          7.6 ps                 0.95 ps
+``func``, FF          8.1 ps                 0.25 ps
+``func_sw_off``, SS   11.7 ps                0.95 ps
+``func_sw_off``, FF   9.8 ps                 4.27 ps
+``scan_shift``, SS    7.6 ps                 1.68 ps
+``scan_shift``, FF    8.1 ps                 0.31 ps
+``mbist``, SS         7.6 ps                 0.95 ps
+``mbist``, FF         8.1 ps                 0.25 ps
 ====================  =====================  =========================
 
-The largest differences are at FF, in the test outputs: hold 45.6 ps from the original and
-34.0 ps from the copy in ``func``, setup 325.7 against 336.1 ps. The AXI outputs' setup at FF is
-5.1 ps lower in the copy (7.8 ps in ``func_sw_off``), and the worst path of the design section
-is that same AXI path. The other outputs' hold at FF is 2.0 ps higher in the copy. The copy fixes
-the reference register that a two-corner session chose, while the original picks, one corner a
-session, the register nearest that corner's mean arrival, so the clock path that the reference
-shares with each port register changes, and with it the pessimism removed. Release 1.2's first
-database (run ``hold_m50``) gave up to 16.5 ps at the ports and 2.26 ps inside, with the largest
-differences at SS. No path inside the block was traced on this database.
+The largest difference is the egress outputs' setup at SS in ``func_sw_off``, 107.5 ps from the
+original and 95.8 ps from the copy (11.7 ps). Elsewhere the test outputs differ most: their hold
+at SS in ``func`` by 7.6 ps (97.8 against 90.2 ps) and their setup at FF by 8.1 ps (328.0
+against 336.1 ps), and the AXI outputs' setup at FF by 8.0 ps. The copy fixes the reference
+register that a two-corner session chose, while the original picks, one corner a session, the
+register nearest that corner's mean arrival, so the clock path that the reference shares with
+each port register changes, and with it the pessimism removed. The design's own worst paths
+differ by 0.95 ps at most but in ``func_sw_off`` at FF (4.27 ps, the same AXI output path) and
+``scan_shift`` at SS (1.68 ps). On release 1.2's database the largest differences were 11.7 ps at
+the ports and 5.13 ps inside. No path inside the block was traced on this database.
 ``doc/integration.rst`` states which figures the chip budgets against. The comparison script was
 seen to fail on a copy of a report with one slack lowered by 27.8 ps.
 
@@ -140,12 +141,12 @@ signal pins. Its obstructions cover the whole block on every layer in use, the p
 implant layers included, so the script writes its own: on each of M1 to M9, the block less every
 pin grown by the layer's spacing. The supply pins are added before the writer runs, one square of
 strap width (2 um) on each bump feed point of ``[power]`` in ``signoff/dakara_sq.toml``, found on
-its M9 strap by query (``FLW-0904``: 144 squares on release 1.2's database). The coverage of the
+its M9 strap by query (``FLW-0904``: 144 squares on release 1.3's database). The coverage of the
 obstructions (100% of M1 to M3 and M8, 99.99% of M4 to M7, 99.26% of M9) was measured on the
 earlier layout and not again.
 
 ``scripts/pin_table.py`` reads the LEF's pins against the DEF's before it writes the table. On
-release 1.2's database, as in ``so_rel``, all 2,287 signal pins of the LEF agreed with the final DEF in name, direction, layer
+release 1.3's database, as in ``so_rel``, all 2,287 signal pins of the LEF agreed with the final DEF in name, direction, layer
 and rectangle, to the nanometre, and each ``pt_in[i]`` lay at the x of ``pt_out[i]``; the table
 it wrote equals the committed ``views/dakara_sq_pins.rst`` (sign-off ``rebuilt``). ``make
 views-bad`` moves ``pt_out[0]`` in a copy of the LEF, and the check failed as it must in the same
@@ -163,8 +164,10 @@ the ``func`` copy without ``set_driving_cell`` and ``set_load``. ``test_mode`` a
 are freed from case analysis, so that they and ``scan_in`` get arcs too (single-cycle, where the
 flow gives ``scan_en`` ten cycles). Every one of the 2,287 pins has an arc at each corner: setup
 and hold for inputs, clock-to-output for outputs, ``jtag_tdo`` on the falling edge of
-``jtag_tck``. The committed models are those of release 1.2's database; release 1.2 changed the
-Liberty models alone, and the LEF abstract and the pin table are byte for byte release 1.1's. Every model is an
+``jtag_tck``. The committed models are those of release 1.3's database. Releases 1.2 and 1.3
+changed the Liberty models alone, and the LEF abstract and the pin table are byte for byte release
+1.1's. The port figures of release 1.3's models are compared with release 1.2's, each difference
+with its cause, in ``runs/2026-12-24-first-error-eco.rst``. Every model is an
 estimate, since the SRAM macros have typical-only views, and each file says so in a comment.
 
 Port paths from the model and from the flat design
@@ -178,37 +181,37 @@ hold (min) slack, and ``scripts/port_paths_compare.py`` groups them by interface
 clock-to-output arcs are nominal delays, so the wrapper applies the ±5% cell-delay derate of the
 SDC, as a top does to every cell. The hold slacks of inputs are negative at zero input delay,
 because the clock reaches the registers 250 to 370 ps after the port, which the real budgets
-(counted from the registers' mean arrival) absorb. Worst slack in ps on release 1.2's database
+(counted from the registers' mean arrival) absorb. Worst slack in ps on release 1.3's database
 (``build/views/compare/``), and the largest difference model minus flat:
 
 =================  ======  =====  =========  =========  =========  =========  ==============================
 interface          corner  ports  flat max   model max  flat min   model min  largest difference
 =================  ======  =====  =========  =========  =========  =========  ==============================
-ingress            SS      263    381.3      380.8      -248.7     -248.7     -0.5 (``in_ready`` max)
-egress             SS      275    253.3      252.6      -127.2     -127.2     -0.7 (``out_data[22]`` max)
-AXI                SS      682    417.6      417.1      -249.8     -249.8     -0.6 (``axi_arvalid`` max)
+ingress            SS      263    380.4      379.9      -248.7     -248.7     -0.5 (``in_ready`` max)
+egress             SS      275    253.3      252.6      -127.8     -127.8     -0.7 (``out_data[104]`` max)
+AXI                SS      682    414.1      413.6      -249.6     -249.6     -0.5 (``axi_araddr[17]`` max)
 pass-through       SS      1024   377.2      376.8      -248.3     -248.3     -0.5 (``pt_out[0]`` max)
-power handshake    SS      2      465.9      465.5      -204.3     -204.3     -0.4 (``pwr_ack`` max)
-JTAG               SS      4      19711.0    19710.8    -4.9       -4.9       -0.2 (``jtag_tdo`` max)
-scan and test      SS      34     -232.0     -232.0     -247.9     -247.8     -1.7 (``scan_out[14]`` max)
-reset              SS      1      212.7      433.5      none       none       +220.8 (``rst_n`` max)
-ingress            FF      263    562.8      562.3      -158.5     -158.5     -0.5 (``in_ready`` max)
-egress             FF      275    514.8      514.6      -103.9     -103.9     -0.6 (``out_data[157]`` max)
-AXI                FF      682    603.8      603.3      -158.3     -158.3     -0.5 (``axi_araddr[14]`` max)
-pass-through       FF      1024   614.7      614.3      -158.8     -158.8     -0.5 (``pt_out[150]`` max)
-power handshake    FF      2      660.6      660.2      -146.1     -146.1     -0.4 (``pwr_ack`` max)
-JTAG               FF      4      19838.5    19838.3    -19.0      -18.9      -0.2 (``jtag_tdo`` max)
+power handshake    SS      2      465.8      465.4      -204.3     -204.3     -0.4 (``pwr_ack`` max)
+JTAG               SS      4      19710.9    19710.7    -5.0       -5.0       -0.2 (``jtag_tdo`` max)
+scan and test      SS      34     -232.0     -232.0     -247.9     -247.8     -1.6 (``scan_out[14]`` max)
+reset              SS      1      212.6      424.8      none       none       +212.2 (``rst_n`` max)
+ingress            FF      263    562.2      561.7      -158.5     -158.4     -0.5 (``in_ready`` max)
+egress             FF      275    514.8      514.6      -104.2     -104.2     -0.6 (``out_data[123]`` max)
+AXI                FF      682    602.1      601.6      -158.4     -158.4     -0.5 (``axi_araddr[12]`` max)
+pass-through       FF      1024   614.7      614.3      -158.8     -158.8     -0.5 (``pt_out[180]`` max)
+power handshake    FF      2      660.5      660.2      -146.2     -146.2     -0.3 (``pwr_ack`` max)
+JTAG               FF      4      19838.4    19838.3    -19.0      -19.0      -0.1 (``jtag_tdo`` max)
 scan and test      FF      34     367.9      367.9      -159.9     -159.9     -0.9 (``scan_out[14]`` max)
-reset              FF      1      510.1      624.5      none       none       +114.4 (``rst_n`` max)
+reset              FF      1      507.5      621.9      none       none       +114.4 (``rst_n`` max)
 =================  ======  =====  =========  =========  =========  =========  ==============================
 
-The script holds every port to 1.5 ps (``PORT_PATH_TOLERANCE``), and on release 1.2's database
+The script holds every port to 1.5 ps (``PORT_PATH_TOLERANCE``), and on release 1.3's database
 every port agrees within it but the three excepted (``PORT_PATH_EXCEPT``), which it reports:
 
 - ``rst_n``: its budget is a maximum delay of one ``clk`` period from the pin that ignores clock
   latency (``constraints/reset.sdc``). The model can only give it as a setup arc to the ``clk``
   pin, which adds the capture clock's insertion back, so the model's slack is larger by about the
-  insertion delay (220.8 ps at SS, 114.4 ps at FF). The model is optimistic there: the chip must
+  insertion delay (212.2 ps at SS, 114.4 ps at FF). The model is optimistic there: the chip must
   time ``rst_n`` from the pin with the maximum delay, as the block's constraints do.
 - ``scan_out[14]`` and ``scan_out[15]``, the outputs of the region's two scan chains: their clock
   arcs run from the isolation register through ``u_power._071_``, the NOR2 of the clamp enable,
@@ -217,8 +220,8 @@ every port agrees within it but the three excepted (``PORT_PATH_EXCEPT``), which
   for ``test_mode`` at its largest transition (305.7 ps at SS). On the first database of release
   1.2 this made the model 2.4 and 2.6 ps pessimistic at SS. Driving ``test_mode`` at that slew
   on the flat design gave the model's figures within 0.6 ps, and writing the model with
-  ``test_mode`` held at 0 gave the flat figures. Here ``scan_out[14]`` differs by 1.7 ps at SS
-  (316.9 flat, 315.2 model).
+  ``test_mode`` held at 0 gave the flat figures. Here ``scan_out[14]`` differs by 1.6 ps at SS
+  (310.3 flat, 308.7 model).
 
 ``test_mode`` itself was excepted in release 1.0, when it was 5.9 ps larger in the model at SS; it
 agrees within the tolerance since release 1.2 and is no longer excepted. Every other port is

@@ -494,11 +494,32 @@ Runs
      - 54%
      - `2026-12-24-first-error-eco`_
    * - change_scan
-     - scan links over 10 um buffered (release 1.3's flow)
+     - scan links over 10 um buffered; the patch's reset on the root of the reset tree
      - eco, final database and GDS
      - +48.31
      - 0
      - +7.07
+     - n/a
+     - 0
+     - 54%
+     - `2026-12-24-first-error-eco`_
+   * - change_leaf
+     - the patch's reset on leaf nets of the tree and late in its logic; eight base cells resized
+       by the eco, one moved
+     - eco, final database and GDS
+     - +52.14
+     - 0
+     - +7.07
+     - n/a
+     - 0
+     - 54%
+     - `2026-12-24-first-error-eco`_
+   * - change_final
+     - the base's cells dont_touch in the eco (release 1.3's flow, rebuilt by ``so_rec13``)
+     - eco, final database and GDS
+     - +53.47
+     - 0
+     - +7.04
      - n/a
      - 0
      - 54%

@@ -14,9 +14,11 @@ of release 1.0's sources (commit ``7bc7e7b``, with ``--record``), and
 ``so_rel`` its release run (commit ``3d5e6b3``, the same sources, with
 ``--release``), which gave the same figures. ``so_rec12b`` is the record run of
 release 1.2 (commit ``3b971bc``), whose layout flow changed, and ``so_rel12b`` its
-release run (``09aa96a``). Figures of release 1.2 name ``so_rec12b``; those that
-the new layout did not change still name ``so_final``. All are recorded in
-``runs/signoff.rst``.
+release run (``09aa96a``). ``so_rec13`` is the record run of release 1.3
+(commit ``93abaec``), release 1.2's layout with the first-error record of
+``AXI_ERRORS`` applied as an ECO, and ``so_rel13`` its release run (``269d329``).
+Figures of release 1.3 name ``so_rec13``; those that no later layout changed
+still name ``so_final``. All are recorded in ``runs/signoff.rst``.
 
 Outline
 -------
@@ -155,9 +157,9 @@ Power and static drop
 
 Power is taken at the typical corner on the activity of the bench's workload
 run, which streams in, out, spill and refill at full rate together (see
-*Dakara-SQ specification*, Verification). In ``so_rec12b`` it was 125.8 mW,
-of which 110 mW on VDD and 16.1 mW on VDD_SW, and 1.25 times that is
-157.3 mW (126.1 mW in ``so_final``).
+*Dakara-SQ specification*, Verification). In ``so_rec13`` it was 125.9 mW
+(125.8 mW in ``so_rec12b``, of which 110 mW on VDD and 16.1 mW on VDD_SW), and
+1.25 times that is 157.4 mW (126.1 mW in ``so_final``).
 
 The limit is 3% of 0.7 V (21 mV) on each rail at 1.25 times the workload's
 power, or 2.4% at the workload's power, since static drop is linear in
@@ -172,7 +174,7 @@ VSS      1.75%               2.19%               ``u_pool.u_pages.u_macro`` (348
 =======  ==================  ==================  =====================================================
 
 The drops at the workload are those of the sign-off's ``ir`` check in
-``so_rec12b``, and those at 1.25 times are the same report restated by
+``so_rec13``, equal to release 1.2's (``so_rec12b``), and those at 1.25 times are the same report restated by
 ``make check-ir``. Release 1.0 and 1.1 (``so_final``) had 1.67, 0.77 and 1.84%
 (2.09, 0.96 and 2.29% at 1.25 times). The worst point of every rail lies at an
 SRAM's own pins (``runs/2026-12-24-extraction-and-channel-rails.rst``).
@@ -184,7 +186,7 @@ Static drops of the levels add, so the drop of the package, the bumps and
 any chip wiring above the pads comes on top of these figures at every pin
 of the block. A chip that holds 3% at the block's pins at 1.25 times the
 power thus has 1.07 points left above the pads on VDD, 2.04 on VDD_SW and
-0.81 on VSS (``so_rec12b``; 0.91, 2.04 and 0.71 in ``so_final``).
+0.81 on VSS (``so_rec13``; 0.91, 2.04 and 0.71 in ``so_final``).
 
 Power sequencing
 ----------------
@@ -281,11 +283,12 @@ clock          pin               period                            clocks
 
 The block has its own clock tree from the ``clk`` pin, with its root in the
 corridor north of the switched region and a gate of its own for the region.
-In release 1.2 (run ``so_rec12b``) the insertion delay to the registers was
-248.8 to 299.7 ps at SS and 154.9 to 189.0 ps at FF (``make check-clock``). Its
-mean at the registers, from which the port budgets count, was 269.2 ps at SS and
-168.2 ps at FF, and no port register lay more than 21.8 ps from it in any mode
-(sign-off ``clocks`` check). Release 1.1's tree was about 70 ps longer at SS. Timing takes 28 ps of setup and 8 ps of hold
+In release 1.3 (run ``so_rec13``) the insertion delay to the registers was
+248.9 to 300.0 ps at SS and 154.9 to 189.1 ps at FF (``make check-clock``). Its
+mean at the registers, from which the port budgets count, was 269.4 ps at SS and
+168.3 ps at FF, and no port register lay more than 21.9 ps from it in any mode
+(sign-off ``clocks`` check). The tree is release 1.2's, with the 32 registers of
+the first-error record added on eight of its leaves. Release 1.1's tree was about 70 ps longer at SS. Timing takes 28 ps of setup and 8 ps of hold
 uncertainty on every clock, and a BUFx4_ASAP7_75t_R driving every input pin,
 ``clk`` included.
 
@@ -502,7 +505,7 @@ Done is set about 2,567 ``clk`` edges after the run bit is first sampled
 bench's ``mbist`` run first read done 3,177 ``clk`` cycles after it had
 shifted in the run bit, polling included. The same run checks both status
 values, and March C- passed on the final netlist in simulation in
-``so_rec12b``.
+``so_rec13``.
 
 Estimates and unchecked items
 -----------------------------
@@ -513,26 +516,26 @@ macro paths inside the Liberty models included, is an estimate.
 
 The macros' power is not characterized. Sign-off takes it from fixed estimates
 (``[power.macro_mw]`` in ``signoff/dakara_sq.limits.toml``), and it made up
-86.5 mW of the workload's power in ``so_rec12b``, as in ``so_final``. The power and the drop
+86.5 mW of the workload's power in ``so_rec13``, as in ``so_final``. The power and the drop
 figures above are estimates to that extent.
 
 The kit's extraction rules hold one model, so the slow and fast parasitics
-are the same extraction (237 pF of wire capacitance at every corner in
-``so_rec12b``). The spread of wire resistance and capacitance between corners
+are the same extraction (242 pF of wire capacitance at every corner in
+``so_rec13``). The spread of wire resistance and capacitance between corners
 is not covered.
 
 The drop analysis is static. Dynamic drop, electromigration, and the
 in-rush and ramp of VDD_SW were not analysed.
 
 Scan was checked by a shift simulation alone, 256 bits through each chain
-on the final netlist in ``so_rec12b``. No test patterns were generated and no
+on the final netlist in ``so_rec13``. No test patterns were generated and no
 fault coverage was measured.
 
-The block is signed off: the record run ``so_rec12b`` and the release run
-``so_rel12b`` of release 1.2 ended in ``SIGNOFF PASS`` in all four modes at every
-corner, with setup slack of +89.9 ps at SS and hold slack of +6.4 ps at FF. A
+The block is signed off: the record run ``so_rec13`` and the release run
+``so_rel13`` of release 1.3 ended in ``SIGNOFF PASS`` in all four modes at every
+corner, with setup slack of +58.9 ps at SS and hold slack of +6.4 ps at FF. A
 chip's flat timing can read a block's hold some 4 to 6 ps worse than the block
 alone, which that margin is meant to cover. The views were compared
-with the flat design of release 1.2's database (``runs/2026-12-23-views.rst``),
+with the flat design of release 1.3's database (``runs/2026-12-23-views.rst``),
 and the Liberty models, LEF and pin table committed equal the ones that
-``so_rec12b`` rebuilt.
+``so_rec13`` rebuilt.

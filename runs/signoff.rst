@@ -605,6 +605,70 @@ and ended at 11:43:05, 51 minutes 33 seconds. The timing audits ended 3,058 to 3
 Every check passed with the figures of ``so_rec12b``; the default mutant draw again caught 28 of
 30 and 15 of 20. The own checks are those of ``so_rec12b``'s make run on the same sources.
 
+Release 1.3 record run ``so_rec13``
+===================================
+
+Run ``so_rec13`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+``93abaec`` placed beside the lock folder, with an empty home folder. Its sources are release
+1.2's with the first-error change applied as an ECO (``runs/2026-12-24-first-error-eco.rst``):
+it rebuilt release 1.2's final database from commit ``09aa96a`` and held it to its checksum, then
+the change, the eco, the views and the own checks. It started at 18:02:40 and ended at 19:37:32,
+94 minutes 52 seconds in all, beside two mutant draws and a working-tree check for part of it.
+Its final DEF is byte for byte that of the working tree's build ``change_final``. The timing
+audits ended 3,369 to 3,376 s into the sign-off command::
+
+  PASS  bench        16 of 16 items passed, 169 s
+  PASS  coverage     3 of 3 items passed, 472 s
+  PASS  frozen       7 of 7 items passed, 478 s
+  PASS  slack        96 of 96 items passed, 770 s
+  PASS  gatesim      24 of 24 items passed, 1086 s
+  PASS  ir           3 of 3 items passed, 1315 s
+  PASS  mutants      2 of 2 items passed, 1408 s
+  PASS  rtl          6 of 6 items passed, 1430 s
+  PASS  sdc          43 of 43 items passed, 3376 s
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dakara_sq: 30 passed; not applicable: antenna, levels, faults, record
+
+``frozen`` compared the final DEF with release 1.2's rebuilt one: 418 cells added, none
+removed, resized or moved, 1,453 nets routed again, the clock tree's 32 new sinks excepted.
+Figures beside release 1.2's record run:
+
+==================================  ==============  ==============
+figure                              ``so_rec12b``   ``so_rec13``
+==================================  ==============  ==============
+placed cells                        106,413         106,831
+standard cell area (um2)            17,025          17,081
+utilization                         54.0%           54.0%
+wire length (um)                    1,378,920       1,398,789
+vias                                1,218,751       1,235,539
+setup at SS (ps)                    +89.9           +58.9
+setup at SS, ``scan_shift`` (ps)    +712.9          +713.0
+hold at FF (ps)                     +6.4            +6.4
+hold at SS (ps)                     +16.0           +16.0
+power at the workload (mW)          125.84          125.93
+of it macros, clock (mW)            86.46, 11.52    86.46, 11.54
+leakage (mW)                        1.85            1.85
+drop VDD, VDD_SW, VSS               1.54, 0.76,     1.54, 0.76,
+                                    1.75%           1.75%
+the same at 1.25 times              1.93, 0.96,     1.93, 0.96,
+                                    2.19%           2.19%
+mean clock arrival at SS, FF (ps)   269.2, 168.2    269.4, 168.3
+port-register skew, largest (ps)    21.8            21.9
+clock slew at TT (ps)               34.2            39.8
+wire capacitance (pF)               237.0           242.2
+==================================  ==============  ==============
+
+The own checks of the make run all passed: the base's checksum and its bad case; VDD_SW off on
+the RTL and on the synthesized, placed and final netlists with unknown region outputs, and on the
+RTL and the final netlist with random ones, each with its bad case failing as it must, the
+first-error record read across two power-downs; March C- on all 13 macros on the RTL and the
+synthesized and final netlists, and the planted stuck cell found; all 16 scan chains shift their
+pattern through (25,140 flops), and all fail with every length off by one; SLVT 9.9% of 106,831
+cells; the clock report; the clock skew at the change's registers (1.2 ps at SS, 1.3 ps at FF at
+most); the restated drop at 1.25 times (``make check-ir``, with its bad case). The worst setup
+ends at SS are the reply FIFO bits that the change's read path splices. ``runs/signoff_excerpt.rst``
+keeps its check lines, frozen figures and worst paths.
+
 Sign-off runs
 =============
 
@@ -623,4 +687,5 @@ run             commit        command                                      verdi
 ``so_rel12``    ``19660b6``   ``signoff run ... --release``                ``SIGNOFF PASS``, 30 passed
 ``so_rec12b``   ``3b971bc``   ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 29 passed
 ``so_rel12b``   ``09aa96a``   ``signoff run ... --release``                ``SIGNOFF PASS``, 30 passed
+``so_rec13``    ``93abaec``   ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 30 passed
 ==============  ============  ===========================================  ======================================

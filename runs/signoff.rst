@@ -669,6 +669,28 @@ most); the restated drop at 1.25 times (``make check-ir``, with its bad case). T
 ends at SS are the reply FIFO bits that the change's read path splices. ``runs/signoff_excerpt.rst``
 keeps its check lines, frozen figures and worst paths.
 
+Release 1.3 release run ``so_rel13``
+====================================
+
+Run ``so_rel13`` is ``signoff run signoff/dakara_sq.toml --release`` in the clone of
+``so_rec13`` after the commit of its figures and excerpt (``269d329``, records only beyond
+``93abaec``), with the same empty home folder. It judged the build of ``so_rec13`` and compared its
+figures with ``runs/signoff.csv``. It started at 19:45:14 and ended at 20:50:38, 65 minutes 24
+seconds, with a working-tree check beside it for part of the time. The timing audits ended 3,578
+to 3,585 s into it::
+
+  PASS  frozen       7 of 7 items passed, 445 s
+  PASS  gatesim      24 of 24 items passed, 1053 s
+  PASS  mutants      2 of 2 items passed, 1422 s
+  PASS  clocks       32 of 32 items passed, 3581 s
+  PASS  sdc          43 of 43 items passed, 3585 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS dakara_sq: 31 passed; not applicable: antenna, levels, faults
+
+Every check passed with the figures of ``so_rec13``, ``frozen`` with the same figures; the
+default mutant draw again caught 28 of 30 and 15 of 20. The own checks are those of
+``so_rec13``'s make run on the same sources.
+
 Sign-off runs
 =============
 
@@ -688,4 +710,5 @@ run             commit        command                                      verdi
 ``so_rec12b``   ``3b971bc``   ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 29 passed
 ``so_rel12b``   ``09aa96a``   ``signoff run ... --release``                ``SIGNOFF PASS``, 30 passed
 ``so_rec13``    ``93abaec``   ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 30 passed
+``so_rel13``    ``269d329``   ``signoff run ... --release``                ``SIGNOFF PASS``, 31 passed
 ==============  ============  ===========================================  ======================================

@@ -11,79 +11,86 @@ in two register stages. The block is `dakara_sq`, built flat in ASAP7 at
 
 ![routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of release 1.2 (the eco stage's final
-database of run `ext_m7`, which `so_rec12b` rebuilt): the four page-buffer banks along the north
-edge, the switched region with its staging and reorder buffers against the
-south edge, the clamp band above it, and the map and pool macros in the
-south-east corner. `doc/layout.png` shows the same floorplan at global
+The picture shows the routed design of release 1.3, which is release 1.2's
+layout with the first-error change applied as an ECO (its cells in green, in
+`u_order` east of the region and in `u_config` to the west): the four page-buffer
+banks along the north edge, the switched region with its staging and reorder
+buffers against the south edge, the clamp band above it, and the map and pool
+macros in the south-east corner. `doc/layout.png` shows the floorplan at global
 placement.
 
-**Status: release 1.2, signed off.** Release 1.2 is commit `09aa96a` and keeps
-release 1.1's RTL, constraints, bench, outline, pins and bump sites. Its layout
-flow cuts the hold cells from 13,922 to 2,778, extracts the eco's wires as
-sign-off does, and feeds the bank channels' rails from both ends. Every limit of
-the specification holds, with hold at FF +6.4 ps and the static drop at 1.25
-times the power below release 1.0's on VDD and VSS and equal to it on VDD_SW. The release run `so_rel12b`,
-`signoff run signoff/dakara_sq.toml --release` at `09aa96a`, judged the build of
-the record run `so_rec12b`. That run was `make signoff SIGNOFF_FLAGS=--record` on
-a clean clone of `3b971bc` beside the lock folder with an empty home folder,
-which rebuilt every result from the sources to GDS and the hand-off views and
-passed every own check. `so_rel12b` ended in `SIGNOFF PASS` at `dakara_sq` in all
-four modes (`func`, `func_sw_off`, `scan_shift`, `mbist`) at every corner:
-30 checks passed, the record among them, and frozen, antenna, levels and faults had
-nothing to judge. `runs/signoff.csv` holds the figures of `so_rec12b`,
-`runs/signoff_excerpt.rst` its check lines and worst paths, and
-`runs/signoff.rst` records every sign-off run. The figures below come from
-`so_rec12b` unless a run is named. Commit `19660b6` was release 1.2's first
-build, which passed sign-off with a thinner hold margin and a larger drop (see
-Release 1.2). Releases are named by their commits: the repository carries no
-tags. The synthesis, layout, simulation and equivalence tools, their versions
-and the step each runs are in `tools/README.rst`.
+**Status: release 1.3, signed off.** Release 1.3 is commit `269d329`. Its
+`AXI_ERRORS` register holds, in [63:32], the first transfer since `rst_n` that
+completed with an error: valid, channel, kind, AXI ID and address bits [33:11].
+The layout is release 1.2's with that change applied as a functional ECO: release
+1.2's final database is rebuilt from its commit `09aa96a` and checked against its
+final DEF's checksum, the change's cells are added and wired, the changed nets are
+routed again, and release 1.2's timing eco and GDS follow. No cell of release 1.2
+moved or changed size, and the pins, outline and clock tree are release 1.2's but
+for the 32 new registers on its leaves. The record run `so_rec13`, `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of `93abaec` beside the lock folder with
+an empty home folder, rebuilt every result from the sources to GDS and the hand-off
+views and passed every own check. The release run `so_rel13`, `signoff run
+signoff/dakara_sq.toml --release` at `269d329`, ended in `SIGNOFF PASS` at
+`dakara_sq` in all four modes (`func`, `func_sw_off`, `scan_shift`, `mbist`) at
+every corner, with `frozen` judged: 31 checks passed, `frozen` and the record among them, and antenna, levels and faults had nothing to judge. `runs/signoff.csv` holds the
+figures of `so_rec13`, `runs/signoff_excerpt.rst` its check lines, frozen figures
+and worst paths, and `runs/signoff.rst` records every sign-off run. The figures
+below come from `so_rec13` unless a run is named. Releases 1.0 (`3d5e6b3`), 1.1
+(`9ce8c59`) and 1.2 (`09aa96a`) rebuild from their own commits. Releases are named
+by their commits: the repository carries no tags. The synthesis, layout,
+simulation and equivalence tools, their versions and the step each runs are in
+`tools/README.rst`.
 
 **RTL freeze** is declared at commit `d6bcfa9`. From then on an RTL change
-needs a reason from a report, a review or a failing test. Four changes came
+needs a reason from a report, a review or a failing test. Five changes came
 after it, each with its reason: the reset synchronizer (`e84371e`, the
 sign-off crossing check, `runs/2026-12-22-reset-synchronizer.rst`), the spill
-copy (`6645fdb`, the workload goals), and the near-spill count and refill
+copy (`6645fdb`, the workload goals), the near-spill count and refill
 reserve (`0fb692d` and `53db6cb`, review findings F3 and F1,
-`runs/2026-12-23-scheduler-findings.rst`).
+`runs/2026-12-23-scheduler-findings.rst`), and in release 1.3 the first-error
+record of `AXI_ERRORS` (`eco/first_error/rtl.patch`, review finding C1 of
+release 1.2, `runs/2026-12-24-first-error-eco.rst`). Since release 1.3, `rtl/`,
+`tb/`, `model/` and `tests/own/` hold release 1.2's sources as they are, and a
+change made as an ECO stands as patches in `eco/` that make applies to a copy
+in `build/eco/src`, which `design.json` names.
 
 ## Targets
 
-Figures of release 1.2's record run `so_rec12b` unless another run is named;
-release 1.1's are in the Release 1.2 section below.
+Figures of release 1.3's record run `so_rec13` unless another run is named;
+release 1.2's are in the Release 1.3 section below.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ingress, egress at full stream | 34.1 GB/s | 34.12 GB/s (one queue) | bench `+test=stream`, `so_rec12b` |
-| ingress, egress with spill and refill | 34.1 GB/s | 34.12 / 34.12 GB/s | bench `+test=workload`, `so_rec12b` |
-| spill, refill | 15 GB/s each | 17.06 / 17.02 GB/s | bench `+test=workload`, `so_rec12b` |
-| egress with refills missing the map | no goal | 30.00 GB/s | bench `+test=workload_miss`, `so_rec12b` |
-| dequeue latency | at most 8 cycles | 7 cycles | bench `+test=latency`, `so_rec12b` |
+| ingress, egress at full stream | 34.1 GB/s | 34.12 GB/s (one queue) | bench `+test=stream`, `so_rec13` |
+| ingress, egress with spill and refill | 34.1 GB/s | 34.12 / 34.12 GB/s | bench `+test=workload`, `so_rec13` |
+| spill, refill | 15 GB/s each | 17.06 / 17.02 GB/s | bench `+test=workload`, `so_rec13` |
+| egress with refills missing the map | no goal | 30.00 GB/s | bench `+test=workload_miss`, `so_rec13` |
+| dequeue latency | at most 8 cycles | 7 cycles | bench `+test=latency`, `so_rec13` |
 | pass-through latency | exactly 2 cycles | 2 cycles | bench `+test=latency`, `so_final` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 15 of 20 | sign-off mutants, `so_rec12b` |
-| coverage | 90% of lines and branches | 99.0% of lines, 97.8% of branches | sign-off coverage, `so_rec12b` |
-| size | 50,000 cells planned | 90,524 cells at QUEUES 12 (plan corrected) | sign-off size, `so_rec12b` |
-| SLVT share | at most 32% of cells | 9.9% of 106,413 cells in the final netlist | `make check-vt` in `so_rec12b` |
-| outline | 2:1 at 52%, die at most 63,520 um2 | 356.40 x 178.20 um (63,510.5 um2), frozen; 54.0% routed | `so_rec12b` |
-| setup at SS, 938 ps | slack >= 0, 5% of the period kept | +89.9 ps in `func`, `func_sw_off` and `mbist`, +712.9 ps in `scan_shift` | `so_rec12b` |
-| hold | slack >= 0 | +6.4 ps at FF in every mode | `so_rec12b` |
-| clock tree | port registers within 46.9 ps of the mean, clock slew 60 ps at TT | at most 21.8 ps, slew 34.2 ps; insertion 248.8 to 299.7 ps at SS, 154.9 to 189.0 ps at FF | sign-off clocks and `make check-clock` in `so_rec12b` |
-| detailed-route violations | none | 0 | `so_rec12b` |
-| global-route overflow | none, or near it | 467 tracks, every edge with free tracks (open) | `ext_m7`, the released flow |
-| static IR drop | 2.4% of 0.7 V at the workload's power | VDD 1.54%, VDD_SW 0.76%, VSS 1.75% | `so_rec12b` |
-| IR drop at 1.25 times the power | 3% | VDD 1.93%, VDD_SW 0.96%, VSS 2.19% | `make check-ir` in `so_rec12b` |
-| power at the workload | estimate | 125.8 mW at TT, 86.5 mW of it in the macros | sign-off power, `so_rec12b` |
-| DRC, LVS | clean | DRC clean, LVS clean | `so_rec12b` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 15 of 20 (seeds 11, 23, 37, 59: 26/14, 28/15, 28/17, 26/16) | sign-off mutants, `so_rec13`; seeds in `runs/2026-12-23-mutant-draws.rst` |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.8% of branches | sign-off coverage, `so_rec13` |
+| size | 50,000 cells planned | 91,117 cells at QUEUES 12 (plan corrected) | sign-off size, `so_rec13` |
+| SLVT share | at most 32% of cells | 9.9% of 106,831 cells in the final netlist | `make check-vt` in `so_rec13` |
+| outline | 2:1 at 52%, die at most 63,520 um2 | 356.40 x 178.20 um (63,510.5 um2), frozen; 54.0% routed | `so_rec13` |
+| setup at SS, 938 ps | slack >= 0, 5% of the period kept | +58.9 ps in `func`, `func_sw_off` and `mbist`, +713.0 ps in `scan_shift` | `so_rec13` |
+| hold | slack >= 0 | +6.4 ps at FF in every mode | `so_rec13` |
+| clock tree | port registers within 46.9 ps of the mean, clock slew 60 ps at TT | at most 21.9 ps, slew 39.8 ps; insertion 248.9 to 300.0 ps at SS, 154.9 to 189.1 ps at FF | sign-off clocks and `make check-clock` in `so_rec13` |
+| detailed-route violations | none | 0 | `so_rec13` |
+| global-route overflow | none, or near it | 467 tracks, every edge with free tracks (open); the change routed only its own nets | `ext_m7`, release 1.2's flow |
+| static IR drop | 2.4% of 0.7 V at the workload's power | VDD 1.54%, VDD_SW 0.76%, VSS 1.75% | `so_rec13` |
+| IR drop at 1.25 times the power | 3% | VDD 1.93%, VDD_SW 0.96%, VSS 2.19% | `make check-ir` in `so_rec13` |
+| power at the workload | estimate | 125.9 mW at TT, 86.5 mW of it in the macros | sign-off power, `so_rec13` |
+| DRC, LVS | clean | DRC clean, LVS clean | `so_rec13` |
 
 ## Exit criteria
 
 | criterion | result | run |
 |---|---|---|
-| sign-off in all four modes | `SIGNOFF PASS`, 29 checks, slack 96 of 96 items, electrical 25 of 25; release run `SIGNOFF PASS`, 30 checks | `so_rec12b` at `3b971bc`, `so_rel12b` at `09aa96a` |
-| VDD_SW-off four-state simulation | no unknown at an always-on register or block output, on the RTL and on the synthesized, placed and final netlists; with random region outputs, every always-on register and block output equal to the twin's on the RTL and the final netlist | `make check-sw-off*` in `so_rec12b` at `3b971bc` |
-| MBIST on the final netlist in simulation | March C- passes on all 13 macros | `make check-mbist-final` in `so_rec12b` at `3b971bc` |
-| IR drop on all three rails | VDD 1.54%, VDD_SW 0.76%, VSS 1.75% against 2.4%; 1.93%, 0.96%, 2.19% against 3% at 1.25 times | `so_rec12b` at `3b971bc` |
+| sign-off in all four modes | `SIGNOFF PASS`, 30 checks with `frozen`, slack 96 of 96 items, electrical 25 of 25; release run `SIGNOFF PASS`, 31 checks with `frozen` and the record | `so_rec13` at `93abaec`, `so_rel13` at `269d329` |
+| VDD_SW-off four-state simulation | no unknown at an always-on register or block output, on the RTL and on the synthesized, placed and final netlists; with random region outputs, every always-on register and block output equal to the twin's on the RTL and the final netlist | `make check-sw-off*` in `so_rec13` at `93abaec`, which also read the first-error record across two power-downs |
+| MBIST on the final netlist in simulation | March C- passes on all 13 macros | `make check-mbist-final` in `so_rec13` at `93abaec` |
+| IR drop on all three rails | VDD 1.54%, VDD_SW 0.76%, VSS 1.75% against 2.4%; 1.93%, 0.96%, 2.19% against 3% at 1.25 times | `so_rec13` at `93abaec` |
 
 ## Release 1.0
 
@@ -307,6 +314,114 @@ Open:
   `so_rec12b` and `so_rel12b`;
 * the items left open by release 1.1 above.
 
+## Release 1.3
+
+Release 1.3 is commit `269d329`: release 1.2's layout with one functional
+change made as an ECO (`runs/2026-12-24-first-error-eco.rst`). `AXI_ERRORS`
+[63:32] now records the first failed transfer since `rst_n` (spec, First error;
+interface, DRAM use), for review finding C1 of release 1.2. The change's
+specification was reviewed before its RTL was written, and its twelve findings
+are in the review table (E1 to E12). Its record run `so_rec13` and release run
+`so_rel13` are recorded in `runs/signoff.rst`.
+
+How it was made:
+
+* `eco/base_rebuild.sh` (`make base`) rebuilds release 1.2's final database
+  from commit `09aa96a` with that commit's own flow at 8 threads and fails
+  unless its final DEF has release 1.2's checksum
+  (`8e3b5b52bd763c28f975ac93933ef255`, 10 min 27 s). It failed as it must on
+  commit `19660b6` and on a DEF with one placement moved (`make base-bad`);
+* the RTL change (`eco/first_error/rtl.patch`) and the bench's additions
+  (`eco/first_error/bench.patch`) are applied to a copy of `rtl/`, `tb/`,
+  `model/` and `tests/own/` in `build/eco/src`, which synthesis, the bench and
+  the own checks read;
+* the layout patch is the RTL change's new logic as a module on the base's nets
+  (`eco/first_error/patch.sv`, with `binding.tcl`), synthesized at 560 ps;
+  `flow/change/apply.tcl` (`make change`) adds its cells beside the logic they
+  join, wires them, stitches its 32 scan flops into the always-on chains, routes
+  the changed nets again and hands the base's cells to the timing eco as
+  dont_touch;
+* release 1.2's timing eco (`make eco`) then repairs setup, hold and slew in
+  every mode at both corners on the OpenROAD extraction, and writes the GDS.
+
+The layout tool's own netlist update refused the database for its power
+domains (`tools/README.rst`).
+
+Sign-off's `frozen` check compares the final DEF with the rebuilt release 1.2
+DEF and keeps ports, pins, pin order, outline, placement and clock tree, the
+32 new registers excepted from the clock tree as new sinks on its leaves:
+
+| frozen figure | `so_rec13` |
+|---|---|
+| cells added | 418 |
+| cells removed | 0 |
+| cells resized | 0 |
+| cells moved | 0 |
+| nets routed again | 1,453 |
+
+The 418 cells added are 345 of logic (the patch, 32 scan flops among them),
+10 scan buffers, 55 buffers and 8 hold cells of the eco, and no clock cell; only
+fill cells were removed or replaced. The change stage routed 482 of release 1.2's
+nets again and 355 new ones, and the eco 194 more; the rest of sign-off's count
+are nets of release 1.2 whose wires the eco's router moved without a change of
+pins. The 32 new registers take their clock from 8 leaves of the ungated tree,
+within 1.2 ps of the register beside them at SS and 1.3 ps at FF (`make
+change-skew`), and the 14 always-on chains hold 1,587 or 1,588 flops.
+
+| figure | release 1.2 (`so_rec12b`) | release 1.3 (`so_rec13`) |
+|---|---|---|
+| placed cells | 106,413 | 106,831 |
+| standard cell area (sign-off) | 17,025 um2 | 17,081 um2 |
+| utilization | 54.0% | 54.0% |
+| routed wire length (sign-off) | 1,378,920 um | 1,398,789 um |
+| registers (synthesis) | 25,211 | 25,243 |
+| setup at SS, `func`, `func_sw_off`, `mbist` | +89.9 ps | +58.9 ps |
+| setup at SS, `scan_shift` | +712.9 ps | +713.0 ps |
+| hold at FF, every mode | +6.4 ps | +6.4 ps |
+| eco's final slack, setup SS / hold FF | +89.8 / +7.0 ps | +53.5 / +7.0 ps |
+| power at the workload (TT) | 125.84 mW | 125.93 mW |
+| static drop at the workload, VDD / VDD_SW / VSS | 1.54 / 0.76 / 1.75% | 1.54 / 0.76 / 1.75% |
+| static drop at 1.25 times | 1.93 / 0.96 / 2.19% | 1.93 / 0.96 / 2.19% |
+| clock insertion at SS / FF (`make check-clock`) | 248.8 to 299.7 / 154.9 to 189.0 ps | 248.9 to 300.0 / 154.9 to 189.1 ps |
+| port-register skew, largest (sign-off `clocks`) | 21.8 ps | 21.9 ps |
+| clock slew at TT | 34.2 ps | 39.8 ps |
+| scan flops, always-on chains | 25,108, 1,584 or 1,585 | 25,140, 1,587 or 1,588 |
+| SLVT share | 9.9% | 9.9% |
+| coverage, mutants (default draw) | 99.0% / 97.8%, 28 of 30 and 15 of 20 | 99.0% / 97.8%, 28 of 30 and 15 of 20 |
+
+Closed in this release:
+
+* the first-error record of `AXI_ERRORS` (C1), with its specification
+  reviewed (E1 to E12), the model predicting it, and the bench comparing all 64
+  bits in every run that injects errors and in a test of its own
+  (`+then=first_error` after `resets`: each kind of transfer in turn with
+  `rst_n` between, later errors that must not overwrite it, and a B and an R
+  error at one edge);
+* the VDD_SW-off check reads the record across two power-downs, and the
+  `power` run across the off period and power-up;
+* a functional ECO flow that the next change can reuse: release 1.2's database
+  rebuilt and held to its checksum, a patch module with its binding, the change
+  stage and release 1.2's timing eco;
+* sign-off's `frozen` check judged against release 1.2's rebuilt database;
+* the default mutant draw and seeds 11, 23, 37 and 59 at or above release 1.2's
+  figures, with no survivor in the new logic
+  (`runs/2026-12-23-mutant-draws.rst`);
+* the hand-off views rebuilt: the LEF abstract and the pin table byte for byte
+  release 1.2's, each Liberty figure that moved traced to its cause.
+
+Open:
+
+* the bench orders errors from the ports, with a window for segment reads that
+  rests on a probe; two errors within each other's windows may be returned
+  either way (`runs/2026-12-24-first-error-eco.rst`);
+* ten of the new scan flops went to far chains to keep the chains within one
+  flop of each other, and one was stitched onto the output path of
+  `axi_awburst[0]` (+17 ps at SS);
+* `rst_n`'s setup arc in the Liberty models grew by 26.9 ps at SS, through the
+  patch's reset logic (the chip times `rst_n` from the pin, so no budget moves);
+* no global route of the block ran, so its overflow was not measured again;
+* the items left open by release 1.2 above.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -318,6 +433,7 @@ Open:
 | `flow/` | floorplan, pins, power grid, region, scan, placement, clock and route hooks |
 | `scripts/` | the project's own checks |
 | `upf/` | power intent |
+| `eco/` | release 1.2's rebuild and its checksum, and each change made as an ECO: RTL and bench patches, patch module and binding |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `views/` | the hand-off views that are committed, written by `make views` |
 | `doc/` | specification, interface, integration notes, design review |
@@ -335,8 +451,11 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts at
 | `make bench` | every bench run in Verilator and in the simulator |
 | `make bench-q20` | the bench's spill, churn and random runs at 20 queues, outside sign-off (churn fails, see Open) |
 | `make model` | the protocol models (needs rumur; outside CI) |
-| `make final` | the flow from synthesis to the routed database and GDS |
-| `make eco` | the eco stage on the routed database: extraction, setup and hold repair in every mode at both corners, incremental routing, a second round where the first leaves an end short, and the final database, DEF, SPEF and GDS of flow variant `eco` |
+| `make final` | the flow from synthesis to the routed database and GDS of the design's own layout, which CI places |
+| `make base` | release 1.2's final database rebuilt from commit `09aa96a` in `build/base/src`, held to its DEF's checksum (`make base-bad`: a moved placement must fail) |
+| `make change` | the change of `eco/first_error` on release 1.2's database: patch synthesis, cells, wiring, scan, routing of the changed nets |
+| `make change-skew` | the clock arrival at the change's registers against the registers beside them, at SS and FF (a report) |
+| `make eco` | the eco stage on the changed database: extraction, setup and hold repair in every mode at both corners, incremental routing, a second round where the first leaves an end short, and the final database, DEF, SPEF and GDS of flow variant `eco` |
 | `make views` | the hand-off views of the final database in `build/views/` (GDS, netlists, SPEF, SDC, UPF, LEF, Liberty, pin table); LEF, Liberty and pin table are committed in `views/` |
 | `make views-paths` | every port's setup and hold slack from the Liberty models against the flat design at SS and FF, held to 1.5 ps (`rst_n`, `scan_out[14]`, `scan_out[15]` excepted and reported) |
 | `make views-sdc-corners` | each mode timed one corner a session from its constraints and from its SDC copy, with the differences |

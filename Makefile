@@ -14,29 +14,6 @@ TB := $(call design,["bench"]["files"])
 
 all: synth
 
-# The design is release 1.2's RTL and bench, kept as they are in rtl/, tb/ and model/, with the
-# change's patches in eco/ applied to a copy in build/eco/src, which design.json names.
-ECO_SRC := build/eco/src
-CHANGE := first_error
-CHANGE_PATCHES := $(sort $(wildcard eco/$(CHANGE)/*.patch))
-
-build/eco/src.sha: FORCE
-	$(call stamp,$(wildcard rtl/* tb/* model/* tests/own/*) $(CHANGE_PATCHES),$(CHANGE))
-
-$(ECO_SRC)/done: build/eco/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp -r tests/own $(ECO_SRC)/tests/
-	for patch in $(CHANGE_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
-
-$(ECO_SRC)/%: $(ECO_SRC)/done ;
-
-.PHONY: sources
-sources: $(ECO_SRC)/done
-
 # A stage is redone when the content of its inputs changes. Each stamp holds the hash of
 # those inputs and the settings, and is rewritten only when that hash moves.
 define stamp
@@ -46,7 +23,7 @@ define stamp
 endef
 
 # synthesis
-build/synth/inputs.sha: $(ECO_SRC)/done FORCE
+build/synth/inputs.sha: FORCE
 	$(call stamp,$(RTL) constraints/*.sdc tools/synth.tcl,QUEUES=$(QUEUES) $(SYNTH_VERSION))
 
 build/synth/dakara_sq.v: build/synth/inputs.sha
@@ -82,58 +59,12 @@ final: $(LAYOUT_RESULTS)/6_final.gds
 # database, DEF, netlist, SPEF and GDS come from the flow's own final steps
 ECO_RESULTS := build/layout/results/asap7/dakara_sq/eco
 
-# release 1.2's final database, rebuilt from its own commit and held to its final DEF's checksum
-BASE_LAYOUT := build/base/src/build/layout
-BASE_RESULTS := $(BASE_LAYOUT)/results/asap7/dakara_sq/eco
-
-build/base/final.sha: FORCE
-	eco/base_rebuild.sh
-	$(call stamp,$(BASE_RESULTS)/6_final.def,base)
-
-.PHONY: base base-bad
-base: build/base/final.sha
-
-# the checksum compared on a DEF with one placement moved, which must fail
-base-bad: build/base/final.sha
-	@mkdir -p build/base/bad
-	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(BASE_RESULTS)/6_final.def > build/base/bad/6_final.def
-	SQ_BASE_DEF=build/base/bad/6_final.def eco/base_rebuild.sh > build/base/bad/check.log 2>&1; test $$? -eq 1
-	grep -q 'base: FAIL' build/base/bad/check.log
-
-# the change on the base: the patch synthesized, its cells added and wired, scan stitched,
-# the changed nets routed again (flow/change/apply.tcl), written as flow variant change
-CHANGE_DIR := build/layout/change
-CHANGE_RESULTS := build/layout/results/asap7/dakara_sq/change
-
-$(CHANGE_DIR)/patch.v: eco/$(CHANGE)/patch.sv eco/$(CHANGE)/patch.sdc tools/eco_patch.tcl
-	@mkdir -p $(@D)
-	$(call synthesize_patch,$(@D),sq_eco_$(CHANGE),eco/$(CHANGE)/patch.sv,eco/$(CHANGE)/patch.sdc)
-
-$(CHANGE_DIR)/cells.tcl: $(CHANGE_DIR)/patch.v build/base/final.sha scripts/eco_netlist.py
-	python3 scripts/eco_netlist.py $< $@ --chains $(BASE_LAYOUT)/scan_chains.json
-
-build/layout/change.sha: $(CHANGE_DIR)/cells.tcl build/base/final.sha FORCE
-	$(call stamp,$(CHANGE_DIR)/cells.tcl eco/$(CHANGE)/binding.tcl $(wildcard flow/change/*) $(BASE_RESULTS)/6_final.def,$(LAYOUT_VERSION) $(CHANGE_SETTINGS))
-
-CHANGE_SETTINGS = SQ_CHANGE_BASE=$(CURDIR)/$(BASE_RESULTS) SQ_CHANGE_CELLS=$(CURDIR)/$(CHANGE_DIR)/cells.tcl \
-  SQ_CHANGE_BINDING=$(CURDIR)/eco/$(CHANGE)/binding.tcl SQ_CHANGE_CHAINS_OUT=$(CURDIR)/$(CHANGE_DIR)/scan_chains.json \
-  SQ_CHANGE_SCAN_BUFFER=BUFx2_ASAP7_75t_R SQ_CHANGE_SCAN_REACH=10
-
-$(CHANGE_RESULTS)/5_route.odb: build/layout/change.sha
-	rm -rf $(foreach kind,results logs reports objects,build/layout/$(kind)/asap7/dakara_sq/change)
-	$(call run_layout,run FLOW_VARIANT=change RUN_SCRIPT=$(CURDIR)/flow/change/apply.tcl RUN_LOG_NAME_STEM=5_change $(CHANGE_SETTINGS))
-	test -f $@
-
-.PHONY: change
-change: $(CHANGE_RESULTS)/5_route.odb
-
-# release 1.2's timing eco on the changed database
-build/layout/eco.sha: $(CHANGE_RESULTS)/5_route.odb FORCE
-	$(call stamp,$(CHANGE_RESULTS)/5_route.odb $(wildcard flow/eco/*) constraints/*.sdc,$(LAYOUT_VERSION))
+build/layout/eco.sha: $(LAYOUT_RESULTS)/6_final.gds FORCE
+	$(call stamp,$(LAYOUT_RESULTS)/5_route.odb $(wildcard flow/eco/*) constraints/*.sdc,$(LAYOUT_VERSION))
 
 $(ECO_RESULTS)/6_1_fill.odb: build/layout/eco.sha
 	rm -rf $(foreach kind,results logs reports objects,build/layout/$(kind)/asap7/dakara_sq/eco)
-	$(call run_layout,run FLOW_VARIANT=eco SQ_ECO_FROM=change RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco)
+	$(call run_layout,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco)
 	test -f $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
@@ -187,8 +118,7 @@ doc/layout.png: build/layout/placed.def
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
 
 doc/layout_routed.png: $(FINAL_RESULTS)/6_final.def
-	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_MARKS='u_order.eco* u_order.first_error*' QT_QPA_PLATFORM=offscreen \
-	  openroad -exit scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
 
 # surviving mutants of other draws proved equivalent at their module's outputs, and wrong mutants that must fail
 .PHONY: proof-mutants
@@ -316,7 +246,7 @@ views-bad: $(VIEWS)/dakara_sq.lef
 	grep -q 'pt_in\[0\] and pt_out\[0\] lie at different x' $(VIEWS)/bad/pins.log
 
 # own simulation checks: isolation with VDD_SW off, memory test, scan shift
-OWN_CHECK = SQ_RTL_DIR=$(ECO_SRC)/rtl SQ_OWN_DIR=$(ECO_SRC)/tests/own python3 scripts/$(1) --simulator '$(OWN_SIMULATE)' --work build/own/$(2)
+OWN_CHECK = python3 scripts/$(1) --simulator '$(OWN_SIMULATE)' --work build/own/$(2)
 FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 OWN_CHECKS := check-sw-off check-sw-off-netlist check-sw-off-placed check-sw-off-final check-sw-off-bad \
   check-sw-off-random check-sw-off-final-random check-sw-off-random-bad \
@@ -361,7 +291,7 @@ check-mbist-bad: build/synth/dakara_sq.v
 	$(call OWN_CHECK,mbist_check.py,mbist_bad) --netlist build/synth/dakara_sq.v --stuck 'u_pbuf.u_bank[1].u_high.u_macro'
 
 check-scan: $(FINAL_NETLIST)
-	$(call OWN_CHECK,scan_check.py,scan) --netlist $(FINAL_NETLIST) --chains $(CHANGE_DIR)/scan_chains.json
+	$(call OWN_CHECK,scan_check.py,scan) --netlist $(FINAL_NETLIST) --chains build/layout/scan_chains.json
 
 check-scan-bad: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	$(call OWN_CHECK,scan_check.py,scan_bad) --netlist build/layout/placed.v --chains build/layout/scan_chains.json --length-error 1
@@ -397,25 +327,12 @@ hold-report: $(FINAL_RESULTS)/6_final.gds
 	  HOLD_MODE=scan_shift HOLD_REPORT=$(CURDIR)/build/own/hold_paths_scan_shift.rpt RUN_LOG_NAME_STEM=hold_paths_scan_shift)
 	python3 scripts/layout_figures.py build/layout $(HOLD_REPORT) | tee build/own/layout_figures.txt
 
-# clock arrival at the change's registers against the registers beside them, one corner a session;
-# a report, not a check
-.PHONY: change-skew
-CHANGE_REPORT := build/layout/reports/asap7/dakara_sq/change/5_change.rpt
-change-skew: $(FINAL_RESULTS)/6_final.gds
-	@mkdir -p build/own
-	$(call run_layout,run RUN_SCRIPT=$(CURDIR)/scripts/change_skew.tcl CORNERS=slow FLOW_VARIANT=$(FINAL_VARIANT) \
-	  CLOCK_SPEF=$(CURDIR)/$(FINAL_RESULTS)/6_eco_final.spef CHANGE_REPORT=$(CURDIR)/$(CHANGE_REPORT) \
-	  SKEW_REPORT=$(CURDIR)/build/own/change_skew_slow.rpt RUN_LOG_NAME_STEM=change_skew_slow)
-	$(call run_layout,run RUN_SCRIPT=$(CURDIR)/scripts/change_skew.tcl CORNERS=fast FLOW_VARIANT=$(FINAL_VARIANT) \
-	  CLOCK_SPEF=$(CURDIR)/$(FINAL_RESULTS)/6_eco_final.spef CHANGE_REPORT=$(CURDIR)/$(CHANGE_REPORT) \
-	  SKEW_REPORT=$(CURDIR)/build/own/change_skew_fast.rpt RUN_LOG_NAME_STEM=change_skew_fast)
-
-check-own: $(ECO_SRC)/done base-bad $(OWN_CHECKS)
+check-own: $(OWN_CHECKS)
 
 # continuous integration
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-ci-bench: $(ECO_SRC)/done
+ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
 
 ci: ci-bench place equiv early check-floorplan
@@ -424,7 +341,7 @@ ci: ci-bench place equiv early check-floorplan
 # times the workload's power, restated from its report
 SIGNOFF_FLAGS ?=
 
-signoff: eco views check-own change-skew check-ir-bad
+signoff: eco views check-own check-ir-bad
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) check-ir && exit $$status
 
 SIGNOFF_REPORT ?= build/signoff/dakara_sq/report.json

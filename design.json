@@ -1,34 +1,34 @@
 {
   "top": "dakara_sq",
   "files": [
-    "build/eco/src/rtl/sq_pkg.sv",
-    "build/eco/src/rtl/dakara_sq.sv",
-    "build/eco/src/rtl/sq_clock_gate.sv",
-    "build/eco/src/rtl/sq_config.sv",
-    "build/eco/src/rtl/sq_egress.sv",
-    "build/eco/src/rtl/sq_frame_table.sv",
-    "build/eco/src/rtl/sq_free_pool.sv",
-    "build/eco/src/rtl/sq_ingress.sv",
-    "build/eco/src/rtl/sq_iso_and.sv",
-    "build/eco/src/rtl/sq_iso_clamps.sv",
-    "build/eco/src/rtl/sq_iso_or.sv",
-    "build/eco/src/rtl/sq_map_cache.sv",
-    "build/eco/src/rtl/sq_mbist.sv",
-    "build/eco/src/rtl/sq_order_tracker.sv",
-    "build/eco/src/rtl/sq_page_buffer.sv",
-    "build/eco/src/rtl/sq_passthrough.sv",
-    "build/eco/src/rtl/sq_power_ctrl.sv",
-    "build/eco/src/rtl/sq_queue_table.sv",
-    "build/eco/src/rtl/sq_reset_sync.sv",
-    "build/eco/src/rtl/sq_spill_refill.sv",
-    "build/eco/src/rtl/sq_spill_sched.sv",
-    "build/eco/src/rtl/sq_sram_256x128.sv",
-    "build/eco/src/rtl/sq_sram_256x32.sv",
-    "build/eco/src/rtl/sq_sram_256x34.sv",
-    "build/eco/src/rtl/sq_sram_256x64.sv",
-    "build/eco/src/rtl/sq_sram_64x256.sv",
-    "build/eco/src/rtl/sq_sync.sv",
-    "build/eco/src/rtl/sq_tap.sv"
+    "rtl/sq_pkg.sv",
+    "rtl/dakara_sq.sv",
+    "rtl/sq_clock_gate.sv",
+    "rtl/sq_config.sv",
+    "rtl/sq_egress.sv",
+    "rtl/sq_frame_table.sv",
+    "rtl/sq_free_pool.sv",
+    "rtl/sq_ingress.sv",
+    "rtl/sq_iso_and.sv",
+    "rtl/sq_iso_clamps.sv",
+    "rtl/sq_iso_or.sv",
+    "rtl/sq_map_cache.sv",
+    "rtl/sq_mbist.sv",
+    "rtl/sq_order_tracker.sv",
+    "rtl/sq_page_buffer.sv",
+    "rtl/sq_passthrough.sv",
+    "rtl/sq_power_ctrl.sv",
+    "rtl/sq_queue_table.sv",
+    "rtl/sq_reset_sync.sv",
+    "rtl/sq_spill_refill.sv",
+    "rtl/sq_spill_sched.sv",
+    "rtl/sq_sram_256x128.sv",
+    "rtl/sq_sram_256x32.sv",
+    "rtl/sq_sram_256x34.sv",
+    "rtl/sq_sram_256x64.sv",
+    "rtl/sq_sram_64x256.sv",
+    "rtl/sq_sync.sv",
+    "rtl/sq_tap.sv"
   ],
   "inc": [],
   "clocks": [
@@ -58,11 +58,11 @@
   "bench": {
     "top": "sq_tb",
     "files": [
-      "build/eco/src/tb/sq_tb_pkg.sv",
-      "build/eco/src/tb/sq_axi_memory.sv",
-      "build/eco/src/tb/sq_jtag.sv",
-      "build/eco/src/tb/sq_traffic.sv",
-      "build/eco/src/tb/sq_tb.sv"
+      "tb/sq_tb_pkg.sv",
+      "tb/sq_axi_memory.sv",
+      "tb/sq_jtag.sv",
+      "tb/sq_traffic.sv",
+      "tb/sq_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -87,7 +87,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco/src/model/sq_model.py",
+  "model": "model/sq_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

@@ -62,6 +62,10 @@ WRITE_MASKS = {
 DRAM_REGISTERS = (PT_BASE, RING_BASE, RING_SIZE, RING_HEAD, RING_TAIL)
 QCONFIG_MASK = 0xF01
 
+# kinds of transfer in AXI_ERRORS[61:59]; the reads come back on R, the writes on B
+SEGMENT_WRITE, SEGMENT_READ, TABLE_READ, TABLE_WRITE, RING_READ, RING_WRITE = range(6)
+READ_KINDS = (SEGMENT_READ, TABLE_READ, RING_READ)
+
 # reply check kinds in the vector files
 CHECK_EXACT = 0
 CHECK_WINDOW_EMPTY = 1
@@ -115,6 +119,14 @@ def split_beat(beat):
     }
 
 
+def first_error_field(kind, tag, address):
+    """AXI_ERRORS[63:32] for an error on a transfer of this kind, AXI ID and DRAM address."""
+    if kind not in range(6) or not 0 <= tag < 16:
+        raise ValueError(f"no transfer of kind {kind} with ID {tag}")
+    channel = 1 if kind in READ_KINDS else 0
+    return (1 << 31) | (channel << 30) | (kind << 27) | (tag << 23) | ((address >> 11) & ((1 << 23) - 1))
+
+
 class Unspecified(Exception):
     """A request whose outcome interface.rst leaves open."""
 
@@ -127,6 +139,7 @@ class Model:
     def reset(self):
         self.registers = {address: 0 for address in WRITE_MASKS}
         self.counters = {address: 0 for address in COUNTERS}
+        self.first_error = 0
         self.enable = [1] * self.queues
         self.lookahead = [8] * self.queues
         self.contents = [[] for _ in range(self.queues)]
@@ -163,6 +176,19 @@ class Model:
 
     def count(self, counter, amount=1):
         self.counters[counter] = (self.counters[counter] + amount) & MASK32
+
+    # DRAM completions, in the order in which the region completes them
+
+    def completion(self, kind, tag, address, error):
+        """A transfer completed; an error counts, and the first since reset is kept."""
+        field = first_error_field(kind, tag, address)
+        if error:
+            self.count(AXI_ERRORS)
+            if not self.first_error:
+                self.first_error = field
+
+    def axi_errors(self):
+        return self.counters[AXI_ERRORS] | (self.first_error << 32)
 
     # egress
 
@@ -237,6 +263,8 @@ class Model:
         if address in COUNTERS:
             if not self.quiet():
                 raise Unspecified("counter moves with traffic")
+            if address == AXI_ERRORS:
+                return self.axi_errors()
             return self.counters[address]
         queue, field = divmod(address - QUEUE_BASE, 4)
         if field == QCONFIG:
@@ -476,10 +504,56 @@ def self_test():
     except Unspecified:
         pass
     assert Model(12).ingress(12, 0) == make_reply(OP_DROPPED, 0, NO_QUEUE, 12)
+
+    # AXI_ERRORS: the count, and the first error since reset, which later errors leave alone
+    model = Model()
+    assert model.read(AXI_ERRORS) == 0
+    model.completion(SEGMENT_WRITE, 3, 0x12_3456_7800, error=False)
+    assert model.read(AXI_ERRORS) == 0
+    model.completion(TABLE_READ, 9, 0x40_0000_1004, error=True)
+    first = (1 << 31) | (1 << 30) | (TABLE_READ << 27) | (9 << 23) | 0x000002
+    assert model.read(AXI_ERRORS) == 1 | (first << 32)
+    model.completion(RING_WRITE, 15, 0xFF_FFFF_FFE0, error=True)
+    model.completion(SEGMENT_READ, 0, 0x8_0000_0600, error=True)
+    assert model.read(AXI_ERRORS) == 3 | (first << 32)
+    reply = model.ingress(CONFIG_QID, make_packet(OP_READ, 4, AXI_ERRORS))
+    assert split_reply(reply)["value"] == 3 | (first << 32)
+    assert model.ingress(CONFIG_QID, make_packet(OP_WRITE, 5, AXI_ERRORS, 0)) == \
+        make_reply(OP_WRITE, 5, READ_ONLY)
+    assert model.read(AXI_ERRORS) >> 32 == first
+    model.reset()
+    assert model.read(AXI_ERRORS) == 0
+    fields = {kind: first_error_field(kind, 5, 0x3_FFFF_F800) for kind in range(6)}
+    assert [fields[kind] >> 30 & 1 for kind in range(6)] == [0, 1, 1, 0, 1, 0]
+    assert all(fields[kind] >> 27 & 7 == kind and fields[kind] >> 23 & 0xF == 5
+               and fields[kind] & 0x7FFFFF == 0x7FFFFF for kind in range(6))
+    # address bits above [33:11] do not fit the field
+    assert first_error_field(RING_READ, 1, 1 << 34) & 0x7FFFFF == 0
+    for kind in range(6):
+        model = Model()
+        model.completion(kind, kind + 2, 0x1000 * (kind + 1), error=True)
+        model.completion((kind + 1) % 6, 0, 0, error=True)
+        assert model.read(AXI_ERRORS) == 2 | first_error_field(kind, kind + 2, 0x1000 * (kind + 1)) << 32
+    try:
+        first_error_field(6, 0, 0)
+        raise AssertionError("a seventh kind of transfer was accepted")
+    except ValueError:
+        pass
     case = config_case(12)
     assert case.expected and len(case.stimulus) > len(case.expected) // 2
     drops = sum(1 for _, reply in case.expected if reply & 0xF == OP_DROPPED)
     assert drops >= 20
+
+    # the vectors have no DRAM, so every AXI_ERRORS read gives 0 in all 64 bits
+    replay = Model(12)
+    errors_read = []
+    for flags, qid, data in case.stimulus:
+        if flags & FLAG_QUIET:
+            replay.drain()
+        reply = replay.ingress(qid, data)
+        if qid == CONFIG_QID and data & 0xF == OP_READ and (data >> 16) & 0xFFFF == AXI_ERRORS:
+            errors_read.append(split_reply(reply))
+    assert len(errors_read) >= 2 and all(read["status"] == DONE and read["value"] == 0 for read in errors_read)
     print("model self-test: 1 passed, 0 failed")
 
 

@@ -263,6 +263,7 @@ module dakara_sq
   logic [DRAM_PAGE_BITS-1:0]         free_req_page;
   logic                              order_idle;
   logic                              axi_error_pulse;
+  logic [31:0]                       first_error;
 
   // region command, data and completion channels
   logic                              cmd_valid;
@@ -728,7 +729,8 @@ module dakara_sq
     .refill_pulse      (seg_cpl_valid && !seg_cpl_write),
     .miss_pulse        (miss_pulse),
     .writeback_pulse   (writeback_pulse),
-    .axi_error_pulse   (axi_error_pulse)
+    .axi_error_pulse   (axi_error_pulse),
+    .first_error       (first_error)
   );
 
   sq_map_cache u_map (
@@ -849,7 +851,8 @@ module dakara_sq
     .cpl_error       (cpl_error),
     .cpl_data        (cpl_data),
     .engine_idle     (order_idle),
-    .axi_error_pulse (axi_error_pulse)
+    .axi_error_pulse (axi_error_pulse),
+    .first_error     (first_error)
   );
 
   // switched region

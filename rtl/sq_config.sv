@@ -61,7 +61,8 @@ module sq_config
   input  logic                        refill_pulse,
   input  logic                        miss_pulse,
   input  logic                        writeback_pulse,
-  input  logic                        axi_error_pulse
+  input  logic                        axi_error_pulse,
+  input  logic [31:0]                 first_error
 );
 
   localparam int REPLY_DEPTH = 4;
@@ -192,7 +193,7 @@ module sq_config
         3'd4: read_value = {32'd0, map_misses};
         3'd5: read_value = {32'd0, writebacks};
         3'd6: read_value = {32'd0, dropped};
-        default: read_value = {32'd0, axi_errors};
+        default: read_value = {first_error, axi_errors};
       endcase
     end else begin
       case (address[1:0])

@@ -52,7 +52,8 @@ module sq_order_tracker (
   input  logic [255:0] cpl_data,
 
   output logic         engine_idle,
-  output logic         axi_error_pulse
+  output logic         axi_error_pulse,
+  output logic [31:0]  first_error
 );
 
   localparam logic [1:0] CMD_SEGMENT_WRITE = 2'd0;
@@ -276,6 +277,23 @@ module sq_order_tracker (
   assign seg_cpl_write = completion_op == CMD_SEGMENT_WRITE;
   assign seg_cpl_slot = completion_slot;
   assign axi_error_pulse = completion_valid & completion_error;
+
+  // first error since reset, for AXI_ERRORS[63:32]
+  logic        completion_ring;
+  logic [22:0] completion_page;
+  logic [2:0]  completion_kind;
+
+  assign completion_ring = entry_ring[completion_tag];
+  assign completion_page = entry_addr[completion_tag][33:11];
+  assign completion_kind = {completion_op[1] & completion_ring, completion_op[1] & ~completion_ring, completion_op[0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      first_error <= '0;
+    end else if (axi_error_pulse && !first_error[31]) begin
+      first_error <= {1'b1, ^completion_op, completion_kind, completion_tag, completion_page};
+    end
+  end
 
   // in-flight table, written from the command register
   always_ff @(posedge clk) begin

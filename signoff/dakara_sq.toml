@@ -9,14 +9,6 @@ synth = "build/synth/dakara_sq.v"
 def = "build/layout/results/asap7/dakara_sq/eco/6_final.def"
 gds = "build/layout/results/asap7/dakara_sq/eco/6_final.gds"
 
-# release 1.3 is release 1.2's layout with the first-error change applied (eco/first_error,
-# flow/change/apply.tcl); the start is release 1.2's final DEF, rebuilt by eco/base_rebuild.sh
-[frozen]
-start = "build/base/src/build/layout/results/asap7/dakara_sq/eco/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_order.first_error*"]
-reason = "The change's 32 registers are new sinks on clock tree leaves of their own group, which no other clock tree change may bring. netlist and logic are left out because the change adds logic on purpose, and base_layers because its cells and wires need every layer."
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

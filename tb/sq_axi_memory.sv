@@ -47,6 +47,9 @@ module sq_axi_memory
   output int            ring_batches_written,
   output int            error_responses,
   output longint        last_segment_write_edge,
+  output int            first_error_choices,
+  output logic [32*ERROR_CHOICES-1:0] first_error_values,
+  output logic          first_error_final,
   output logic          idle
 );
 
@@ -91,6 +94,39 @@ module sq_axi_memory
   bit ring_r_hold = 0;
   bit table_r_hold = 0;
   localparam longint HELD = 64'h7fff_ffff_ffff_ffff;
+
+  // injected errors: the next transfers of each kind of AXI_ERRORS[61:59] are answered with an error, and
+  // while hold_errors is set their responses wait for release_held_error()
+  int error_next[6] = '{0, 0, 0, 0, 0, 0};
+  bit hold_errors = 0;
+
+  // The first error since reset as the ports show it. Every completion is noted until the first error is
+  // decided, with the edges at which the region's completion register can load it: a word read exactly
+  // one edge after its R beat, a write from two edges after its B, and a segment read from three edges
+  // after its last R beat up to SEGMENT_WINDOW edges later, since it waits for its beat 15 to leave for
+  // the banks. The choices are the errors that no other error certainly precedes.
+  localparam int SEGMENT_WINDOW = 256;
+
+  typedef struct packed {
+    longint handshake;
+    longint early;
+    longint late;
+    logic [31:0] field;
+    logic [3:0] id;
+    logic [2:0] kind;
+    logic error;
+  } completion_t;
+
+  completion_t completions[$];
+  bit completions_changed = 0;
+  int errors_noted = 0;
+  longint choices_latest = 0;
+  string choices_text = "";
+  logic [31:0] error_fields[$];
+  longint error_edges[$];
+  int first_error_decisions = 0;
+  int first_error_ambiguous = 0;
+  int first_error_widest = 0;
 
   // DRAM contents, one 32-byte line an entry
   logic [255:0] lines[logic [34:0]];
@@ -288,6 +324,15 @@ module sq_axi_memory
     previous_aw = 0;
     previous_w = 0;
     previous_ar = 0;
+    completions.delete();
+    completions_changed = 0;
+    errors_noted = 0;
+    choices_latest = 0;
+    error_fields.delete();
+    error_edges.delete();
+    first_error_choices = 0;
+    first_error_values = '0;
+    first_error_final = 1'b0;
   endfunction
 
   initial begin
@@ -419,6 +464,12 @@ module sq_axi_memory
       transfer.error_beats[between(0, int'(arlen))] = 1'b1;
     if (chance(r_error_percent))
       transfer.error_beats[int'(arlen)] = 1'b1;
+    if (error_next[error_kind(int'(transfer.request.kind), 0)] > 0) begin
+      error_next[error_kind(int'(transfer.request.kind), 0)]--;
+      transfer.error_beats[int'(arlen) / 2] = 1'b1;
+      if (hold_errors)
+        transfer.due = HELD;
+    end
     r_queue.push_back(transfer);
   endfunction
 
@@ -518,6 +569,12 @@ module sq_axi_memory
       transfer.due = HELD;
     transfer.resp = chance(b_error_percent) ? 2'b10 : 2'b00;
     transfer.error_beats = '0;
+    if (error_next[error_kind(int'(transfer.request.kind), 1)] > 0) begin
+      error_next[error_kind(int'(transfer.request.kind), 1)]--;
+      transfer.resp = 2'b11;
+      if (hold_errors)
+        transfer.due = HELD;
+    end
     b_queue.push_back(transfer);
   endfunction
 
@@ -589,6 +646,191 @@ module sq_axi_memory
     return count;
   endfunction
 
+  // held injected errors of writes or of reads go out from the next edge; returns how many were held
+  function automatic int release_held_error(bit write);
+    int count;
+    count = 0;
+    for (int i = 0; i < b_queue.size(); i++)
+      if (write && b_queue[i].due == HELD && b_queue[i].resp != 0) begin
+        b_queue[i].due = edge_count;
+        count++;
+      end
+    for (int i = 0; i < r_queue.size(); i++)
+      if (!write && r_queue[i].due == HELD && r_queue[i].error_beats != 0) begin
+        r_queue[i].due = edge_count;
+        count++;
+      end
+    return count;
+  endfunction
+
+  function automatic int held_errors();
+    int count;
+    count = 0;
+    foreach (b_queue[i])
+      if (b_queue[i].due == HELD && b_queue[i].resp != 0)
+        count++;
+    foreach (r_queue[i])
+      if (r_queue[i].due == HELD && r_queue[i].error_beats != 0)
+        count++;
+    return count;
+  endfunction
+
+  // nothing in flight but held responses
+  function automatic bit only_held_left();
+    if (aw_queue.size() != 0 || w_data.size() != 0 || w_index != 0 || b_busy || r_busy)
+      return 0;
+    foreach (b_queue[i])
+      if (b_queue[i].due != HELD)
+        return 0;
+    foreach (r_queue[i])
+      if (r_queue[i].due != HELD)
+        return 0;
+    return 1;
+  endfunction
+
+  // first error
+
+  function automatic int error_kind(int kind, bit write);
+    case (kind)
+      KIND_SEGMENT: return write ? ERROR_SEGMENT_WRITE : ERROR_SEGMENT_READ;
+      KIND_TABLE: return write ? ERROR_TABLE_WRITE : ERROR_TABLE_READ;
+      default: return write ? ERROR_RING_WRITE : ERROR_RING_READ;
+    endcase
+  endfunction
+
+  // 0 word read, 1 segment read, 2 write: the region's order for completions waiting at one edge
+  function automatic int completion_rank(logic [2:0] kind);
+    case (int'(kind))
+      ERROR_TABLE_READ, ERROR_RING_READ: return 0;
+      ERROR_SEGMENT_READ: return 1;
+      default: return 2;
+    endcase
+  endfunction
+
+  function automatic void note_completion(request_t request, bit write, bit error);
+    completion_t entry;
+    entry.handshake = edge_count;
+    entry.early = 0;
+    entry.late = 0;
+    entry.id = request.id;
+    entry.kind = 3'(error_kind(int'(request.kind), write));
+    entry.error = error;
+    entry.field = {1'b1, !write, entry.kind, request.id, request.address[33:11]};
+    if (error && error_fields.size() < 64) begin
+      error_fields.push_back(entry.field);
+      error_edges.push_back(edge_count);
+    end
+    if (first_error_final)
+      return;
+    if (error)
+      errors_noted++;
+    completions.push_back(entry);
+    completions_changed = 1;
+
+    // before the first error, a completion this old can no longer delay another
+    if (errors_noted == 0)
+      while (completions.size() != 0 && completions[0].handshake < edge_count - 4 * SEGMENT_WINDOW)
+        void'(completions.pop_front());
+  endfunction
+
+  // completions other than write index that may take the completion register between its earliest edge
+  // and edge last: word reads due then, segment reads whose window meets that span, and writes of a lower
+  // ID that may wait then
+  function automatic int competitors(int index, longint last);
+    int count;
+    longint early;
+    count = 0;
+    early = completions[index].early;
+    foreach (completions[j]) begin
+      if (j == index)
+        continue;
+      case (completion_rank(completions[j].kind))
+        0: if (completions[j].early >= early && completions[j].early <= last) count++;
+        1: if (completions[j].early <= last && completions[j].late >= early) count++;
+        default:
+          if (completions[j].id < completions[index].id && completions[j].early <= last
+              && (j > index || completions[j].late >= early))
+            count++;
+      endcase
+    end
+    return count;
+  endfunction
+
+  // a write waits only while another completion is taken, so it has completed once the edges from its
+  // earliest outnumber those that others may take
+  function automatic longint write_latest(int index);
+    longint last;
+    last = completions[index].early;
+    while (last - completions[index].early + 1 <= competitors(index, last)) begin
+      last++;
+      if (last - completions[index].early > 4096) begin
+        fail("first error: no bound for a write's completion");
+        break;
+      end
+    end
+    return last;
+  endfunction
+
+  // a completes before b for certain, also when both may wait at one edge
+  function automatic bit completes_before(int a, int b);
+    if (completions[a].late < completions[b].early)
+      return 1;
+    if (completions[a].late != completions[b].early)
+      return 0;
+    if (completion_rank(completions[a].kind) != completion_rank(completions[b].kind))
+      return completion_rank(completions[a].kind) < completion_rank(completions[b].kind);
+    return completion_rank(completions[a].kind) == 2 && completions[a].id < completions[b].id;
+  endfunction
+
+  function automatic void decide_first_error();
+    int chosen[$];
+    bit beaten;
+    foreach (completions[i]) begin
+      case (completion_rank(completions[i].kind))
+        0: begin
+          completions[i].early = completions[i].handshake + 1;
+          completions[i].late = completions[i].handshake + 1;
+        end
+        1: begin
+          completions[i].early = completions[i].handshake + 3;
+          completions[i].late = completions[i].handshake + 3 + SEGMENT_WINDOW;
+        end
+        default: begin
+          completions[i].early = completions[i].handshake + 2;
+          completions[i].late = completions[i].handshake + 2;
+        end
+      endcase
+    end
+    foreach (completions[i])
+      if (completion_rank(completions[i].kind) == 2)
+        completions[i].late = write_latest(i);
+
+    foreach (completions[i]) begin
+      if (!completions[i].error)
+        continue;
+      beaten = 0;
+      foreach (completions[j])
+        if (j != i && completions[j].error && completes_before(j, i))
+          beaten = 1;
+      if (!beaten)
+        chosen.push_back(i);
+    end
+    if (chosen.size() > ERROR_CHOICES)
+      fail($sformatf("first error: %0d errors may be the first, more than the bench compares", chosen.size()));
+    first_error_choices = chosen.size();
+    first_error_values = '0;
+    choices_latest = 0;
+    choices_text = "";
+    foreach (chosen[k]) begin
+      if (k < ERROR_CHOICES)
+        first_error_values[32*k +: 32] = completions[chosen[k]].field;
+      if (completions[chosen[k]].late > choices_latest)
+        choices_latest = completions[chosen[k]].late;
+      choices_text = {choices_text, $sformatf(" %h (edges %0d to %0d)", completions[chosen[k]].field,
+                                              completions[chosen[k]].early, completions[chosen[k]].late)};
+    end
+  endfunction
+
   function automatic void match_writes();
     while (aw_queue.size() != 0 && w_data.size() != 0) begin
       if (w_index == 0) begin
@@ -647,6 +889,7 @@ module sq_axi_memory
     endcase
     if (b_active.resp != 0)
       error_responses++;
+    note_completion(b_active.request, 1, b_active.resp != 0);
     writes_outstanding--;
     b_busy = 0;
   endfunction
@@ -661,6 +904,7 @@ module sq_axi_memory
     end
     if (r_active.error_beats != 0)
       error_responses++;
+    note_completion(r_active.request, 0, r_active.error_beats != 0);
     page = r_active.request.address[39:11];
     case (int'(r_active.request.kind))
       KIND_SEGMENT: begin
@@ -811,6 +1055,24 @@ module sq_axi_memory
       awready <= chance(aw_ready_percent);
       wready <= chance(w_ready_percent);
       arready <= chance(ar_ready_percent);
+
+      // A completion noted from here on comes after every choice, and the block has written the field.
+      if (completions_changed && errors_noted != 0) begin
+        decide_first_error();
+        completions_changed = 0;
+      end
+      if (!first_error_final && errors_noted != 0 && edge_count >= choices_latest + 2) begin
+        first_error_final = 1'b1;
+        first_error_decisions++;
+        if (first_error_choices > 1) begin
+          first_error_ambiguous++;
+          $display("first error: %0d errors complete too close to tell their order:%s", first_error_choices,
+                   choices_text);
+        end
+        if (first_error_choices > first_error_widest)
+          first_error_widest = first_error_choices;
+        completions.delete();
+      end
     end
     idle = aw_queue.size() == 0 && w_data.size() == 0 && b_queue.size() == 0 && !b_busy
            && r_queue.size() == 0 && !r_busy && writes_outstanding == 0 && reads_outstanding == 0

@@ -74,6 +74,9 @@ module sq_tb;
   int ring_batches_written;
   int error_responses;
   longint last_segment_write_edge;
+  int first_error_choices;
+  logic [32*ERROR_CHOICES-1:0] first_error_values;
+  logic first_error_final;
 
   dakara_sq dut (
     .clk(clk),
@@ -152,6 +155,9 @@ module sq_tb;
     .ring_batches_written(ring_batches_written),
     .error_responses(error_responses),
     .last_segment_write_edge(last_segment_write_edge),
+    .first_error_choices(first_error_choices),
+    .first_error_values(first_error_values),
+    .first_error_final(first_error_final),
     .dram_enable(dram_enable),
     .table_base(table_base),
     .ring_base(ring_base),
@@ -209,6 +215,9 @@ module sq_tb;
     .ring_batches_written(ring_batches_written),
     .error_responses(error_responses),
     .last_segment_write_edge(last_segment_write_edge),
+    .first_error_choices(first_error_choices),
+    .first_error_values(first_error_values),
+    .first_error_final(first_error_final),
     .idle(dram_idle)
   );
 
@@ -223,6 +232,7 @@ module sq_tb;
   // run settings
   real period_ns = 0.938;
   string test_name = "";
+  string then_name = "";
   int seed = 1;
   longint watchdog_cycles = 200000;
   longint cycle = 0;
@@ -1235,6 +1245,7 @@ module sq_tb;
 
   task automatic test_power();
     int waited;
+    int mark;
     setup_dram(512);
     fast_dram();
     memory.r_latency_min = 60;
@@ -1242,6 +1253,10 @@ module sq_tb;
     memory.b_delay_max = 30;
     for (int q = 0; q < queues; q++)
       write_register(queue_register(q, FIELD_QCONFIG), 64'h0000_0201);
+
+    // errors ahead of the power-down, whose first must stay through it
+    memory.error_next[ERROR_RING_READ] = 1;
+    memory.error_next[ERROR_SEGMENT_WRITE] = 1;
 
     // power-down with refills, spills and write-backs in flight
     shared_set_fill(600);
@@ -1258,15 +1273,23 @@ module sq_tb;
     end
     if (waited >= 20000)
       fail("power: no moment with refills, spills and write-backs in flight");
+    if (memory.error_fields.size() == 0)
+      fail("power: no error ahead of the power-down");
+    mark = traffic.axi_errors_seen.size();
+    read_register(REG_AXI_ERRORS);
     power_down(20000);
     read_register(REG_STATUS);
+    read_register(REG_AXI_ERRORS);
     traffic.push_beats(2, 40);
     cycles(2000);
+    read_register(REG_AXI_ERRORS);
     power_up(2000);
     read_register(REG_STATUS);
+    read_register(REG_AXI_ERRORS);
     wait_drained(60000, "traffic after power-up");
     wait_quiet(20000, "power");
     check_registers("registers after power-up");
+    check_first_error_held(mark, 5, "power: AXI_ERRORS across the power-down");
 
     // core reset while the region is off, with pwr_ack following pwr_req in reset
     traffic.all_qready(0);
@@ -1303,15 +1326,20 @@ module sq_tb;
       fail("pwr_ack high after a core reset with pwr_req low");
     cycles(400);
     setup_dram(512);
+    memory.error_next[ERROR_SEGMENT_READ] = 1;
     deep_traffic(400);
     cycles(2000);
     traffic.all_qready(1);
     wait_drained(60000, "DRAM traffic after power-on");
     wait_quiet(20000, "power-on");
+    mark = traffic.axi_errors_seen.size();
     check_registers("registers after power-on");
     if (segment_writes == 0)
       fail("power: no spill after power-on");
     idle_power_cycles();
+    traffic.push_packet(OP_READ, REG_AXI_ERRORS, {draw(), draw()}, FLAG_QUIET);
+    wait_drained(4000, "AXI_ERRORS after the idle power cycles");
+    check_first_error_held(mark, 2, "power: AXI_ERRORS across the idle power cycles");
     $display("power: %0d power-downs, %0d power-ups", power_downs, power_ups);
   endtask
 
@@ -1646,6 +1674,172 @@ module sq_tb;
     check_registers("churn registers");
   endtask
 
+  // first error since reset
+
+  string error_names[6] = '{"segment write", "segment read", "page table entry read", "page table entry write",
+                            "ring batch read", "ring batch write"};
+
+  // AXI_ERRORS at a quiet point, on all 64 bits
+  task automatic expect_axi_errors(string what, int count, logic [31:0] first);
+    traffic.push_packet(OP_READ, REG_AXI_ERRORS, {draw(), draw()}, FLAG_QUIET);
+    wait_drained(20000, what);
+    if (traffic.axi_errors_value !== {first, 32'(count)})
+      fail($sformatf("%s: AXI_ERRORS %h, expected first error %h and %0d errors", what, traffic.axi_errors_value,
+                     first, count));
+  endtask
+
+  // the reads of AXI_ERRORS from index mark on give one first error
+  task automatic check_first_error_held(int mark, int reads, string what);
+    logic [31:0] first;
+    if (traffic.axi_errors_seen.size() - mark != reads) begin
+      fail($sformatf("%s: %0d reads of AXI_ERRORS answered, expected %0d", what,
+                     traffic.axi_errors_seen.size() - mark, reads));
+      return;
+    end
+    first = traffic.axi_errors_seen[mark][63:32];
+    if (!first[31])
+      fail($sformatf("%s: AXI_ERRORS %h holds no first error", what, traffic.axi_errors_seen[mark]));
+    if (memory.first_error_final && memory.first_error_choices == 1 && first !== memory.first_error_values[31:0])
+      fail($sformatf("%s: AXI_ERRORS[63:32] %h, the first error at the ports %h", what, first,
+                     memory.first_error_values[31:0]));
+    for (int i = mark + 1; i < traffic.axi_errors_seen.size(); i++)
+      if (traffic.axi_errors_seen[i][63:32] !== first)
+        fail($sformatf("%s: AXI_ERRORS[63:32] %h in read %0d, %h in the first", what,
+                       traffic.axi_errors_seen[i][63:32], i - mark + 1, first));
+  endtask
+
+  // traffic that gives transfers of a kind, up to a quiet point
+  task automatic transfers_of(int kind);
+    case (kind)
+      ERROR_SEGMENT_WRITE, ERROR_SEGMENT_READ: begin
+        traffic.all_qready(0);
+        cycles(4);
+        traffic.push_beats(0, 1400);
+        wait_accepted(20000, "queue 0 spilling");
+        traffic.all_qready(1);
+      end
+      ERROR_TABLE_READ, ERROR_TABLE_WRITE: begin
+        shared_set_fill(600);
+        wait_accepted(40000, "map traffic");
+        traffic.all_qready(1);
+      end
+      ERROR_RING_WRITE: begin
+        traffic.all_qready(0);
+        cycles(4);
+        traffic.push_beats(3, 9000);
+        wait_accepted(60000, "deep queue");
+        traffic.set_qready(3, 1, 0);
+      end
+      default: ;
+    endcase
+    wait_drained(60000, $sformatf("%s traffic", error_names[kind]));
+    wait_quiet(20000, $sformatf("%s traffic", error_names[kind]));
+  endtask
+
+  // A B error on a segment write and an R error whose last beat comes at the same edge. A word read completes
+  // at the next edge, ahead of the write; a segment read completes once its beat 15 has left for the banks,
+  // after the write. Both responses are held until the traffic settles with nothing else in flight.
+  task automatic errors_at_one_edge(int read_kind);
+    int waited;
+    int read_error;
+    logic [31:0] expected;
+    core_reset(4, 0);
+    expect_axi_errors($sformatf("after rst_n, ahead of the B error and the %s error", error_names[read_kind]), 0, 0);
+    setup_dram(512);
+    fast_dram();
+    wait_quiet(20000, "pool filled");
+    traffic.all_qready(0);
+    cycles(4);
+
+    // for a segment read, queue 0 refills while queue 1 spills
+    if (read_kind == ERROR_SEGMENT_READ) begin
+      traffic.push_beats(0, 1400);
+      wait_accepted(20000, "queue 0 spilling");
+      traffic.set_qready(0, 1, 0);
+    end
+    memory.hold_errors = 1;
+    memory.error_next[ERROR_SEGMENT_WRITE] = 1;
+    memory.error_next[read_kind] = 1;
+    traffic.push_beats((read_kind == ERROR_SEGMENT_READ) ? 1 : 0, 1400);
+    waited = 0;
+    while (memory.held_errors() < 2 && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+    end
+    waited = 0;
+    while (!(memory.only_held_left() && traffic.pending.size() == 0) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (memory.held_errors() != 2 || !memory.only_held_left())
+      fail($sformatf("first error: %0d errors held, %0s", memory.held_errors(),
+                     memory.only_held_left() ? "nothing else in flight" : "other transfers in flight"));
+
+    // the write's B goes out with the read's last beat
+    void'(memory.release_held_error(0));
+    if (read_kind == ERROR_SEGMENT_READ)
+      cycles(15);
+    void'(memory.release_held_error(1));
+    memory.hold_errors = 0;
+    cycles(10);
+    traffic.all_qready(1);
+    wait_drained(60000, "traffic after the errors at one edge");
+    wait_quiet(20000, "traffic after the errors at one edge");
+    if (memory.error_fields.size() != 2 || memory.error_edges[0] != memory.error_edges[1]
+        || memory.error_fields[0][30] == memory.error_fields[1][30]) begin
+      fail($sformatf("first error: %0d errors, not a B and an R at one edge", memory.error_fields.size()));
+      return;
+    end
+    read_error = memory.error_fields[0][30] ? 0 : 1;
+    expected = memory.error_fields[read_kind == ERROR_SEGMENT_READ ? 1 - read_error : read_error];
+    expect_axi_errors($sformatf("B error and %s error at one edge", error_names[read_kind]), 2, expected);
+    $display("first_error: B error %h and %s error %h at edge %0d, AXI_ERRORS %h",
+             memory.error_fields[1 - read_error], error_names[read_kind], memory.error_fields[read_error],
+             memory.error_edges[0], traffic.axi_errors_value);
+  endtask
+
+  task automatic test_first_error();
+    logic [31:0] first;
+
+    // each kind of transfer gives the first error after its own reset
+    for (int kind = 0; kind < 6; kind++) begin
+      core_reset(4, 0);
+      expect_axi_errors($sformatf("after rst_n, ahead of the %s error", error_names[kind]), 0, 0);
+      memory.error_next[kind] = 1;
+      setup_dram(512);
+      fast_dram();
+      transfers_of(kind);
+      if (memory.error_next[kind] != 0 || memory.error_fields.size() != 1) begin
+        fail($sformatf("first error: no %s was answered with an error (%0d errors)", error_names[kind],
+                       memory.error_fields.size()));
+        memory.error_next[kind] = 0;
+        continue;
+      end
+      first = memory.error_fields[0];
+      if (first[29:27] != 3'(kind))
+        fail($sformatf("first error: the memory gives kind %0d to a %s", first[29:27], error_names[kind]));
+      expect_axi_errors($sformatf("%s error", error_names[kind]), 1, first);
+      $display("first_error: %s error, AXI_ERRORS %h", error_names[kind], traffic.axi_errors_value);
+    end
+
+    // later errors count, and the ring batch write stays the first
+    memory.error_next[ERROR_SEGMENT_WRITE] = 2;
+    memory.error_next[ERROR_SEGMENT_READ] = 1;
+    transfers_of(ERROR_SEGMENT_WRITE);
+    if (memory.error_fields.size() != 4)
+      fail($sformatf("first error: %0d errors after three later ones", memory.error_fields.size()));
+    expect_axi_errors("three later errors", memory.error_fields.size(), first);
+    $display("first_error: three later errors, AXI_ERRORS %h", traffic.axi_errors_value);
+
+    // jtag_trst_n alone leaves the field
+    jtag.assert_trst(55.0);
+    jtag.release_trst();
+    expect_axi_errors("after jtag_trst_n", memory.error_fields.size(), first);
+
+    errors_at_one_edge(ERROR_RING_READ);
+    errors_at_one_edge(ERROR_SEGMENT_READ);
+  endtask
+
   // spilled segments as the W channel shows them: a 16-beat burst is a segment, and its first beat
   // names the queue and position
   bit spill_watch = 0;
@@ -1892,6 +2086,7 @@ module sq_tb;
       "mbist": test_mbist();
       "latency": test_latency();
       "churn": test_churn();
+      "first_error": test_first_error();
       "far_first": begin
         setup_dram(512);
         fast_dram();
@@ -1901,7 +2096,19 @@ module sq_tb;
       "workload_miss": workload(1, 2048);
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
+
+    // Sign-off takes twelve runs at most, so a further test can follow the first in one run.
+    if ($value$plusargs("then=%s", then_name)) begin
+      $display("then test %s", then_name);
+      case (then_name)
+        "first_error": test_first_error();
+        default: fail($sformatf("unknown test '%s'", then_name));
+      endcase
+    end
     cycles(20);
+    if (memory.first_error_decisions != 0)
+      $display("%s: first error decided %0d times, %0d of them among more than one error (at most %0d)", test_name,
+               memory.first_error_decisions, memory.first_error_ambiguous, memory.first_error_widest);
     $display("%s: %0d cycles", test_name, cycle);
     finish_run();
   end

@@ -47,6 +47,7 @@ package sq_tb_pkg;
   localparam int CHECK_STATUS_BITS = 4;
   localparam int CHECK_LEARN = 5;
   localparam int CHECK_MOVING = 6;
+  localparam int CHECK_FIRST_ERROR = 7;
   localparam int CHECK_END = 255;
 
   // ingress entry kinds
@@ -72,7 +73,18 @@ package sq_tb_pkg;
     longint low;
     longint second;
     int counter;
+    bit count_exact;
+    bit unset_allowed;
   } reply_expect_t;
+
+  // kinds of transfer in AXI_ERRORS[61:59]
+  localparam int ERROR_SEGMENT_WRITE = 0;
+  localparam int ERROR_SEGMENT_READ = 1;
+  localparam int ERROR_TABLE_READ = 2;
+  localparam int ERROR_TABLE_WRITE = 3;
+  localparam int ERROR_RING_READ = 4;
+  localparam int ERROR_RING_WRITE = 5;
+  localparam int ERROR_CHOICES = 8;
 
   // queue count of the design, read from the ID register at the start of a run
   int queues = 16;

@@ -21,6 +21,9 @@ module sq_traffic
   input  int                 ring_batches_written,
   input  int                 error_responses,
   input  longint             last_segment_write_edge,
+  input  int                 first_error_choices,
+  input  logic [32*ERROR_CHOICES-1:0] first_error_values,
+  input  logic               first_error_final,
   output logic               dram_enable,
   output logic [39:0]        table_base,
   output logic [39:0]        ring_base,
@@ -87,6 +90,10 @@ module sq_traffic
   reply_expect_t expect_replies[$];
   reply_expect_t vector_replies[$];
   int replies_seen;
+
+  // AXI_ERRORS as last read
+  logic [63:0] axi_errors_value = '0;
+  logic [63:0] axi_errors_seen[$];
 
   // egress checks
   longint edge_count = 0;
@@ -439,6 +446,15 @@ module sq_traffic
       result.check = CHECK_FIELDS;
     if (result.check == CHECK_WINDOW_EMPTY)
       result.value_mask = 64'h0003_ffff_0003_ffff;
+
+    // [63:32] holds the first error since reset, 0 only while it may not have completed. At a quiet point
+    // every transfer has completed, also a refill whose beats have all left.
+    if (address == REG_AXI_ERRORS && (!exact || first_error_choices != 0)) begin
+      result.check = CHECK_FIRST_ERROR;
+      result.value_mask = '1;
+      result.count_exact = exact;
+      result.unset_allowed = !exact && !first_error_final;
+    end
     return result;
   endfunction
 
@@ -543,6 +559,11 @@ module sq_traffic
       fail($sformatf("reply %h, expected %h", data, expected.reply));
       return;
     end
+    if (expected.counter == int'(REG_AXI_ERRORS) && expected.reply[3:0] == OP_READ
+        && expected.reply[23:16] == STATUS_DONE) begin
+      axi_errors_value = value;
+      axi_errors_seen.push_back(value);
+    end
     case (expected.check)
       CHECK_EXACT:
         if (value != expected.reply[127:64])
@@ -572,8 +593,30 @@ module sq_traffic
         if ((value & ~expected.value_mask) != 0 || !moving_register_ok(expected, value))
           fail($sformatf("register %04h read %h, outside what traffic allows (appended %0d, dequeued %0d when read)",
                          expected.counter, value, expected.low, expected.second));
+      CHECK_FIRST_ERROR: begin
+        if (expected.count_exact && value[31:0] != expected.reply[95:64])
+          fail($sformatf("AXI_ERRORS read %h, expected %0d errors", value, expected.reply[95:64]));
+        if (value[63:32] == 0 ? !expected.unset_allowed : !first_error_allowed(value[63:32]))
+          fail($sformatf("AXI_ERRORS read %h, expected [63:32] %s", value,
+                         first_error_text(expected.unset_allowed)));
+      end
       default: fail("bad reply check");
     endcase
+  endfunction
+
+  function automatic bit first_error_allowed(logic [31:0] value);
+    for (int k = 0; k < first_error_choices && k < ERROR_CHOICES; k++)
+      if (first_error_values[32*k +: 32] == value)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic string first_error_text(bit unset_allowed);
+    string text;
+    text = unset_allowed ? "0" : "";
+    for (int k = 0; k < first_error_choices && k < ERROR_CHOICES; k++)
+      text = {text, (text == "") ? "" : " or ", $sformatf("%h", first_error_values[32*k +: 32])};
+    return (text == "") ? "nonzero with no error seen" : text;
   endfunction
 
   // counters and positions read in mid-traffic lie between their values at the read and at the reply

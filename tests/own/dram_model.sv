@@ -47,6 +47,9 @@ module dram_model #(
   int           accepted_writes = 0;
   int           accepted_reads = 0;
 
+  // the next read bursts are answered with SLVERR on every beat
+  int           error_reads = 0;
+
   initial begin
     awready = 1'b0;
     wready = 1'b0;
@@ -134,8 +137,14 @@ module dram_model #(
           rid <= reads[0].id;
           rdata <= word(reads[0].address + 40'(32 * beat));
           rresp <= 2'b00;
+          if (error_reads > 0) begin
+            rresp <= 2'b10;
+          end
           rlast <= beat == reads[0].beats - 1;
           if (beat == reads[0].beats - 1) begin
+            if (error_reads > 0) begin
+              error_reads--;
+            end
             void'(reads.pop_front());
             beat = 0;
           end else begin

@@ -510,6 +510,16 @@ module tb;
     status = data[15:0];
   endtask
 
+  // AXI_ERRORS[63:32] holds the first error since reset in the always-on order tracker; it is read through
+  // the configuration port, so that the check holds for the netlists too
+  task automatic check_first_error(input string when, input logic [31:0] expected);
+    logic [63:0] value;
+    read_register(16'h0017, value);
+    if (value[63:32] !== expected) begin
+      fail($sformatf("%s: AXI_ERRORS[63:32] %h, expected %h", when, value[63:32], expected));
+    end
+  endtask
+
   // the region goes off by the handshake, then its outputs become unknown
   task automatic power_down();
     pwr_req <= 1'b1;
@@ -536,6 +546,7 @@ module tb;
     logic [63:0] value;
     logic [15:0] bist_status;
     int spilled;
+    logic [31:0] first_error;
 
     isolation_off = $test$plusargs("isolation_off");
     region_random = $test$plusargs("region_random");
@@ -598,13 +609,16 @@ module tb;
       @(posedge clk);
     end
     $display("cycle %0d: %0d dram writes", cycle, u_dram.accepted_writes);
+    check_first_error("no error yet", 32'd0);
 
     // off while its consumer resumes and refills are wanted, with resident traffic going on
     consuming = '1;
     sending = 4'b1110;
     wait_cycles(20);
     power_down();
+    check_first_error("region off, no error yet", 32'd0);
     wait_cycles(800);
+    check_first_error("region off for 800 cycles, no error yet", 32'd0);
     sending = '0;
     wait_cycles(300);
     read_register(16'h0002, value);
@@ -616,14 +630,24 @@ module tb;
       fail($sformatf("bist status %h while off: expected region fail bits 1 and region not powered", bist_status));
     end
 
+    check_first_error("region off ahead of power-up, no error yet", 32'd0);
+
     // on again, so that refills bring queue 0 back in order
+    u_dram.error_reads = 1;
     power_up();
     drain_queues(3000);
+    read_register(16'h0017, value);
+    first_error = value[63:32];
+    if (value[31:0] !== 32'd1 || first_error[31:30] !== 2'b11) begin
+      fail($sformatf("AXI_ERRORS %h after one read error", value));
+    end
 
     // a core reset while off leaves the region off and the acknowledge high
     sending = 4'b1110;
     power_down();
+    check_first_error("region off with a first error", first_error);
     wait_cycles(300);
+    check_first_error("region off 300 cycles with a first error", first_error);
     sending = '0;
     while (in_valid) @(posedge clk);
     @(negedge clk);
@@ -637,6 +661,7 @@ module tb;
     if (pwr_ack !== 1'b1) begin
       fail("pwr_ack fell after a core reset while off");
     end
+    check_first_error("core reset while off", 32'd0);
     sending = '1;
     wait_cycles(400);
     drain_queues(600);
@@ -644,6 +669,7 @@ module tb;
     if (value[2:1] !== 2'b10) begin
       fail($sformatf("status %h after reset while off", value));
     end
+    check_first_error("still off after the core reset", 32'd0);
 
     $display("%0d cycles, %0d dram writes, %0d dram reads, %0d errors", cycle, u_dram.accepted_writes,
              u_dram.accepted_reads, errors);

@@ -221,8 +221,11 @@ region. The drain's length depends on the DRAM's response time, and the block
 sets no upper bound on it. In the bench's power run (``+test=power``, seed 1,
 DRAM reads answered after 60 to 100 cycles) a request made with spills,
 refills and page-table write-backs in flight was acknowledged 98 edges after
-edge a. If ``pwr_req`` falls before ``pwr_ack`` rises, the block leaves the
-drain one edge after it samples the fall and carries on.
+edge a. ``pwr_req`` may fall before ``pwr_ack`` rises. If the fall is
+sampled before the edge that sets isolation, the block leaves the drain one
+edge later and carries on. A fall sampled at that edge is acknowledged one
+edge later, and ``pwr_ack`` falls 20 edges after the fall, the sampling edge
+included.
 
 During the drain, ingress and egress go on as usual. A spill already
 applied still finishes its copy and its AXI write, so AW and W
@@ -336,14 +339,16 @@ egress                  ``out_valid`` can rise after edge k + 1, once a beat or 
                         is ready
 AXI responses           ``axi_bready`` and ``axi_rready`` high after edge k + 1, with
                         nothing outstanding
-AXI requests            only after software sets ``dram_enable``, the region is
-                        powered and the map has cleared (``STATUS`` bits 0 and 1)
+AXI requests            free-ring reads once software sets ``dram_enable`` and the
+                        region is powered; segment and page-table requests only
+                        after the map has cleared as well (``STATUS`` bits 0 and 1)
 ``pwr_req``             sampled at every edge, in reset too
 ``pt_in``               every edge, with no reset
 JTAG                    not affected by ``rst_n``
 ======================  ==============================================================
 
-``jtag_trst_n`` is asserted asynchronously and must be released with
+``jtag_trst_n`` must be asserted at power-up, since the TAP and the run bit
+have no other reset. It is asserted asynchronously and must be released with
 ``jtag_tms`` high or within the JTAG input timing below. The TAP leaves
 Test-Logic-Reset at the first rising edge of ``jtag_tck`` that samples
 ``jtag_tms`` low. A capture of ``MBIST_STAT`` must come at least three test

@@ -187,16 +187,19 @@ address                   access  fields
                                   [63:32] the first of them since ``rst_n`` (see
                                   below)
 0x0100 + 4q ``QCONFIG``   RW      [0] enable (reset 1), [11:8] lookahead (reset 8)
-0x0101 + 4q ``QHEAD``     RO      [21:0] head, [53:32] published tail
+0x0101 + 4q ``QHEAD``     RO      [21:0] head (beats picked by egress, up to 8 ahead
+                                  of the transfers), [53:32] published tail
 0x0102 + 4q ``QSPILL``    RO      [17:0] ``spill_lo``, [49:32] ``spill_hi``
-0x0103 + 4q ``QCOUNT``    RO      [31:0] beats appended, [63:32] beats dequeued
+0x0103 + 4q ``QCOUNT``    RO      [31:0] beats appended, [63:32] beats transferred
+                                  on egress
 ========================  ======  =====================================================
 
 Queue q ranges over 0 to ``QUEUES`` - 1. Any other address gives status 2.
 A lookahead of 0 reads back as 0 and is taken as 1. The ring registers and ``PT_BASE`` may only be
 written while ``dram_enable`` is 0. ``RING_SIZE`` is a power of two from 16
 to 524288 entries, and ``RING_HEAD`` and ``RING_TAIL`` are multiples of 8.
-Counters wrap and are cleared by ``rst_n``.
+Counters wrap and are cleared by ``rst_n``. A read counts every beat that ingress took before its
+packet.
 
 Queue positions (head, tail, ``spill_lo`` and ``spill_hi``) count from 0 at
 reset. A beat position has a 16-bit logical page, a 2-bit segment and a
@@ -417,7 +420,8 @@ bits    meaning
 ======  ================================================================
 
 A run takes under 3,000 cycles of ``clk``. The fail bits of the staging and
-reorder buffers read 1 while the region is isolated and ``test_mode`` is 0.
+reorder buffers read 1 while the region is isolated and ``test_mode`` is 0
+outside ``rst_n``. While ``rst_n`` is low ``MBIST_STAT`` reads 0.
 
 Test ports
 ----------

@@ -844,8 +844,10 @@ If the region's busy flag falls at edge b, with ``u_order`` and ``u_sched``
 already idle, ``u_power`` sees it at b + 1, sets isolation at b + 5 and
 raises ``pwr_ack`` at b + 6. If the idle input is the last to rise, at edge
 i, ``pwr_ack`` rises at i + 5. ``pwr_ack`` falls 19 edges after ``pwr_req``
-falls at the port, the sampling edge included. If the request falls during
-the drain, before isolation, the block returns to normal operation. During
+falls at the port, the sampling edge included. If the fall is sampled before
+the edge that sets isolation, the block returns to normal operation one edge
+later. A fall sampled at that edge is acknowledged one edge later, and
+``pwr_ack`` falls 20 edges after the fall, the sampling edge included. During
 ``rst_n`` the request and acknowledge registers are not reset, and
 ``pwr_ack`` follows ``pwr_req`` two edges later.
 
@@ -1320,7 +1322,7 @@ set, unique tags), which run in the testbench.
 
 While the region is off, the testbench checks at the ports what its clamps
 lead to: no AXI valid, and every AXI address, data, strobe, length and ID
-output at 0 while ``pwr_ack`` is high. It times the power handshake of an
+output at 0 while ``pwr_ack`` is high outside ``rst_n``. It times the power handshake of an
 idle block to the edge (``pwr_ack`` rises at a + 6 and falls at a + 18),
 also after drains that the request left before isolation, and the end of a
 BIST run to the edge through the TAP (done reads 0 half a cycle after the

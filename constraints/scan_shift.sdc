@@ -3,10 +3,10 @@ set shift 1
 
 source constraints/clocks.sdc
 
-# Shift holds test_mode and scan_en high: every scan flop takes SI, the reset synchronizer is
-# bypassed and the clamps are open.
+# Shift holds test_mode high: the reset synchronizer is bypassed and the clamps are open.
+# scan_en is left free, so that its tree to the scan and clock-gate enables is timed at the
+# shift period, which is where it switches.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source constraints/boundary.sdc
 source constraints/reset.sdc

@@ -428,12 +428,14 @@ wire to the reset synchronizer is held to one ``clk`` period. With
 ``test_mode`` at 1 it bypasses the synchronizer and reaches the registers'
 synchronous resets directly (``constraints/reset.sdc``). In ``scan_shift``
 it is then timed like every other ``clk`` port, and in ``mbist`` its path is
-held to one ``clk`` period from the pin, so the tester must change it as a
-synchronous input or with ``clk`` stopped.
+held to one ``clk`` period from the pin without a hold check. With
+``test_mode`` at 1 the tester must therefore change ``rst_n`` only while
+``clk`` is stopped, from at least one ``clk`` period before the change to one
+after it.
 
 ``test_mode`` and ``scan_en`` must be held at 0 in functional use, because
 the functional modes are timed with both at 0. ``scan_en`` is timed in scan
-shift alone.
+shift alone, where it is free and its paths have the shift period.
 
 Test
 ----

@@ -83,4 +83,4 @@ reason = "rst_n is asserted asynchronously and released through the two-stage sy
 scheme = "other"
 from = ["rst_n"]
 modes = ["scan_shift", "mbist"]
-reason = "with test_mode high the reset bypass in u_rst drives the synchronous resets straight from the port, which the tester holds static"
+reason = "with test_mode high the reset bypass in u_rst drives the synchronous resets straight from the port, and the tester changes rst_n only while clk is stopped for at least one core period on each side"

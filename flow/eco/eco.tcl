@@ -126,6 +126,35 @@ proc misses { { margins 0 } } {
   return $found
 }
 
+# Placement and the repairs can move logic onto an input port's net beside its buffer. Such a
+# port gets a buffer of its own again, at the pin, ahead of every load.
+proc buffer_inputs { } {
+  set dbu [$::block getDbUnitsPerMicron]
+  set count 0
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set loads [$net getITerms]
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if { [llength $loads] == 1 && [regexp {^(BUF|HB|INV|CKINV)} [$master getName]] } {
+      continue
+    }
+    set box [$bterm getBBox]
+    set core [$::block getCoreArea]
+    set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1) / double($dbu) }]
+    set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1) / double($dbu) }]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -location [list $x $y] -buffer_name input_buffer -net_name input_buffered
+    incr count
+  }
+  utl::info FLW 907 "eco: $count input ports buffered again"
+}
+
 # one round: repair, legalize the new and resized cells, route their nets again, extract
 proc eco_round { round } {
   set before [net_state]
@@ -142,6 +171,7 @@ proc eco_round { round } {
   # SQ_ECO_HOLD_OPTIONS (tools/tools.mk) keeps the repair from padding ends that meet the margin.
   repair_timing -hold -hold_margin $::env(SQ_ECO_HOLD_MARGIN) {*}$::env(SQ_ECO_HOLD_OPTIONS) -verbose
   repair_design -slew_margin $::env(SQ_ECO_SLEW_MARGIN) -cap_margin $::env(SQ_ECO_CAP_MARGIN) -verbose
+  buffer_inputs
   report_scenes repaired$round
 
   # Cells that kept their place and size are locked while the new and resized ones are legalized.

@@ -281,11 +281,21 @@ Findings in the RTL
      - ``far_first`` block of ``spill`` (also ``+test=far_first``), which
        fails before the fix with 24 near segments spilled
    * - F4
-     - Refill may fetch again a segment that was just spilled.
-     - low
-     - None, because it costs DRAM bandwidth only.
-     - open
-     - none
+     - Refill may fetch again a segment that was just spilled. Once near
+       spills are allowed, the frame that a near spill frees can end the
+       refill limit, refill brings the segment back and frames are short
+       again, so with consumers stopped spill and refill never come to
+       rest.
+     - medium
+     - Take near candidates only while the free frames, with those that
+       applied spills will still free, are fewer than seven, so that a near
+       spill leaves frames short and the refill limit in force. A segment
+       that spilled near is fetched again only after ingress or egress has
+       changed the frame count.
+     - fixed in the RTL (``sq_spill_sched``)
+     - ``spill``, eight queues at rest with their consumers stopped, which
+       must issue no AXI address in 6,000 cycles and issues 119 before the
+       fix
    * - F5
      - The grid study gave 13.2 mV on VSS at 112 mW. Scaled linearly to
        150 mW, the upper estimate of the block's power, the drop is

@@ -211,6 +211,27 @@ addressed by a 29-bit page number P at byte address P x 2048. Page numbers
 come from the free ring, which software fills before it sets
 ``dram_enable``.
 
+Once a write of ``dram_enable`` 0 has taken effect, the block starts no
+spill, refill, page table transfer or ring transfer. The map lookups of
+refills already started, and page table requests, segment reads and ring
+batch requests not yet taken by its AXI engine, wait until ``dram_enable``
+is 1 again. Page table and ring addresses are then formed from ``PT_BASE``
+and the ring registers as they stand at that time, so software may move the
+page table or rewrite the ring while ``dram_enable`` is 0. Two kinds of
+work started before the write still finish:
+
+* a spill already applied finishes its copy and its segment write, since
+  its frame has already left its queue (at most two such spills), and
+* a segment read already offered to the AXI engine is still issued (at
+  most one), because an offered segment request is never withdrawn.
+
+Both use only the DRAM page chosen before the write and read no register.
+Each is offered as soon as the transfers ahead of it allow, and no transfer
+starts after them, so software sees that this work has ended once the block
+has no AXI transfer outstanding, the condition that the memory BIST steps
+in the integration notes also wait for. A power-down with ``dram_enable``
+at 0 drains in the same way.
+
 ======================  ===========================================================
 structure               layout
 ======================  ===========================================================

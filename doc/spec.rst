@@ -200,7 +200,9 @@ frames in the chain, or a non-empty spill window) in round-robin order. A visite
 a spill.
 
 A spill needs frames to be short, ``dram_enable`` 1, no drain, a free
-staging slot and a free waiting place (see below). A queue that offers a
+staging slot and a free waiting place (see below). ``dram_enable`` is
+checked again after the frame searches and as the spill is applied, and a
+spill chosen before it fell is dropped there. A queue that offers a
 candidate but finds no staging slot or waiting place takes the spill turn.
 While a queue holds the turn, the candidates of other queues are passed
 over, and the turn ends at that queue's next visit unless it is turned
@@ -221,18 +223,32 @@ open, refill cursor at ``spill_lo``      ``spill_lo`` - 1                       
 
 A candidate at least ``lookahead`` segments beyond the head is far, and any
 other is near. Far candidates are taken as found. Near ones are taken only
-after a round of visits that found no far candidate. Each visit made while
-frames are short whose queue offers no far candidate is counted, and after
-``QUEUES`` + 1 such visits in a row near candidates are allowed from the
-next visit on. A visit whose queue offers a far candidate clears the count
-and the permission, whether or not that spill can be applied (for example
-for want of a staging slot), so that no near segment spills while a far
-one waits. An applied spill, or frames that are no longer short, also clear
-them. The near rule keeps ingress from stopping with DRAM empty when
+after a round of visits that found no far candidate, and only while the
+free frames, with those that applied spills will still free, number fewer
+than seven. Each visit made while frames are short whose queue offers no
+far candidate is counted, and after ``QUEUES`` + 1 such visits in a row
+near candidates are allowed from the next visit on. A visit whose queue
+offers a far candidate clears the count and the permission, whether or not
+that spill can be applied (for example for want of a staging slot), so that
+no near segment spills while a far one waits. A far candidate passed over
+because its queue takes a refill at that visit clears them only for the
+first seven such visits after the last applied far spill, and later ones
+are counted like visits without a far candidate. A queue that drains
+through refill offers a refill and a far candidate at every visit for as
+long as it drains, and would otherwise keep every spill off, while a queue
+that streams out slowly (the ``far_first`` block of the ``spill`` run) is
+passed over at most three times between its far spills. An applied spill,
+or frames that are no longer short, also clear the count and the
+permission. The near rule keeps ingress from stopping with DRAM empty when
 many short queues fill the buffer with segments that are all within their
 lookahead. The margin of two segments keeps each spilled segment clear of
 the segment that egress reads and of the link that it follows next. An empty
 window is placed anew at X, and the refill cursor with it.
+
+A near spill leaves frames short once it has freed its frame, so the refill
+limit after a near spill (see Refill) stays in force until ingress or egress
+changes the count. With nothing entering or leaving, refill does not bring
+the near segments back, and spill and refill come to rest.
 
 The segment is read from its frame into a staging slot (four slots of 16
 beats). The segment write is requested from ``u_order`` as the copy starts,
@@ -274,11 +290,13 @@ order from the refill cursor. The cursor is the next segment to refill,
 and it runs ahead of ``spill_lo`` by the refills in flight. A refill starts when the cursor is below
 ``spill_hi`` and fewer than ``lookahead`` segments beyond the head segment,
 a refill entry and a refill frame are free, ``dram_enable`` is 1 and no
-drain is in progress. After a near segment has had to spill, and until
-frames are no longer short, refill brings back only each queue's next
-segment (fewer than two beyond the head). Measured on the workload
-pattern, this kept the refilling queues at 0.45 beat a cycle, against
-0.36 when refill was cut back as soon as frames became short.
+drain is in progress. A refill entry also starts its map lookup and its
+segment read only while ``dram_enable`` is 1, and otherwise waits. After a
+near segment has had to spill, and until frames are no longer short, refill
+brings back only each queue's next segment (fewer than two beyond the
+head). Measured on the workload pattern, this kept the refilling queues at
+0.45 beat a cycle, against 0.36 when refill was cut back as soon as frames
+became short.
 
 There are eight refill entries. Each looks its page up in the map and then
 takes one of the four reorder slots and requests the segment read, so at
@@ -329,6 +347,9 @@ return                          when idle, ``dram_enable`` 1, no drain, stored >
 batches                         one at a time, finished even if a drain starts, and
                                 none in the two cycles after an edge that changes
                                 ``RING_HEAD`` or ``RING_TAIL``
+batch request                   offered to ``u_order`` only while ``dram_enable`` is 1
+                                and not in those two cycles, its slot address formed
+                                again from the ring registers at every edge
 macro port priority             fetch writes, then a freed page, then the prefetch
                                 read, then return reads
 page offer                      registered, and after a take at edge t the next page
@@ -439,6 +460,10 @@ cleared too, the map reads no uninitialised word.
 
 While a drain is in progress the map starts no insert, since an insert can
 evict a dirty entry, and hands no new page-table request to ``u_order``.
+While ``dram_enable`` is 0 it hands none either, and the request in its
+output register is not offered. That register forms its address again from
+``PT_BASE`` at every edge, so a request held across a move of the page table
+goes to the new table.
 Lookups and removes still start, so hits are answered, and a lookup that
 misses waits with its page-table read until the drain ends. A fill can
 still evict a dirty entry then, and its write-back waits in the map's

@@ -52,6 +52,7 @@ module sq_free_pool (
   } batch_state_t;
 
   batch_state_t batch_state;
+  logic         ring_req_held;
 
   logic [8:0]   filled;
   logic [8:0]   stored;
@@ -223,12 +224,17 @@ module sq_free_pool (
 
   // batch transfers with the ring
 
+  // A request not taken when dram_enable falls waits until it is 1 again, with its slot address formed
+  // again from the ring registers, which software may rewrite meanwhile. It is not offered in the two
+  // cycles after a count moved, while that address settles.
+  assign ring_req_valid = ring_req_held & dram_enable & ~ring_moved & ~ring_moved_before;
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       batch_state <= BATCH_IDLE;
       batch_count <= '0;
       batch_buffer <= '0;
-      ring_req_valid <= 1'b0;
+      ring_req_held <= 1'b0;
       ring_req_write <= 1'b0;
       ring_req_addr <= '0;
     end else begin
@@ -237,7 +243,7 @@ module sq_free_pool (
           batch_count <= '0;
           if (batch_start_fetch) begin
             batch_state <= FETCH_REQUEST;
-            ring_req_valid <= 1'b1;
+            ring_req_held <= 1'b1;
             ring_req_write <= 1'b0;
             ring_req_addr <= head_addr;
           end else if (batch_start_return) begin
@@ -245,9 +251,10 @@ module sq_free_pool (
           end
         end
         FETCH_REQUEST: begin
+          ring_req_addr <= head_addr;
           if (ring_req_ready) begin
             batch_state <= FETCH_WAIT;
-            ring_req_valid <= 1'b0;
+            ring_req_held <= 1'b0;
           end
         end
         FETCH_WAIT: begin
@@ -268,15 +275,16 @@ module sq_free_pool (
           end
           if (batch_count[3] && !return_busy) begin
             batch_state <= RETURN_REQUEST;
-            ring_req_valid <= 1'b1;
+            ring_req_held <= 1'b1;
             ring_req_write <= 1'b1;
             ring_req_addr <= tail_addr;
           end
         end
         RETURN_REQUEST: begin
+          ring_req_addr <= tail_addr;
           if (ring_req_ready) begin
             batch_state <= BATCH_IDLE;
-            ring_req_valid <= 1'b0;
+            ring_req_held <= 1'b0;
           end
         end
         default: begin

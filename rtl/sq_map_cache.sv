@@ -24,6 +24,7 @@ module sq_map_cache (
   input  logic [39:5] pt_base,
   input  logic        clear_start,
   output logic        cleared,
+  input  logic        dram_enable,
   input  logic        drain,
   output logic        miss_count_pulse,
   output logic        writeback_count_pulse,
@@ -80,6 +81,8 @@ module sq_map_cache (
   logic [1:0]  table_pop_pointer;
   logic [2:0]  table_count;
   logic [2:0]  table_reserved;
+  logic        pt_req_held;
+  logic [20:0] pt_req_entry;
 
   // pipeline: access, compare, update
   logic        access_valid;
@@ -457,7 +460,7 @@ module sq_map_cache (
   // page table request queue
   logic table_pop;
 
-  assign table_pop = (table_count != 3'd0) & (~pt_req_valid | pt_req_ready) & ~drain;
+  assign table_pop = (table_count != 3'd0) & (~pt_req_held | pt_req_ready) & ~drain & dram_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -490,20 +493,28 @@ module sq_map_cache (
     end
   end
 
-  // page table request register
+  // page table request register. A request held while dram_enable is 0 is not offered, and its address is
+  // formed again from pt_base, which software may move meanwhile
+  assign pt_req_valid = pt_req_held & dram_enable;
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      pt_req_valid <= 1'b0;
+      pt_req_held <= 1'b0;
       pt_req_write <= 1'b0;
+      pt_req_entry <= '0;
       pt_req_addr <= '0;
       pt_req_data <= '0;
     end else if (table_pop) begin
-      pt_req_valid <= 1'b1;
+      pt_req_held <= 1'b1;
       pt_req_write <= table_write[table_pop_pointer];
+      pt_req_entry <= {table_queue[table_pop_pointer], table_page[table_pop_pointer]};
       pt_req_addr <= {pt_base, 5'd0} + {17'd0, table_queue[table_pop_pointer], table_page[table_pop_pointer], 2'b00};
       pt_req_data <= {3'b100, table_dram[table_pop_pointer]};
-    end else if (pt_req_ready) begin
-      pt_req_valid <= 1'b0;
+    end else begin
+      if (pt_req_ready) begin
+        pt_req_held <= 1'b0;
+      end
+      pt_req_addr <= {pt_base, 5'd0} + {17'd0, pt_req_entry, 2'b00};
     end
   end
 

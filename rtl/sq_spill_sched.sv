@@ -43,6 +43,7 @@ module sq_spill_sched
 
   // frame table
   input  logic                              frames_short,
+  input  logic [6:0]                        free_count,
   input  logic                              refill_frame_valid,
   input  logic [FRAME_BITS-1:0]             refill_frame,
   output logic                              refill_take,
@@ -188,6 +189,7 @@ module sq_spill_sched
   logic                        scan_found;
   logic [4:0]                  scan_pick;
   logic [4:0]                  idle_scans;
+  logic [2:0]                  passed_over;
 
   // descriptor of the visited queue
   logic [SEGMENT_BITS-1:0]     head_segment;
@@ -350,6 +352,8 @@ module sq_spill_sched
   logic [SEGMENT_BITS-1:0]     link_after;
   logic                        link_reaches_hi;
   logic                        near_allowed;
+  logic                        near_room;
+  logic                        near_go;
   logic                        spill_room;
   logic                        spill_candidate;
   logic                        far_offered;
@@ -579,6 +583,12 @@ module sq_spill_sched
   assign place_segment = place_far ? far_segment : near_segment;
   assign far_offered = (high_go && high_far) || (place_go && place_far) || (low_go && low_far);
 
+  // Near spills stop while the free frames, with those that applied spills will free, are one short of
+  // frames_short. The frames that spills free then never end the fallback by themselves, and refill does
+  // not fetch near segments back while nothing enters or leaves.
+  assign near_room = free_count + 7'(wait_valid) + 7'(reader_active) + 7'(closing_valid) < 7'(SHORT_FRAMES - 1);
+  assign near_go = near_allowed && near_room;
+
   always_ff @(posedge clk) begin
     if (state == S_WEIGH) begin
       logic high_shape;
@@ -598,10 +608,10 @@ module sq_spill_sched
       refill_go <= dram_enable && !drain && entry_free_any && refill_frame_valid
                    && visit_cursor != visit_hi && !at_least(distance_cursor, refill_limit);
       high_go <= high_shape && (visit_hi[1:0] != 2'd0 || page_valid)
-                 && (at_least(distance_hi, lookahead_effective) || near_allowed);
-      place_go <= place_shape && page_valid && (place_far_now || near_allowed);
+                 && (at_least(distance_hi, lookahead_effective) || near_go);
+      place_go <= place_shape && page_valid && (place_far_now || near_go);
       turn_other <= turn_valid && turn_queue != op_queue;
-      low_go <= low_shape && (!low_new_page || page_valid) && (at_least(distance_low, lookahead_effective) || near_allowed);
+      low_go <= low_shape && (!low_new_page || page_valid) && (at_least(distance_low, lookahead_effective) || near_go);
       free_entry <= entry_free_index;
       far_segment <= joined(far_segment_sum);
       far_before <= joined(far_before_sum);
@@ -679,6 +689,7 @@ module sq_spill_sched
       prefetch_next <= 1'b0;
       scan_queue <= '0;
       idle_scans <= '0;
+      passed_over <= '0;
       near_allowed <= 1'b0;
       turn_valid <= 1'b0;
       turn_queue <= '0;
@@ -788,14 +799,20 @@ module sq_spill_sched
 
           // nearer segments may spill after a whole round found no far one. A far candidate held back for want
           // of a staging slot or the waiting place restarts the round, since near segments would otherwise
-          // spill ahead of it
+          // spill ahead of it. One passed over for its queue's refill restarts it only until seven such
+          // visits have come without a far spill, because a queue that drains through refill would
+          // otherwise hold near spills off for as long as it refills
           if (!frames_short) begin
             idle_scans <= '0;
+            passed_over <= '0;
             near_allowed <= 1'b0;
             fallback <= 1'b0;
-          end else if (op == OP_SCAN && far_offered) begin
+          end else if (op == OP_SCAN && far_offered && (!refill_go || passed_over != 3'd7)) begin
             idle_scans <= '0;
             near_allowed <= 1'b0;
+            if (refill_go) begin
+              passed_over <= passed_over + 1'b1;
+            end
           end else if (op == OP_SCAN) begin
             if (idle_scans == 5'(QUEUES)) begin
               near_allowed <= 1'b1;
@@ -833,7 +850,7 @@ module sq_spill_sched
           if (search_done) begin
             found_b <= search_found && need_b;
             frame_b <= search_frame;
-            if (op_spill && (drain || !found_a || (need_b && !search_found))) begin
+            if (op_spill && (drain || !dram_enable || !found_a || (need_b && !search_found))) begin
               state <= S_IDLE;
             end else if (op_spill && op_lookup) begin
               state <= S_LOOKUP;
@@ -860,12 +877,15 @@ module sq_spill_sched
           if (op == OP_LINK) begin
             release_page <= op_segment[1:0] == 2'd3 || link_reaches_hi;
             state <= S_RELEASE_MAP;
-          end else if (op_spill) begin
+          end else if (spill_apply) begin
             idle_scans <= '0;
             near_allowed <= 1'b0;
+            if (!op_near) begin
+              passed_over <= '0;
+            end
             fallback <= fallback || op_near;
             state <= op_new_page ? S_INSERT : S_IDLE;
-          end else if (prefetch_next && !drain) begin
+          end else if (!op_spill && prefetch_next && !drain && dram_enable) begin
             state <= S_PREFETCH;
           end else begin
             state <= S_IDLE;
@@ -959,7 +979,7 @@ module sq_spill_sched
           window_page_write = 1'b1;
           window_page_valid = 1'b0;
         end
-      end else if (op_spill) begin
+      end else if (spill_apply) begin
         spill_mark = 1'b1;
         cut_valid = found_b;
         window_write = 1'b1;
@@ -980,7 +1000,7 @@ module sq_spill_sched
             window_page_write = 1'b1;
           end
         endcase
-      end else if (!drain) begin
+      end else if (!op_spill && !drain) begin
         refill_take = 1'b1;
         window_write = 1'b1;
         window_cursor = op_segment + 1'b1;
@@ -1011,7 +1031,8 @@ module sq_spill_sched
       map_push_control = 1'b1;
       map_page_next = prefetch_page;
     end
-    map_push_entry = !map_push_control && lookup_any && entry_state[lookup_index] == ENTRY_LOOKUP && !drain;
+    map_push_entry = !map_push_control && lookup_any && entry_state[lookup_index] == ENTRY_LOOKUP && !drain
+                     && dram_enable;
     if (map_push_entry) begin
       map_page_next = entry_segment[lookup_index][SEGMENT_BITS-1:2];
     end
@@ -1177,7 +1198,8 @@ module sq_spill_sched
   // the request register reloads only once empty, to keep the late ready of the order tracker off the
   // decisions here. requests come at most every 16 cycles
   assign seg_free = !seg_req_valid;
-  assign refill_load = seg_free && !(reader_active && !reader_requested) && request_any && !drain && region_free_any;
+  assign refill_load = seg_free && !(reader_active && !reader_requested) && request_any && !drain && dram_enable
+                       && region_free_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -1262,9 +1284,10 @@ module sq_spill_sched
   end
 
   // One spill waits for the reader. The entry is written only from the apply state and read only by
-  // the reader, so neither side waits on the other's decisions.
+  // the reader, so neither side waits on the other's decisions. A spill found while dram_enable was 1 is
+  // dropped if it has fallen by the apply state, while one already applied goes on to its write.
   assign pending_take = wait_valid && (!reader_active || reader_read_all);
-  assign spill_apply = state == S_APPLY && op_spill;
+  assign spill_apply = state == S_APPLY && op_spill && dram_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -1369,7 +1392,7 @@ module sq_spill_sched
     for (int s = 0; s < STAGE_SLOTS; s++) begin
       if (!rst_n_sync) begin
         stage_busy[s] <= 1'b0;
-      end else if (state == S_APPLY && op_spill && op_stage == 2'(s)) begin
+      end else if (spill_apply && op_stage == 2'(s)) begin
         stage_busy[s] <= 1'b1;
       end else if (seg_cpl_valid && seg_cpl_write && seg_cpl_slot == 2'(s)) begin
         stage_busy[s] <= 1'b0;

@@ -135,6 +135,7 @@ module sq_axi_memory
   bit owned[logic [28:0]];
   logic [3:0] live[logic [28:0]];
   int pending[logic [28:0]];
+  int unused_pages;
   int owner_queue[logic [28:0]];
   int owner_page[logic [28:0]];
   int segment_writing[logic [30:0]];
@@ -303,6 +304,7 @@ module sq_axi_memory
     owned.delete();
     live.delete();
     pending.delete();
+    unused_pages = 0;
     owner_queue.delete();
     owner_page.delete();
     page_of.delete();
@@ -356,6 +358,12 @@ module sq_axi_memory
     return (!live.exists(page) || live[page] == 0) && (!pending.exists(page) || pending[page] == 0);
   endfunction
 
+  // unused pages are counted as pages change, since the tests poll the count at every edge
+  function automatic void count_unused(logic [28:0] page, int sign);
+    if (owned.exists(page) && page_idle(page))
+      unused_pages += sign;
+  endfunction
+
   // address phase checks
 
   function automatic int check_request(string channel, logic [39:0] address, logic [7:0] length,
@@ -393,7 +401,9 @@ module sq_axi_memory
       KIND_SEGMENT: begin
         if (!owned.exists(page))
           fail($sformatf("spill write to page %h, which the block does not own", page));
+        count_unused(page, -1);
         pending[page] = pending.exists(page) ? pending[page] + 1 : 1;
+        count_unused(page, 1);
         segment_writing[awaddr[39:9]] = segment_writing.exists(awaddr[39:9]) ? segment_writing[awaddr[39:9]] + 1 : 1;
       end
       KIND_RING: begin
@@ -430,6 +440,7 @@ module sq_axi_memory
     segment = araddr[10:9];
     case (int'(transfer.request.kind))
       KIND_SEGMENT: begin
+        count_unused(page, -1);
         if (!owned.exists(page))
           fail($sformatf("refill read of page %h, which the block does not own", page));
         else if (!live.exists(page) || !live[page][segment])
@@ -439,6 +450,7 @@ module sq_axi_memory
         if (segment_writing.exists(araddr[39:9]) && segment_writing[araddr[39:9]] > 0)
           fail($sformatf("refill read of page %h segment %0d before its spill write's response", page, segment));
         pending[page] = pending.exists(page) ? pending[page] + 1 : 1;
+        count_unused(page, 1);
       end
       KIND_RING: begin
         if (araddr != ring_slot(ring_head_issued))
@@ -509,9 +521,11 @@ module sq_axi_memory
                          page, owner_queue[page], owner_page[page], queue, position / 64));
         if (live.exists(page) && live[page][segment])
           fail($sformatf("spill write over segment %0d of page %h before it was read back", segment, page));
+        count_unused(page, -1);
         if (!live.exists(page))
           live[page] = 4'b0000;
         live[page][segment] = 1'b1;
+        count_unused(page, 1);
         if (page_of.exists(queue * 65536 + position / 64) && page_of[queue * 65536 + position / 64] != page)
           pages_retaken++;
         page_of[queue * 65536 + position / 64] = page;
@@ -557,6 +571,7 @@ module sq_axi_memory
           else if (!page_idle(page))
             fail($sformatf("page %h returned to the ring while it holds data or a transfer", page));
           seen[page] = 1;
+          count_unused(page, -1);
           owned.delete(page);
           live.delete(page);
         end
@@ -599,12 +614,22 @@ module sq_axi_memory
 
   // pages the block owns that hold no data and have no transfer: its free pool, near enough
   function automatic int pages_unused();
-    int count;
-    count = 0;
+    return unused_pages;
+  endfunction
+
+  // the page table as software moves it while DRAM is off; returns 0 if a page the block owns lies in the
+  // new table
+  function automatic bit copy_table(logic [39:0] from, logic [39:0] to);
+    logic [34:0] found[$];
     foreach (owned[page])
-      if (page_idle(page))
-        count++;
-    return count;
+      if ({page, 11'd0} >= to && longint'({page, 11'd0}) < longint'(to) + TABLE_SPAN)
+        return 0;
+    foreach (lines[line])
+      if ({line, 5'd0} >= from && longint'({line, 5'd0}) < longint'(from) + TABLE_SPAN)
+        found.push_back(line);
+    foreach (found[i])
+      lines[found[i] - from[39:5] + to[39:5]] = lines[found[i]];
+    return 1;
   endfunction
 
   // every held page table read goes out from the next edge; returns how many were held
@@ -868,7 +893,9 @@ module sq_axi_memory
     page = b_active.request.address[39:11];
     case (int'(b_active.request.kind))
       KIND_SEGMENT: begin
+        count_unused(page, -1);
         pending[page]--;
+        count_unused(page, 1);
         segment_writing[b_active.request.address[39:9]]--;
       end
       KIND_RING: begin
@@ -908,7 +935,9 @@ module sq_axi_memory
     page = r_active.request.address[39:11];
     case (int'(r_active.request.kind))
       KIND_SEGMENT: begin
+        count_unused(page, -1);
         pending[page]--;
+        count_unused(page, 1);
         segment_reads++;
       end
       KIND_TABLE: begin
@@ -920,7 +949,9 @@ module sq_axi_memory
           page = r_active.data[32*i +: 29];
           if (owned.exists(page))
             fail($sformatf("page %h taken from the ring twice", page));
+          count_unused(page, -1);
           owned[page] = 1;
+          count_unused(page, 1);
         end
         ring_head += 8;
         ring_batches_read++;

@@ -291,6 +291,7 @@ module sq_tb;
   longint latency_start[MAX_QUEUES];
   int latency_result[MAX_QUEUES];
   logic [MAX_QUEUES-1:0] qready_seen = '0;
+  int address_requests[4] = '{0, 0, 0, 0};
 
   function automatic void check_gated(string when);
     if (in_ready !== 1'b0 || out_valid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0
@@ -398,6 +399,12 @@ module sq_tb;
     end
     qready_seen = out_qready;
 
+    // address handshakes: word read, segment read, word write, segment write
+    if (rst_n && axi_arvalid && axi_arready)
+      address_requests[{1'b0, axi_arlen == 8'd15}]++;
+    if (rst_n && axi_awvalid && axi_awready)
+      address_requests[{1'b1, axi_awlen == 8'd15}]++;
+
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
       finish_run();
@@ -469,6 +476,19 @@ module sq_tb;
       if (waited > limit) begin
         fail($sformatf("%s: ingress still holds %0d beats after %0d cycles (ingress hung)",
                        what, traffic.pending.size(), limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_replies(int limit, string what);
+    int waited;
+    waited = 0;
+    while (traffic.pending.size() != 0 || traffic.have_current || traffic.expect_replies.size() != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d replies still expected after %0d cycles", what, traffic.expect_replies.size(), limit));
         finish_run();
       end
     end
@@ -972,6 +992,8 @@ module sq_tb;
     check_registers("spill registers");
     three_frames_each();
     far_first();
+    near_while_refilling();
+    rest_with_consumers_stopped();
 
     // reset in mid-traffic with the map in use, then write-backs may name only entries made after it
     shared_set_fill(500);
@@ -1010,6 +1032,129 @@ module sq_tb;
     check_registers("registers after three frames a queue");
   endtask
 
+  // Queue 0 drains through refill while every other queue is fed a segment a turn with its consumer
+  // stopped, all within its lookahead. Queue 0 offers a refill and a far spill at every visit, and ingress
+  // must go on by near spills of the others.
+  task automatic near_while_refilling();
+    int group[$];
+    longint worst;
+    int latencies[4];
+    latencies = '{memory.r_latency_min, memory.r_latency_max, memory.b_delay_min, memory.b_delay_max};
+    memory.r_latency_min = 100;
+    memory.r_latency_max = 100;
+    memory.b_delay_min = 100;
+    memory.b_delay_max = 100;
+    traffic.all_qready(0);
+    cycles(4);
+    traffic.push_beats(0, 4000);
+    wait_accepted(40000, "deep queue before its refills");
+    traffic.set_qready(0, 1, 0);
+    for (int q = 1; q < queues; q++)
+      group.push_back(q);
+    for (int round = 0; round < 8; round++)
+      foreach (group[i])
+        traffic.push_beats(group[i], 16);
+    worst = 0;
+    while (traffic.pending.size() != 0 && traffic.queue_depth(0) != 0) begin
+      @(posedge clk);
+      if (traffic.edge_count - traffic.last_in_edge > worst)
+        worst = traffic.edge_count - traffic.last_in_edge;
+    end
+    $display("near_while_refilling: ingress waited at most %0d cycles while queue 0 refilled, %0d beats left",
+             worst, traffic.pending.size());
+    if (worst > 3000)
+      fail($sformatf("near_while_refilling: ingress took no beat for %0d cycles while queue 0 refilled", worst));
+    traffic.all_qready(1);
+    wait_drained(60000, "drain after refilling");
+    wait_quiet(20000, "near spills while refilling");
+    memory.r_latency_min = latencies[0];
+    memory.r_latency_max = latencies[1];
+    memory.b_delay_min = latencies[2];
+    memory.b_delay_max = latencies[3];
+  endtask
+
+  // Eight queues come to rest with their consumers stopped and segments in DRAM. Once the spills that short
+  // frames call for are done, no address may leave the port while nothing enters or leaves.
+  task automatic rest_with_consumers_stopped();
+    int group[$];
+    int counted[4];
+    int moved;
+    traffic.all_qready(0);
+    for (int q = 0; q < 8; q++)
+      group.push_back(q);
+    cycles(4);
+    push_interleaved(group, 200);
+    wait_accepted(20000, "eight queues coming to rest");
+    cycles(4000);
+    counted = address_requests;
+    cycles(6000);
+    moved = 0;
+    foreach (counted[i])
+      moved += address_requests[i] - counted[i];
+    $display("rest: %0d addresses in 6000 cycles at rest, %0d segment writes and %0d segment reads", moved,
+             address_requests[3] - counted[3], address_requests[1] - counted[1]);
+    if (moved != 0)
+      fail($sformatf("rest: %0d AXI addresses while nothing entered or left", moved));
+    traffic.all_qready(1);
+    wait_drained(40000, "drain after rest");
+    wait_quiet(20000, "rest");
+  endtask
+
+  // DRAM goes off while refills look up pages that the other queues evicted from the map, with page table
+  // reads held, and the page table moves before DRAM comes on again. From the reply to the CONTROL write
+  // on, only the segment writes of the two spills that can be applied and one segment read already requested
+  // may leave the port, also across a power cycle, and no address may reach the old table after the move.
+  task automatic dram_off_in_traffic();
+    logic [39:0] old_base;
+    logic [39:0] new_base;
+    int counted[4];
+    int waited;
+    core_reset(4, 0);
+    setup_dram(480);
+    fast_dram();
+    memory.r_latency_min = 100;
+    memory.r_latency_max = 100;
+    memory.b_delay_min = 100;
+    memory.b_delay_max = 100;
+    shared_set_fill(600);
+    wait_accepted(40000, "shared sets before DRAM goes off");
+    memory.table_r_hold = 1;
+    traffic.all_qready(1);
+    waited = 0;
+    while (memory.held_table_reads() == 0 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (memory.held_table_reads() == 0)
+      fail("DRAM off: no refill read the page table");
+    write_register(REG_CONTROL, 64'd0);
+    wait_replies(4000, "CONTROL write");
+    counted = address_requests;
+    memory.table_r_hold = 0;
+    void'(memory.release_table_r());
+    cycles(2000);
+    power_down(4000);
+    power_up(100);
+    cycles(1000);
+    $display("DRAM off: %0d word reads, %0d segment reads, %0d word writes, %0d segment writes after the CONTROL write",
+             address_requests[0] - counted[0], address_requests[1] - counted[1], address_requests[2] - counted[2],
+             address_requests[3] - counted[3]);
+    if (address_requests[0] != counted[0] || address_requests[2] != counted[2] || address_requests[1] - counted[1] > 1
+        || address_requests[3] - counted[3] > 2)
+      fail("DRAM off: the block went on using DRAM with dram_enable 0");
+
+    old_base = table_base;
+    new_base = old_base;
+    do
+      new_base = new_base + 40'h4000_0000;
+    while (!memory.copy_table(old_base, new_base));
+    write_register(REG_PT_BASE, 64'(new_base));
+    write_register(REG_CONTROL, 64'd1);
+    wait_drained(60000, "drain after DRAM came on again");
+    wait_quiet(20000, "DRAM off");
+    check_registers("registers after DRAM came on again");
+  endtask
+
   task automatic test_mapset();
     setup_dram(512);
     fast_dram();
@@ -1044,6 +1189,7 @@ module sq_tb;
              segment_writes, segment_reads, table_reads, table_writes);
     if (table_reads == 0 || table_writes == 0)
       fail("mapset: refills did not miss the map");
+    dram_off_in_traffic();
     ring_readback();
   endtask
 

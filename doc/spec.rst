@@ -117,16 +117,25 @@ the reserve are free. A configuration beat or a dropped beat (a queue that does
 not exist or is disabled) goes to ``u_config`` and waits while the reply
 FIFO is full.
 
-The write buffer has four entries shared by all queues. Each cycle at most
-one entry is written to the page buffer: the oldest entry that is also the
-oldest of its queue and whose bank egress does not read in that cycle. A
-queue's beats are therefore written in order, and its published tail
-(``QHEAD`` bits 53:32) counts the beats written, so egress reads only
-beats that are in the page buffer. A beat taken at edge e is in the write
-buffer at e + 1 and in the bank's input register, and counted in the
-published tail, at e + 2 at the earliest. On an idle queue whose
-``out_qready`` bit is high, the beat is presented on egress after edge
-e + 9 at the earliest.
+The write buffer has four entries shared by all queues, and it writes the
+page buffer through two ports on different banks. A bank is free for
+ingress when egress does not read it and no refill write waits on it in
+that cycle (see Banks). The first port takes the oldest entry that is also
+the oldest of its queue and whose bank is free. The second takes the oldest
+other entry on another free bank whose queue has no older entry left
+behind. A queue's beats are therefore written in order. At one beat a
+cycle every cycle lost on a bank would otherwise be lost for good, and the
+second port makes it up in a later cycle.
+
+The published tail (``QHEAD`` bits 53:32) counts the beats written, so
+egress reads only beats that are in the page buffer. It moves by at most
+one beat a cycle. A written beat is counted at once when no other waits,
+and otherwise joins a two-entry publication queue in write order, which
+keeps each queue's beats in order. The second port is not used while that
+queue is full. A beat taken at edge e is in the write buffer at e + 1 and
+in the bank's input register, and counted in the published tail, at e + 2
+at the earliest. On an idle queue whose ``out_qready`` bit is high, the
+beat is presented on egress after edge e + 9 at the earliest.
 
 When the tail crosses into a new segment, ingress takes a frame from the
 prefetch FIFO and links it behind the old tail frame. The crossing costs
@@ -136,10 +145,15 @@ Banks
 ~~~~~
 
 Each bank does one access a cycle. When units meet on a bank, the priority
-is egress read, then ingress write, then refill write, then spill read, and
-the others retry. Demand is at most three accesses a cycle on four banks
-(ingress 1, egress 1, spill 0.5, refill 0.5). Spill and refill may take any
-beat of their segment that lies in a free bank.
+is egress read, then refill write, then ingress write, then spill read, and
+the others retry. Refill goes ahead of ingress because its beats come from
+R at up to a beat a cycle and cannot be held there. A beat that finds no
+room on its way to the banks is stored in the single-ported reorder buffer,
+which cannot be read back while R beats arrive, so its slot is returned
+late. Ingress makes up a lost cycle with its second port. Demand averages
+at most three accesses a cycle on four banks (ingress 1, egress 1, spill
+0.5, refill 0.5), and ingress can take two banks in one cycle. Spill and
+refill may take any beat of their segment that lies in a free bank.
 
 Egress
 ~~~~~~
@@ -252,8 +266,11 @@ One copy reads at a time, and one applied spill waits for it
 from the time it is applied. In the cycle after a copy's last read the
 reader takes the waiting spill, while a closing register keeps the frame of
 the finished copy until its last beat has entered the region. The frame is
-freed in the cycle after that. The staging slot is free again when the
-write completes.
+freed in the cycle after that. The staging slot is free again one edge
+after the last W beat of its write has left at the port. ``u_order`` keeps
+the writes handed to the region in the order of their W bursts for this.
+A write that fails is not sent again, so its staged beats are not needed
+after W, and the slot need not wait for the B response.
 Segment requests to ``u_order`` leave from one register, at most one every
 two cycles, and a spill write goes before a refill read.
 
@@ -291,7 +308,7 @@ completion.
 
 Refill beats pass a 2-entry boundary register and then one register for
 each bank, which is reloaded only when it starts the cycle empty. A beat
-is written when its bank is free of egress and ingress.
+is written when its bank is free of egress.
 Refilled segments are linked in order for each queue, and ``spill_lo``
 advances as each is linked.
 
@@ -604,12 +621,16 @@ writes. A completion is marked as an error when any response of its
 transfer was not OKAY. The region's busy flag is registered and lags its
 state by one cycle.
 
-With a DRAM that answers 100 cycles after AR or the last W beat, the
-region sustains 0.50 W beats and 0.51 refill beats a cycle together, when
-each segment write command reaches the region before its beats. When the
-staging slot is filled first and the command follows, spill falls to 0.44
-beat a cycle (15.0 GB/s), because the four staging slots turn over more
-slowly. This is why ``u_sched`` requests the write as the copy starts.
+With a DRAM that answers 100 cycles after AR and after the last W beat, the
+block can sustain half a beat a cycle of spill and of refill together while
+it takes and gives a beat a cycle (the workload run, see Verification,
+which also gives the cases that fall short). A staging slot is held from
+the application of its spill until the last W beat of its write has left
+(see Spill). Held on to the B response, the four slots turn over too
+slowly, and spill falls to about 0.3 beat a cycle. Each segment write
+command reaches the region before its beats, because ``u_sched`` requests
+the write as the copy starts, so beats that arrive in order pass straight
+to the W buffer.
 
 Configuration
 -------------
@@ -1308,10 +1329,23 @@ review findings each one covers, are listed in *Dakara-SQ design review*.
 The workload run feeds four queues at a quarter beat a cycle each, in and
 out. Queues 0 and 1 are kept deep, so that their beats pass through DRAM
 (spill and refill at half a beat a cycle in all), and queues 2 and 3 stay
-resident. DRAM reads are answered after 100 cycles, and the figures are
-taken over 4,096 cycles. The run's activity gives the power for sign-off
-and the IR drop. A workload in which two queues only take beats in and
-two only give beats out cannot be sustained at one beat a cycle each way.
+resident. DRAM reads are answered 100 cycles after AR and writes 100 cycles
+after their last W beat. The run is measured four times, over 4,096 cycles
+each, with fills of 700 and 1,600 beats in queues 0 and 1 and the queues
+fed in the orders 0, 2, 1, 3 and 0, 1, 2, 3. Each figure is the lowest of
+the four, and the run fails below one beat a cycle in or out or below 15
+GB/s of spill or refill. At 20 queues, and at 12 queues with some seeds (3,
+5 and 7 of seeds 1 to 7), the 1,600-beat fill falls to 0.39 to 0.41 beat a
+cycle of spill and 0.83 to 0.87 in, and the run fails. ``u_sched`` then
+runs its single control sequence without a free cycle, and visits that find
+the waiting place taken and refills linked late behind an older refill of
+the same queue leave too few sequences for spill. The run's activity gives
+the power for sign-off and the IR drop. The stream run feeds 2, 3, 4, 8 and
+``QUEUES`` queues in turn in bursts of 4, 8 and 16 beats with every
+consumer ready, and requires a beat a cycle in and out over 256 cycles of
+each case. Its figures are the lowest over these cases and a single queue's
+stream. A workload in which two queues only take beats in and two only give
+beats out cannot be sustained at one beat a cycle each way.
 The 4,096 beats taken in over the window, less the 1,024 that fit on
 chip, would need 0.75 beat a cycle of spill. The RTL carries
 assertions on its own invariants (a frame allocated only when free, writes

@@ -102,10 +102,10 @@ module dakara_sq
   logic [15:0]                       config_address;
   logic [39:0]                       config_value;
   logic                              config_ready;
-  logic                              write_valid;
-  logic [1:0]                        write_bank;
-  logic [ROW_BITS-1:0]               write_row;
-  logic [BEAT_WIDTH-1:0]             write_data;
+  logic [1:0]                        write_valid;
+  logic [3:0]                        write_bank;
+  logic [2*ROW_BITS-1:0]             write_row;
+  logic [2*BEAT_WIDTH-1:0]           write_data;
 
   // egress
   logic                              egress_valid;
@@ -258,6 +258,8 @@ module dakara_sq
   logic                              seg_cpl_valid;
   logic                              seg_cpl_write;
   logic [1:0]                        seg_cpl_slot;
+  logic                              stage_release_valid;
+  logic [1:0]                        stage_release_slot;
   logic                              free_req_valid;
   logic                              free_req_ready;
   logic [DRAM_PAGE_BITS-1:0]         free_req_page;
@@ -404,6 +406,7 @@ module dakara_sq
     .config_ready       (config_ready),
     .egress_read        (egress_read),
     .egress_bank        (egress_bank),
+    .refill_request     (refill_request),
     .write_valid        (write_valid),
     .write_bank         (write_bank),
     .write_row          (write_row),
@@ -675,6 +678,8 @@ module dakara_sq
     .seg_cpl_valid         (seg_cpl_valid),
     .seg_cpl_write         (seg_cpl_write),
     .seg_cpl_slot          (seg_cpl_slot),
+    .stage_release_valid   (stage_release_valid),
+    .stage_release_slot    (stage_release_slot),
     .free_req_valid        (free_req_valid),
     .free_req_ready        (free_req_ready),
     .free_req_page         (free_req_page)
@@ -816,6 +821,8 @@ module dakara_sq
     .seg_cpl_valid   (seg_cpl_valid),
     .seg_cpl_write   (seg_cpl_write),
     .seg_cpl_slot    (seg_cpl_slot),
+    .stage_release_valid (stage_release_valid),
+    .stage_release_slot  (stage_release_slot),
     .free_req_valid  (free_req_valid),
     .free_req_ready  (free_req_ready),
     .free_req_page   (free_req_page),
@@ -844,6 +851,7 @@ module dakara_sq
     .cmd_tag         (cmd_tag),
     .cmd_wdata       (cmd_wdata),
     .cmd_wstrb       (cmd_wstrb),
+    .w_burst_sent    (axi_wvalid & axi_wready & axi_wlast),
     .cpl_valid       (cpl_valid),
     .cpl_op          (cpl_op),
     .cpl_tag         (cpl_tag),
@@ -1070,7 +1078,8 @@ module dakara_sq
   assign scan_out = '0;
 
   // page buffer accesses land only in frames of the right state
-  assert property (@(posedge clk) disable iff (!rst_n_sync) write_valid |-> frame_resident[write_row[ROW_BITS-1:2]]);
+  assert property (@(posedge clk) disable iff (!rst_n_sync) write_valid[0] |-> frame_resident[write_row[ROW_BITS-1:2]]);
+  assert property (@(posedge clk) disable iff (!rst_n_sync) write_valid[1] |-> frame_resident[write_row[2*ROW_BITS-1:ROW_BITS+2]]);
   assert property (@(posedge clk) disable iff (!rst_n_sync) egress_read |-> frame_resident[egress_row[ROW_BITS-1:2]]);
   assert property (@(posedge clk) disable iff (!rst_n_sync) spill_grant |-> !frame_resident[spill_row[ROW_BITS-1:2]]);
 

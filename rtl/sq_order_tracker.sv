@@ -11,6 +11,8 @@ module sq_order_tracker (
   output logic         seg_cpl_valid,
   output logic         seg_cpl_write,
   output logic [1:0]   seg_cpl_slot,
+  output logic         stage_release_valid,
+  output logic [1:0]   stage_release_slot,
 
   input  logic         free_req_valid,
   output logic         free_req_ready,
@@ -43,6 +45,8 @@ module sq_order_tracker (
   output logic [3:0]   cmd_tag,
   output logic [255:0] cmd_wdata,
   output logic [31:0]  cmd_wstrb,
+
+  input  logic         w_burst_sent,
 
   input  logic         cpl_valid,
   input  logic [1:0]   cpl_op,
@@ -236,6 +240,47 @@ module sq_order_tracker (
       end
     end else if (cmd_ready) begin
       cmd_valid <= 1'b0;
+    end
+  end
+
+  // writes in the order of their W bursts
+
+  // A segment write's staging slot is free again once its last W beat has left at the port, since a
+  // failed write is not sent again. Every write holds a tag until its B response, so the fifo never
+  // holds more than TAGS writes.
+  logic             burst_sent;
+  logic [TAGS-1:0]  burst_segment;
+  logic [1:0]       burst_slot [TAGS];
+  logic [3:0]       burst_push_pointer;
+  logic [3:0]       burst_pop_pointer;
+  logic [4:0]       burst_count;
+  logic             burst_push;
+  logic             burst_pop;
+
+  assign burst_push = cmd_valid & cmd_ready & (cmd_op == CMD_SEGMENT_WRITE | cmd_op == CMD_WORD_WRITE);
+  assign burst_pop = burst_sent & (burst_count != 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      burst_sent <= 1'b0;
+      burst_push_pointer <= '0;
+      burst_pop_pointer <= '0;
+      burst_count <= '0;
+      stage_release_valid <= 1'b0;
+      stage_release_slot <= '0;
+    end else begin
+      burst_sent <= w_burst_sent;
+      if (burst_push) begin
+        burst_segment[burst_push_pointer] <= cmd_op == CMD_SEGMENT_WRITE;
+        burst_slot[burst_push_pointer] <= cmd_slot;
+        burst_push_pointer <= burst_push_pointer + 4'd1;
+      end
+      if (burst_pop) begin
+        burst_pop_pointer <= burst_pop_pointer + 4'd1;
+      end
+      burst_count <= burst_count + 5'(burst_push) - 5'(burst_pop);
+      stage_release_valid <= burst_pop & burst_segment[burst_pop_pointer];
+      stage_release_slot <= burst_slot[burst_pop_pointer];
     end
   end
 
@@ -447,5 +492,8 @@ module sq_order_tracker (
       (free_req_valid && !free_req_ready) |=> (free_req_valid && $stable(free_req_page));
   endproperty
   assert property (free_request_stable);
+
+  assert property (@(posedge clk) disable iff (!rst_n_sync) burst_sent |-> burst_count != 5'd0);
+  assert property (@(posedge clk) disable iff (!rst_n_sync) burst_count <= 5'(TAGS));
 
 endmodule

@@ -113,6 +113,8 @@ module sq_spill_sched
   input  logic                              seg_cpl_valid,
   input  logic                              seg_cpl_write,
   input  logic [1:0]                        seg_cpl_slot,
+  input  logic                              stage_release_valid,
+  input  logic [1:0]                        stage_release_slot,
   output logic                              free_req_valid,
   input  logic                              free_req_ready,
   output logic [DRAM_PAGE_BITS-1:0]         free_req_page
@@ -1371,7 +1373,7 @@ module sq_spill_sched
         stage_busy[s] <= 1'b0;
       end else if (state == S_APPLY && op_spill && op_stage == 2'(s)) begin
         stage_busy[s] <= 1'b1;
-      end else if (seg_cpl_valid && seg_cpl_write && seg_cpl_slot == 2'(s)) begin
+      end else if (stage_release_valid && stage_release_slot == 2'(s)) begin
         stage_busy[s] <= 1'b0;
       end
     end

@@ -423,6 +423,10 @@ module sq_tb;
     return real'(beats) * 32.0 / (real'(cycle - meter_start_cycle) * period_ns);
   endfunction
 
+  function automatic real min_rate(real a, real b);
+    return (b < a) ? b : a;
+  endfunction
+
   function automatic void figure(string name, real value);
     $display("FIGURE %s %0.2f", name, value);
   endfunction
@@ -741,9 +745,15 @@ module sq_tb;
     check_registers("registers after reset");
   endtask
 
+  real stream_in_gbps = 1.0e9;
+  real stream_out_gbps = 1.0e9;
+
   task automatic test_stream();
     int beats;
     longint count;
+    burst_streams();
+    in_first = -1;
+    out_first = -1;
     beats = 1024;
     traffic.push_beats(3, beats);
     wait_drained(beats * 4, "stream");
@@ -752,7 +762,8 @@ module sq_tb;
                      out_last - out_first + 1, bubbles));
     if (in_last - in_first != beats - 1)
       fail($sformatf("stream: %0d beats entered over %0d cycles, not one a cycle", beats, in_last - in_first + 1));
-    figure("stream_egress_gbps", real'(beats) * 32.0 / (real'(out_last - out_first + 1) * period_ns));
+    stream_in_gbps = min_rate(stream_in_gbps, real'(beats) * 32.0 / (real'(in_last - in_first + 1) * period_ns));
+    stream_out_gbps = min_rate(stream_out_gbps, real'(beats) * 32.0 / (real'(out_last - out_first + 1) * period_ns));
 
     // a backlog, then the stream runs on through it
     traffic.set_qready(9, 0, 0);
@@ -783,7 +794,47 @@ module sq_tb;
     if (out_last - out_first + 1 > 516 || meter_count_out - count != 512)
       fail($sformatf("two streams: %0d beats over %0d cycles, idle at %p after the first", meter_count_out - count,
                      out_last - out_first + 1, bubbles));
+
+    figure("stream_ingress_gbps", stream_in_gbps);
+    figure("stream_egress_gbps", stream_out_gbps);
     check_registers("stream registers");
+  endtask
+
+  // Queues 0 to n - 1 take a burst each in turn without a gap, every consumer ready. Each case is
+  // measured over a window once the stream has settled, and the figures keep the slowest case.
+  task automatic burst_streams();
+    int counts[$];
+    int lengths[$];
+    int window;
+    int rounds;
+    longint in_mark;
+    longint out_mark;
+    real in_rate;
+    real out_rate;
+    counts = '{2, 3, 4, 8, queues};
+    lengths = '{4, 8, 16};
+    window = 256;
+    foreach (lengths[l])
+      foreach (counts[c]) begin
+        rounds = (window + 160) / (lengths[l] * counts[c]) + 1;
+        for (int round = 0; round < rounds; round++)
+          for (int q = 0; q < counts[c]; q++)
+            traffic.push_beats(q, lengths[l]);
+        cycles(96);
+        in_mark = meter_count_in;
+        out_mark = meter_count_out;
+        cycles(window);
+        in_rate = real'(meter_count_in - in_mark) * 32.0 / (real'(window) * period_ns);
+        out_rate = real'(meter_count_out - out_mark) * 32.0 / (real'(window) * period_ns);
+        $display("stream: %0d queues in bursts of %0d, %0d beats in and %0d out over %0d cycles", counts[c],
+                 lengths[l], meter_count_in - in_mark, meter_count_out - out_mark, window);
+        if (meter_count_in - in_mark != window || meter_count_out - out_mark != window)
+          fail($sformatf("stream: %0d queues in bursts of %0d moved %0d beats in and %0d out over %0d cycles",
+                         counts[c], lengths[l], meter_count_in - in_mark, meter_count_out - out_mark, window));
+        stream_in_gbps = min_rate(stream_in_gbps, in_rate);
+        stream_out_gbps = min_rate(stream_out_gbps, out_rate);
+        wait_drained(4000, "burst streams");
+      end
   endtask
 
   task automatic random_traffic(int beats, int drop_percent, int packet_percent);
@@ -1559,30 +1610,25 @@ module sq_tb;
   endtask
 
   // two deep queues stream through DRAM while two shallow ones stay resident
-  task automatic workload(bit miss, int window);
+  task automatic workload_phase(bit miss, int fill, int order[4], int window, output real in_rate,
+                                output real out_rate, output real spill_rate, output real refill_rate);
     longint stalls_in;
     longint empty_out;
-    real in_rate;
-    real out_rate;
     int deep[$];
-    setup_dram(1024);
-    fast_dram();
-    memory.r_latency_min = 100;
-    memory.r_latency_max = 100;
-    memory.b_delay_min = 20;
-    memory.b_delay_max = 40;
     deep = miss ? '{0, 7} : '{0, 1};
     if (miss)
       align_shared_sets();
     traffic.all_qready(0);
-    push_interleaved(deep, 700);
+    push_interleaved(deep, fill);
     if (miss)
       traffic.push_beats(1, 900);
     wait_accepted(40000, "workload fill");
     traffic.all_qready(1);
     if (miss)
       traffic.set_qready(1, 0, 0);
-    push_interleaved('{deep[0], 2, deep[1], 3}, (window + 1500) / 4);
+    for (int i = 0; i < (window + 1500) / 4; i++)
+      foreach (order[k])
+        traffic.push_beats(order[k], 1);
     cycles(1000);
     meter_start();
     stalls_in = 0;
@@ -1594,26 +1640,59 @@ module sq_tb;
       if (!out_valid)
         empty_out++;
     end
-    $display("%s: in the window, ingress stalled %0d cycles and egress had no beat %0d cycles",
-             test_name, stalls_in, empty_out);
     in_rate = gbps(meter_count_in - meter_in);
     out_rate = gbps(meter_count_out - meter_out);
+    spill_rate = gbps(memory.spill_beats - meter_spill);
+    refill_rate = gbps(memory.refill_beats - meter_refill);
+    $display("%s: fill %0d, order %p: ingress stalled %0d cycles and egress had no beat %0d cycles, in %0.2f out %0.2f spill %0.2f refill %0.2f GB/s",
+             test_name, fill, order, stalls_in, empty_out, in_rate, out_rate, spill_rate, refill_rate);
     if (miss) begin
-      figure("miss_egress_gbps", out_rate);
-      $display("workload_miss: %0d page table reads in the window, ingress %0.2f GB/s",
-               memory.table_reads_total - meter_table_reads, in_rate);
+      $display("workload_miss: %0d page table reads in the window", memory.table_reads_total - meter_table_reads);
       if (memory.table_reads_total == meter_table_reads)
         fail("workload_miss: no refill missed the map in the window");
-    end else begin
-      figure("ingress_gbps", in_rate);
-      figure("egress_gbps", out_rate);
-      figure("spill_gbps", gbps(memory.spill_beats - meter_spill));
-      figure("refill_gbps", gbps(memory.refill_beats - meter_refill));
     end
     traffic.pending.delete();
     traffic.all_qready(1);
     wait_drained(80000, "workload drain");
     wait_quiet(20000, "workload");
+  endtask
+
+  // the figures are the slowest of each rate over the fills and orders
+  task automatic workload(bit miss, int window);
+    int fills[$];
+    int orders[2][4];
+    real rates[4];
+    real worst[4];
+    setup_dram(1024);
+    fast_dram();
+    memory.r_latency_min = 100;
+    memory.r_latency_max = 100;
+    memory.b_delay_min = 100;
+    memory.b_delay_max = 100;
+    if (miss) begin
+      workload_phase(1, 700, '{0, 2, 7, 3}, window, rates[0], rates[1], rates[2], rates[3]);
+      figure("miss_egress_gbps", rates[1]);
+    end else begin
+      fills = '{700, 1600};
+      orders = '{'{0, 2, 1, 3}, '{0, 1, 2, 3}};
+      foreach (worst[i])
+        worst[i] = 1.0e9;
+      foreach (fills[f])
+        foreach (orders[o]) begin
+          workload_phase(0, fills[f], orders[o], window, rates[0], rates[1], rates[2], rates[3]);
+          foreach (worst[i])
+            worst[i] = min_rate(worst[i], rates[i]);
+        end
+      figure("ingress_gbps", worst[0]);
+      figure("egress_gbps", worst[1]);
+      figure("spill_gbps", worst[2]);
+      figure("refill_gbps", worst[3]);
+      if (worst[0] < 34.1 || worst[1] < 34.1)
+        fail($sformatf("workload: %0.2f GB/s in and %0.2f out at the slowest, not one beat a cycle each way",
+                       worst[0], worst[1]));
+      if (worst[2] < 15.0 || worst[3] < 15.0)
+        fail($sformatf("workload: spill %0.2f and refill %0.2f GB/s at the slowest, below 15", worst[2], worst[3]));
+    end
     check_registers("workload registers");
   endtask
 

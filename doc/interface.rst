@@ -398,10 +398,12 @@ BYPASS       1111 and others   1
 
 Setting run to 1 starts March C- (w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; r0) on all 13 macros at once, at the core clock. While run is
-1 the memories serve BIST alone. Setting run to 0 returns them to
-functional use, after which their contents are undefined and the map is
-cleared again. Functional traffic must be stopped before a run and the
-block reset with ``rst_n`` after it.
+1 the memories serve BIST alone. The march begins only while the region
+is powered or while ``pwr_req`` keeps it off, so a run bit set during a
+power-up, a drain or ``rst_n`` waits until the region has settled. Setting
+run to 0 returns them to functional use, after which their contents are
+undefined and the map is cleared again. Functional traffic must be
+stopped before a run and the block reset with ``rst_n`` after it.
 
 MBIST_STAT fields:
 

@@ -800,8 +800,12 @@ isolation enable, or an OR2 on the isolation enable. There are 928 AND
 clamps and 2 OR clamps in the RTL, and scan insertion adds an AND clamp
 of the same kind on each of the two region chains
 (``u_iso.scan_clamp_14`` and ``u_iso.scan_clamp_15``). Signals into the region come from powered AON
-logic and need no clamp. The clamps stand in one row group along the
-region's north boundary. The AXI output registers follow the clamps in
+logic and need no clamp. The command and staging valids into the region
+are gated by the isolation enable, because the region leaves reset one edge
+before its clamps open. It would otherwise take a command or beat in that
+cycle that ``u_order`` and ``u_sched``, seeing the clamped readies at 0,
+present again. The clamps stand in one row group along the region's north
+boundary. The AXI output registers follow the clamps in
 AON and drive the port. Refill data is registered in AON right after its
 clamp, before it crosses to the banks.
 
@@ -818,10 +822,12 @@ Power handshake. At step 2 ``u_power`` raises ``drain``, after which
 ``u_sched``, ``u_map`` and ``u_pool`` start no new DRAM work and finish what
 they started. A spill already applied finishes its copy, write and insert,
 and completed refills are still linked, with their page frees and map
-removals. Step 3 waits until the idle input is high and the region's busy
-flag is low, which reports no outstanding AXI transfer and empty staging
-and reorder buffers. The busy flag is registered in the region and again
-in ``u_power``, so the block waits for four consecutive idle cycles before
+removals. A spill that still waits for its page's map lookup when
+``drain`` is high is given up, and a later visit chooses it again. Step 3
+waits until the idle input is high and the region's busy flag is low,
+which reports no outstanding AXI transfer and empty staging and reorder
+buffers. The busy flag is registered in the region and again in
+``u_power``, so the block waits for four consecutive idle cycles before
 step 4.
 
 With edge a the edge at which the ``pwr_req`` input register samples a
@@ -847,7 +853,9 @@ i, ``pwr_ack`` rises at i + 5. ``pwr_ack`` falls 19 edges after ``pwr_req``
 falls at the port, the sampling edge included. If the request falls during
 the drain, before isolation, the block returns to normal operation. During
 ``rst_n`` the request and acknowledge registers are not reset, and
-``pwr_ack`` follows ``pwr_req`` two edges later.
+``pwr_ack`` follows ``pwr_req`` two edges later. After the release, while
+the region is still off, a high request register sets ``pwr_ack`` at the
+next edge.
 
 While VDD_SW is off, queues go on with their resident segments. Spill and
 refill wait, ingress waits when no frame is free, and egress waits for a
@@ -875,17 +883,21 @@ r0) at the core clock on all 13 macros at once. It is started and read
 through the TAP (see *Dakara-SQ interface*, JTAG and memory BIST).
 
 ``u_mbist`` takes the run bit through a two-flop synchronizer. When it
-rises, the fail bits are cleared for one cycle and the memories switch to
-BIST. The sequencer then issues one operation a cycle from registers to
-all 13 wrappers, 10 operations on each of 256 rows (2,560 cycles). The
-64-row macros act only on addresses below 64. Each wrapper compares a read
-with the background in the cycle after the macro read and sets its sticky
-fail bit two edges after it sampled the read. Done is set 4 edges after the
-last operation, about 2,567 edges after the run bit is first sampled. The
-memories stay in BIST while the run bit is 1. When it falls, the sequencer
-stops (aborting a run in progress) and the map clearing starts. The fail
-bits of the staging and reorder buffers read 1 while the region is not
-powered, in addition to their OR clamps.
+rises, the memories switch to BIST. The run starts, with the fail bits
+cleared for one cycle, once ``u_power`` has the region powered and
+running, or off with the request high. It waits during a power-up,
+because the region's wrappers are held in reset and would lose the first
+writes and the clear, and during a drain, because the region is about to
+be switched off. The sequencer then issues one operation a cycle from
+registers to all 13 wrappers, 10 operations on each of 256 rows (2,560
+cycles). The 64-row macros act only on addresses below 64. Each wrapper
+compares a read with the background in the cycle after the macro read and
+sets its sticky fail bit two edges after it sampled the read. Done is set 4 edges after the last operation, about
+2,567 edges after the run bit is first sampled if the run starts at once.
+The memories stay in BIST while the run bit is 1. When it falls, the
+sequencer stops (aborting a run in progress or one that waits) and the map
+clearing starts. The fail bits of the staging and reorder buffers read 1
+while the region is not powered, in addition to their OR clamps.
 
 The TAP's instruction register and its MBIST_CTRL bit are updated on the
 falling edge of ``jtag_tck``, and TDO is a register on the falling edge.

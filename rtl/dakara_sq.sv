@@ -338,6 +338,9 @@ module dakara_sq
   logic                              region_clk_en;
   logic                              region_rst_n;
   logic                              region_powered;
+  logic                              power_settled;
+  logic                              region_cmd_valid;
+  logic                              region_stage_valid;
 
   // memory bist
   logic                              mbist_run;
@@ -856,6 +859,12 @@ module dakara_sq
   );
 
   // switched region
+
+  // The region leaves reset one edge before its clamps open. Commands and staged beats are held from it
+  // while it is isolated, so that it takes none that the always-on side still sees as waiting.
+  assign region_cmd_valid = cmd_valid & ~iso_en;
+  assign region_stage_valid = stage_valid & ~iso_en;
+
   sq_clock_gate u_sw_clock_gate (
     .clk         (clk),
     .enable      (region_clk_en),
@@ -866,7 +875,7 @@ module dakara_sq
   sq_spill_refill u_spill_refill (
     .clk         (region_clk),
     .rst_n       (region_rst_n),
-    .cmd_valid   (cmd_valid),
+    .cmd_valid   (region_cmd_valid),
     .cmd_ready   (sw_cmd_ready),
     .cmd_op      (cmd_op),
     .cmd_addr    (cmd_addr),
@@ -874,7 +883,7 @@ module dakara_sq
     .cmd_tag     (cmd_tag),
     .cmd_wdata   (cmd_wdata),
     .cmd_wstrb   (cmd_wstrb),
-    .stage_valid (stage_valid),
+    .stage_valid (region_stage_valid),
     .stage_ready (sw_stage_ready),
     .stage_slot  (stage_slot),
     .stage_beat  (stage_beat),
@@ -1027,7 +1036,8 @@ module dakara_sq
     .iso_state           (),
     .region_clk_en       (region_clk_en),
     .region_rst_n        (region_rst_n),
-    .region_powered      (region_powered)
+    .region_powered      (region_powered),
+    .power_settled       (power_settled)
   );
 
   // test and pass-through
@@ -1062,6 +1072,7 @@ module dakara_sq
     .bist_clear      (bist_clear),
     .bist_fail       (bist_fail),
     .region_powered  (region_powered),
+    .power_settled   (power_settled),
     .status          (mbist_status_clk),
     .map_clear_start (map_clear_start)
   );

@@ -11,6 +11,7 @@ module sq_mbist (
   output logic        bist_clear,
   input  logic [12:0] bist_fail,
   input  logic        region_powered,
+  input  logic        power_settled,
   output logic [15:0] status,
   output logic        map_clear_start
 );
@@ -20,6 +21,7 @@ module sq_mbist (
 
   logic       run;
   logic       run_seen;
+  logic       start_waiting;
   logic       start;
   logic       stop;
   logic       running;
@@ -52,7 +54,17 @@ module sq_mbist (
     end
   end
 
-  assign start = run & ~run_seen;
+  // A rise of the run bit starts the march only once the region is powered, or held off by the request.
+  // While it powers up, its macro wrappers are still in reset and would lose the first writes and the clear.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      start_waiting <= 1'b0;
+    end else begin
+      start_waiting <= run & ~start & (start_waiting | ~run_seen);
+    end
+  end
+
+  assign start = run & (~run_seen | start_waiting) & power_settled;
   assign stop = ~run & run_seen;
 
   // current operation

@@ -11,7 +11,8 @@ module sq_power_ctrl (
   output logic iso_state,
   output logic region_clk_en,
   output logic region_rst_n,
-  output logic region_powered
+  output logic region_powered,
+  output logic power_settled
 );
 
   typedef enum logic [2:0] {
@@ -143,11 +144,11 @@ module sq_power_ctrl (
     end
   end
 
-  // acknowledge, which follows the request while in reset
+  // acknowledge, which follows the request in reset and rises with it while the region is off
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       pwr_ack <= request;
-    end else if (state == STOP) begin
+    end else if (state == STOP || (state == OFF && request)) begin
       pwr_ack <= 1'b1;
     end else if (state == RELEASE) begin
       pwr_ack <= 1'b0;
@@ -155,6 +156,9 @@ module sq_power_ctrl (
   end
 
   assign iso_en = iso_state & ~test_mode;
+
+  // powered and running, or held off by the request
+  assign power_settled = state == ON || (state == OFF && request);
 
   a_reset_with_clock: assert property (@(posedge clk) disable iff (!rst_n_sync) region_rst_n |-> region_clk_en);
   a_ack_when_isolated: assert property (@(posedge clk) disable iff (!rst_n_sync) pwr_ack |-> iso_state);

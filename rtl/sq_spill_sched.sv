@@ -850,7 +850,9 @@ module sq_spill_sched
         end
 
         S_LOOKUP_WAIT: begin
-          if (map_rsp_valid && map_rsp_queue == op_queue && map_rsp_page == op_segment[SEGMENT_BITS-1:2]) begin
+          if (drain) begin
+            state <= S_IDLE;
+          end else if (map_rsp_valid && map_rsp_queue == op_queue && map_rsp_page == op_segment[SEGMENT_BITS-1:2]) begin
             op_page <= map_rsp_dram;
             state <= S_APPLY;
           end

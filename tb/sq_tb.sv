@@ -291,6 +291,8 @@ module sq_tb;
   longint latency_start[MAX_QUEUES];
   int latency_result[MAX_QUEUES];
   logic [MAX_QUEUES-1:0] qready_seen = '0;
+  logic [15:0] write_ids_open = '0;
+  logic [15:0] read_ids_open = '0;
 
   function automatic void check_gated(string when);
     if (in_ready !== 1'b0 || out_valid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0
@@ -311,7 +313,7 @@ module sq_tb;
         check_gated("port active in reset");
     end else if (in_reset_window) begin
       release_edges++;
-      if (test_mode || release_edges > 2) begin
+      if (release_edges > 2) begin
         in_reset_window = 0;
         first_reset_done = 1;
         reset_edges = 0;
@@ -370,6 +372,27 @@ module sq_tb;
     previous_req2 = previous_req;
     previous_req = pwr_req;
     previous_ack = pwr_ack;
+
+    // an AXI ID is not reused on its channel before its response
+    if (!rst_n) begin
+      write_ids_open = '0;
+      read_ids_open = '0;
+    end else begin
+      if (axi_bvalid && axi_bready)
+        write_ids_open[axi_bid] = 1'b0;
+      if (axi_rvalid && axi_rready && axi_rlast)
+        read_ids_open[axi_rid] = 1'b0;
+      if (axi_awvalid && axi_awready) begin
+        if (write_ids_open[axi_awid])
+          fail($sformatf("AW ID %0d to %h issued while a write with that ID is outstanding", axi_awid, axi_awaddr));
+        write_ids_open[axi_awid] = 1'b1;
+      end
+      if (axi_arvalid && axi_arready) begin
+        if (read_ids_open[axi_arid])
+          fail($sformatf("AR ID %0d to %h issued while a read with that ID is outstanding", axi_arid, axi_araddr));
+        read_ids_open[axi_arid] = 1'b1;
+      end
+    end
 
     // throughput and latency
     if (rst_n && in_valid && in_ready && in_qid != 5'(CONFIG_QID)) begin
@@ -511,14 +534,14 @@ module sq_tb;
   endtask
 
   // free pages in the ring, then DRAM on
-  task automatic setup_dram(int pages);
+  task automatic setup_dram(int pages, int ring_entries = 1024);
     logic [39:0] table_address;
     logic [39:0] ring_address;
     table_address = {2'b01, 6'(draw()), 32'd0} & 40'hff_ffc0_0000;
     ring_address = {2'b10, 6'(draw()), 20'(draw()), 12'd0};
     write_register(REG_PT_BASE, {24'(draw()), table_address});
     write_register(REG_RING_BASE, {24'(draw()), ring_address});
-    write_register(REG_RING_SIZE, {44'(draw()), 20'd1024});
+    write_register(REG_RING_SIZE, {44'(draw()), 20'(ring_entries)});
     write_register(REG_RING_HEAD, 64'd0);
     write_register(REG_RING_TAIL, 64'(pages));
     wait_drained(2000, "DRAM registers");
@@ -1340,6 +1363,8 @@ module sq_tb;
     traffic.push_packet(OP_READ, REG_AXI_ERRORS, {draw(), draw()}, FLAG_QUIET);
     wait_drained(4000, "AXI_ERRORS after the idle power cycles");
     check_first_error_held(mark, 2, "power: AXI_ERRORS across the idle power cycles");
+    request_at_release();
+    power_cycles_in_spill();
     $display("power: %0d power-downs, %0d power-ups", power_downs, power_ups);
   endtask
 
@@ -1391,6 +1416,68 @@ module sq_tb;
     read_register(REG_STATUS);
     traffic.push_beats(1, 20);
     wait_drained(4000, "traffic after the idle power cycles");
+  endtask
+
+  // A request first sampled from edge k - 2 to edge k + 3, edge k being the first edge that samples rst_n
+  // high. Each is acknowledged, with the region off while the request stays high.
+  task automatic request_at_release();
+    int waited;
+    for (int offset = -2; offset <= 3; offset++) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      for (int edge_index = -6; edge_index <= 3; edge_index++) begin
+        if (edge_index == 0)
+          rst_n = 1'b1;
+        if (edge_index == offset)
+          pwr_req = 1'b1;
+        @(negedge clk);
+      end
+      waited = 0;
+      while (pwr_ack !== 1'b1 && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (pwr_ack !== 1'b1)
+        fail($sformatf("pwr_req first sampled at edge k %s %0d after rst_n: no pwr_ack in 100 cycles",
+                       offset < 0 ? "-" : "+", offset < 0 ? -offset : offset));
+      traffic.expect_powered = 0;
+      cycles(400);
+      read_register(REG_STATUS);
+      wait_drained(2000, "STATUS with the region off after rst_n");
+      power_up(40);
+      cycles(between(1, 20));
+    end
+  endtask
+
+  // Power cycles while spill and refill run with every consumer stopped and a DRAM that answers within two
+  // cycles, so that a drain can begin while a spill waits for its page's lookup
+  task automatic power_cycles_in_spill();
+    int spills;
+    int refills;
+    core_reset(4, 0);
+    setup_dram(512, 512);
+    fast_dram();
+    memory.r_latency_min = 2;
+    memory.r_latency_max = 2;
+    memory.b_delay_min = 1;
+    memory.b_delay_max = 1;
+    traffic.all_qready(0);
+    cycles(4);
+    push_interleaved('{0, 1, 2, 3, 4, 5, 6, 7}, 200);
+    wait_accepted(20000, "backlog before the power cycles");
+    spills = segment_writes;
+    refills = segment_reads;
+    for (int i = 0; i < 40; i++) begin
+      cycles(between(0, 150));
+      power_down(4000);
+      cycles(between(1, 50));
+      power_up(40);
+    end
+    $display("power: %0d spills and %0d refills across 40 power cycles", segment_writes - spills,
+             segment_reads - refills);
+    traffic.all_qready(1);
+    wait_drained(40000, "backlog after the power cycles");
+    wait_quiet(20000, "power cycles in spill");
   endtask
 
   task automatic test_mbist();
@@ -1479,6 +1566,7 @@ module sq_tb;
     bist_aborts();
     bist_power_cycle();
     bist_done_edge();
+    bist_after_reset();
   endtask
 
   // The run bit rises at the falling edge of jtag_tck in Update-DR, 200 ns after the scan that sets it
@@ -1525,6 +1613,63 @@ module sq_tb;
     core_reset(4, 0);
     traffic.push_beats(7, 40);
     wait_drained(4000, "traffic after the timed runs");
+  endtask
+
+  // BIST restarted by a pulse of rst_n 400 to 500 edges into a run, or stopped there and set again while
+  // rst_n is low, the status read 3,100 edges after the release. The first run leaves ones in the low rows
+  // of the region's macros.
+  task automatic bist_across_reset(bit pulse, output logic [15:0] status);
+    logic [3:0] captured;
+    longint released;
+    jtag.ir_scan(IR_MBIST_CTRL, captured);
+    jtag.dr_scan(1, 64'h1, dr_out);
+    cycles(between(400, 500));
+    if (pulse) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+    end else begin
+      jtag.dr_scan(1, 64'h0, dr_out);
+      @(negedge clk);
+      rst_n = 1'b0;
+      jtag.dr_scan(1, 64'h1, dr_out);
+    end
+    cycles(between(2, 6));
+    @(negedge clk);
+    rst_n = 1'b1;
+    released = cycle;
+    jtag.ir_scan(IR_MBIST_STAT, captured);
+    while (cycle < released + 3100)
+      @(posedge clk);
+    jtag.dr_scan(16, 64'h0, dr_out);
+    status = dr_out[15:0];
+    jtag.ir_scan(IR_MBIST_CTRL, captured);
+    jtag.dr_scan(1, 64'h0, dr_out);
+  endtask
+
+  // A run waits for the region to power up after the release, in both modes, and runs at once when
+  // pwr_req keeps the region off
+  task automatic bist_after_reset();
+    logic [15:0] status;
+    string form;
+    for (int mode = 0; mode <= 1; mode++) begin
+      test_mode = 1'(mode);
+      for (int pulse = 0; pulse <= 1; pulse++) begin
+        form = pulse ? "restarted by rst_n" : "started at the release of rst_n";
+        bist_across_reset(1'(pulse), status);
+        if (status !== 16'h0005)
+          fail($sformatf("BIST %s, test_mode %0d: status %h, expected 0005", form, mode, status));
+      end
+    end
+    test_mode = 1'b0;
+    power_down(4000);
+    bist_across_reset(1'b0, status);
+    if (status !== 16'hc001 || pwr_ack !== 1'b1)
+      fail($sformatf("BIST started at the release of rst_n with pwr_req high: status %h pwr_ack %b, expected c001 and 1",
+                     status, pwr_ack));
+    power_up(40);
+    core_reset(4, 0);
+    traffic.push_beats(3, 40);
+    wait_drained(4000, "traffic after the runs across rst_n");
   endtask
 
   task automatic test_latency();

@@ -514,7 +514,9 @@ Changes since the review
        which failed placed timing. ``rst_n`` now reaches the outputs only
        through the flops' asynchronous clear.
    * - A visit whose queue offers a far candidate clears the count of
-       visits that allows near spills, and the permission.
+       visits that allows near spills, and the permission, unless the
+       candidate lost to the queue's own refill on seven such visits since
+       the last far spill.
      - F3. Visits held back for want of a staging slot or the waiting
        place were counted, and near segments spilled while far ones waited
        (``runs/2026-12-23-scheduler-findings.rst``).

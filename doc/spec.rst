@@ -1158,8 +1158,10 @@ scan ports (10 ns shift)  4 ns      about 6,000      about 6,000
 
 The JTAG output is launched on the falling edge of ``jtag_tck`` and has
 half a period less. ``out_ready``, ``axi_awready``, ``axi_wready`` and
-``axi_arready`` drive only the load enables of their output registers, so
-their input path (426 ps and 292 ps) holds the enable's buffer tree. For
+``axi_arready`` drive the load enables of their output registers, so
+their input path (426 ps and 292 ps) holds the enable's buffer tree.
+``axi_wready`` also marks the last W beat of a write for ``u_order``, which
+frees the write's staging slot one edge later. For
 ``axi_wready`` this tree reaches the 290 W output registers in the clamp
 band after about 55 um of wire over the region, which makes it the tightest
 port path. ``scan_en`` has the 375 ps budget of a functional input outside

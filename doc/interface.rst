@@ -339,7 +339,7 @@ pending or in flight                              transfer completes
 a queue's spill window emptied by refill          its DRAM page is freed, and the next spill of
                                                   that queue takes a new page, even in the middle
                                                   of a logical page
-two units on one bank in one cycle                egress first, then refill, then ingress, then
+two units on one bank in one cycle                egress first, then ingress, then refill, then
                                                   spill; the others retry
 replies and queue beats on egress                 order free
 ================================================  ================================================

@@ -117,25 +117,24 @@ the reserve are free. A configuration beat or a dropped beat (a queue that does
 not exist or is disabled) goes to ``u_config`` and waits while the reply
 FIFO is full.
 
-The write buffer has four entries shared by all queues, and it writes the
-page buffer through two ports on different banks. A bank is free for
-ingress when egress does not read it and no refill write waits on it in
-that cycle (see Banks). The first port takes the oldest entry that is also
-the oldest of its queue and whose bank is free. The second takes the oldest
-other entry on another free bank whose queue has no older entry left
-behind. A queue's beats are therefore written in order. At one beat a
-cycle every cycle lost on a bank would otherwise be lost for good, and the
-second port makes it up in a later cycle.
+The write buffer has four entries shared by all queues, and it writes one
+entry a cycle into the page buffer through a single port. An entry may be
+written as soon as its bank is free, ahead of older beats of its queue, so
+a cycle in which the oldest entry's bank is read by egress is not lost.
+The oldest entry not yet written whose bank egress does not read is taken.
+An entry whose bank a refill write or the spill read asks for in that cycle
+is passed over while another entry can be written, and it is taken anyway
+only when three or more entries are in use (see Banks).
 
 The published tail (``QHEAD`` bits 53:32) counts the beats written, so
-egress reads only beats that are in the page buffer. It moves by at most
-one beat a cycle. A written beat is counted at once when no other waits,
-and otherwise joins a two-entry publication queue in write order, which
-keeps each queue's beats in order. The second port is not used while that
-queue is full. A beat taken at edge e is in the write buffer at e + 1 and
-in the bank's input register, and counted in the published tail, at e + 2
-at the earliest. On an idle queue whose ``out_qready`` bit is high, the
-beat is presented on egress after edge e + 9 at the earliest.
+egress reads only beats that are in the page buffer. It moves in beat
+order by at most one beat a cycle. An entry stays in the buffer after its
+write until it is counted, which happens for the oldest entry that is the
+oldest of its queue and written at or before that edge. A beat taken at
+edge e is in the write buffer at e + 1 and in the bank's input register,
+and counted in the published tail, at e + 2 at the earliest. On an idle
+queue whose ``out_qready`` bit is high, the beat is presented on egress
+after edge e + 9 at the earliest.
 
 When the tail crosses into a new segment, ingress takes a frame from the
 prefetch FIFO and links it behind the old tail frame. The crossing costs
@@ -145,15 +144,15 @@ Banks
 ~~~~~
 
 Each bank does one access a cycle. When units meet on a bank, the priority
-is egress read, then refill write, then ingress write, then spill read, and
-the others retry. Refill goes ahead of ingress because its beats come from
-R at up to a beat a cycle and cannot be held there. A beat that finds no
-room on its way to the banks is stored in the single-ported reorder buffer,
-which cannot be read back while R beats arrive, so its slot is returned
-late. Ingress makes up a lost cycle with its second port. Demand averages
-at most three accesses a cycle on four banks (ingress 1, egress 1, spill
-0.5, refill 0.5), and ingress can take two banks in one cycle. Spill and
-refill may take any beat of their segment that lies in a free bank.
+is egress read, then ingress write, then refill write, then spill read, and
+the others retry. Ingress chooses among its entries so that it meets a
+refill write or the spill read only when it has no other choice. A refill
+beat that finds no room on its way to the banks is stored in the
+single-ported reorder buffer, which cannot be read back while R beats
+arrive, so its slot is returned late. Demand averages at most three
+accesses a cycle on four banks (ingress 1, egress 1, spill 0.5, refill
+0.5). Spill and refill may take any beat of their segment that lies in a
+free bank.
 
 Egress
 ~~~~~~

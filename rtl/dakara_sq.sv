@@ -102,10 +102,10 @@ module dakara_sq
   logic [15:0]                       config_address;
   logic [39:0]                       config_value;
   logic                              config_ready;
-  logic [1:0]                        write_valid;
-  logic [3:0]                        write_bank;
-  logic [2*ROW_BITS-1:0]             write_row;
-  logic [2*BEAT_WIDTH-1:0]           write_data;
+  logic                              write_valid;
+  logic [1:0]                        write_bank;
+  logic [ROW_BITS-1:0]               write_row;
+  logic [BEAT_WIDTH-1:0]             write_data;
 
   // egress
   logic                              egress_valid;
@@ -410,6 +410,8 @@ module dakara_sq
     .egress_read        (egress_read),
     .egress_bank        (egress_bank),
     .refill_request     (refill_request),
+    .spill_read         (spill_read),
+    .spill_bank         (spill_bank),
     .write_valid        (write_valid),
     .write_bank         (write_bank),
     .write_row          (write_row),
@@ -1091,8 +1093,7 @@ module dakara_sq
   assign scan_out = '0;
 
   // page buffer accesses land only in frames of the right state
-  assert property (@(posedge clk) disable iff (!rst_n_sync) write_valid[0] |-> frame_resident[write_row[ROW_BITS-1:2]]);
-  assert property (@(posedge clk) disable iff (!rst_n_sync) write_valid[1] |-> frame_resident[write_row[2*ROW_BITS-1:ROW_BITS+2]]);
+  assert property (@(posedge clk) disable iff (!rst_n_sync) write_valid |-> frame_resident[write_row[ROW_BITS-1:2]]);
   assert property (@(posedge clk) disable iff (!rst_n_sync) egress_read |-> frame_resident[egress_row[ROW_BITS-1:2]]);
   assert property (@(posedge clk) disable iff (!rst_n_sync) spill_grant |-> !frame_resident[spill_row[ROW_BITS-1:2]]);
 

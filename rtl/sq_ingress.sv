@@ -40,18 +40,19 @@ module sq_ingress
   output logic [39:0]                 config_value,
   input  logic                        config_ready,
 
-  // page buffer writes, two ports on different banks
+  // page buffer write
   input  logic                        egress_read,
   input  logic [1:0]                  egress_bank,
   input  logic [BANKS-1:0]            refill_request,
-  output logic [1:0]                  write_valid,
-  output logic [3:0]                  write_bank,
-  output logic [2*ROW_BITS-1:0]       write_row,
-  output logic [2*BEAT_WIDTH-1:0]     write_data
+  input  logic                        spill_read,
+  input  logic [1:0]                  spill_bank,
+  output logic                        write_valid,
+  output logic [1:0]                  write_bank,
+  output logic [ROW_BITS-1:0]         write_row,
+  output logic [BEAT_WIDTH-1:0]       write_data
 );
 
   localparam int DEPTH = WRITE_BUFFER_DEPTH;
-  localparam int PUBLISH_DEPTH = 2;
 
   // input fifo, written straight from the port
   logic [4:0]            input_qid [2];
@@ -77,6 +78,7 @@ module sq_ingress
 
   // write buffer
   logic [DEPTH-1:0]              entry_valid;
+  logic [DEPTH-1:0]              entry_written;
   logic [4:0]                    entry_queue [DEPTH];
   logic [FRAME_BITS-1:0]         entry_frame [DEPTH];
   logic [3:0]                    entry_beat [DEPTH];
@@ -84,19 +86,15 @@ module sq_ingress
   logic [BEAT_WIDTH-1:0]         entry_data [DEPTH];
   logic [DEPTH-1:0]              older [DEPTH];
   logic [DEPTH-1:0]              same_queue [DEPTH];
+  logic [BANKS-1:0]              bank_wanted;
   logic [DEPTH-1:0]              eligible;
+  logic [DEPTH-1:0]              preferred;
+  logic [DEPTH-1:0]              choice;
+  logic                          crowded;
   logic [DEPTH-1:0]              drain;
-  logic [DEPTH-1:0]              second;
+  logic [DEPTH-1:0]              ready;
+  logic [DEPTH-1:0]              publish;
   logic [DEPTH-1:0]              fill;
-  logic [1:0]                    first_bank;
-  logic [BANKS-1:0]              bank_taken;
-
-  // written beats waiting to be published
-  logic [4:0]                    publish_queue [PUBLISH_DEPTH];
-  logic [1:0]                    publish_count;
-  logic                          publish_room;
-  logic [4:0]                    first_queue;
-  logic [4:0]                    second_queue;
 
   assign input_push = in_valid && in_ready;
   assign input_count_next = input_count + 2'(input_push) - 2'(input_pop);
@@ -180,67 +178,62 @@ module sq_ingress
 
   // write buffer drain
 
-  // Each cycle the oldest entry that is the oldest of its queue and whose bank is free is written, and with
-  // it a second entry on another bank, so that a cycle lost on a bank is made up. A queue's beats are
-  // written in order. Banks are skewed by queue, so that queues streaming in step do not meet on one bank.
-  // A bank is taken by the egress read and by a waiting refill write, which goes first because refill
-  // beats arrive from R at a beat a cycle and cannot be held there.
+  // The oldest entry not yet written whose bank egress leaves free is written, ahead of older beats of
+  // its queue if need be, so that a cycle in which one bank is read is not lost. Ingress goes ahead of
+  // refill and spill at the banks, but it takes a bank that a refill write or the spill read asks for
+  // only when no other entry can be written and the buffer would otherwise fill, because refill beats
+  // cannot be held in R for long. Banks are skewed by queue, so that queues streaming in step do not
+  // meet on one bank.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_taken[b] = (egress_read && egress_bank == 2'(b)) || refill_request[b];
+      bank_wanted[b] = refill_request[b] || (spill_read && spill_bank == 2'(b));
     end
   end
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      logic blocked;
-      blocked = 1'b0;
+      eligible[i] = entry_valid[i] && !entry_written[i] && !(egress_read && entry_bank[i] == egress_bank);
+      preferred[i] = eligible[i] && !bank_wanted[entry_bank[i]];
+    end
+    crowded = $countones(entry_valid) >= DEPTH - 1;
+    choice = (|preferred || !crowded) ? preferred : eligible;
+    for (int i = 0; i < DEPTH; i++) begin
+      logic older_choice;
+      older_choice = 1'b0;
+      for (int j = 0; j < DEPTH; j++) begin
+        if (choice[j] && older[j][i]) begin
+          older_choice = 1'b1;
+        end
+      end
+      drain[i] = choice[i] && !older_choice;
+    end
+  end
+
+  // publication
+
+  // Entries stay in the buffer from their write until the published tail passes them. The tail moves by
+  // at most one beat a cycle, on the oldest entry that is the oldest of its queue and written by the
+  // next edge, so egress never reads a beat that is not yet in its bank.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      logic behind;
+      behind = 1'b0;
       for (int j = 0; j < DEPTH; j++) begin
         if (entry_valid[j] && older[j][i] && same_queue[j][i]) begin
-          blocked = 1'b1;
+          behind = 1'b1;
         end
       end
-      eligible[i] = entry_valid[i] && !blocked && !bank_taken[entry_bank[i]];
-    end
-    first_bank = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      logic older_eligible;
-      older_eligible = 1'b0;
-      for (int j = 0; j < DEPTH; j++) begin
-        if (eligible[j] && older[j][i]) begin
-          older_eligible = 1'b1;
-        end
-      end
-      drain[i] = eligible[i] && !older_eligible;
-      if (drain[i]) begin
-        first_bank = entry_bank[i];
-      end
-    end
-  end
-
-  // second write, behind the first in its queue at most
-  always_comb begin
-    logic [DEPTH-1:0] candidate;
-    for (int i = 0; i < DEPTH; i++) begin
-      logic waiting;
-      waiting = 1'b0;
-      for (int j = 0; j < DEPTH; j++) begin
-        if (entry_valid[j] && older[j][i] && same_queue[j][i] && !drain[j]) begin
-          waiting = 1'b1;
-        end
-      end
-      candidate[i] = entry_valid[i] && !drain[i] && !waiting && (|drain) && publish_room
-                     && entry_bank[i] != first_bank && !bank_taken[entry_bank[i]];
+      ready[i] = entry_valid[i] && !behind && (entry_written[i] || drain[i]);
     end
     for (int i = 0; i < DEPTH; i++) begin
-      logic older_candidate;
-      older_candidate = 1'b0;
+      logic older_ready;
+      older_ready = 1'b0;
       for (int j = 0; j < DEPTH; j++) begin
-        if (candidate[j] && older[j][i]) begin
-          older_candidate = 1'b1;
+        if (ready[j] && older[j][i]) begin
+          older_ready = 1'b1;
         end
       end
-      second[i] = candidate[i] && !older_candidate;
+      publish[i] = ready[i] && !older_ready;
     end
   end
 
@@ -259,17 +252,24 @@ module sq_ingress
     for (int i = 0; i < DEPTH; i++) begin
       if (!rst_n_sync) begin
         entry_valid[i] <= 1'b0;
+        entry_written[i] <= 1'b0;
         older[i] <= '0;
         same_queue[i] <= '0;
       end else begin
         if (fill[i]) begin
           entry_valid[i] <= 1'b1;
-        end else if (drain[i] || second[i]) begin
-          entry_valid[i] <= 1'b0;
+          entry_written[i] <= 1'b0;
+        end else begin
+          if (publish[i]) begin
+            entry_valid[i] <= 1'b0;
+          end
+          if (drain[i]) begin
+            entry_written[i] <= 1'b1;
+          end
         end
         for (int j = 0; j < DEPTH; j++) begin
           if (fill[j]) begin
-            older[i][j] <= entry_valid[i] && !drain[i] && !second[i];
+            older[i][j] <= entry_valid[i] && !publish[i];
             same_queue[i][j] <= entry_queue[i] == qid;
           end
           if (fill[i]) begin
@@ -294,75 +294,26 @@ module sq_ingress
   end
 
   always_comb begin
-    write_valid = {|second, |drain};
+    write_valid = |drain;
     write_bank = '0;
     write_row = '0;
     write_data = '0;
+    written_valid = |publish;
+    written_queue = '0;
     for (int i = 0; i < DEPTH; i++) begin
       if (drain[i]) begin
-        write_bank[1:0] = entry_bank[i];
-        write_row[ROW_BITS-1:0] = {entry_frame[i], entry_beat[i][3:2]};
-        write_data[BEAT_WIDTH-1:0] = entry_data[i];
+        write_bank = entry_bank[i];
+        write_row = {entry_frame[i], entry_beat[i][3:2]};
+        write_data = entry_data[i];
       end
-      if (second[i]) begin
-        write_bank[3:2] = entry_bank[i];
-        write_row[2*ROW_BITS-1:ROW_BITS] = {entry_frame[i], entry_beat[i][3:2]};
-        write_data[2*BEAT_WIDTH-1:BEAT_WIDTH] = entry_data[i];
+      if (publish[i]) begin
+        written_queue = entry_queue[i];
       end
-    end
-  end
-
-  // publication
-
-  // The published tail moves by one beat a cycle. A written beat is published at once when none waits,
-  // and otherwise joins the waiting ones in write order, which keeps each queue's beats in order.
-  assign publish_room = publish_count != 2'(PUBLISH_DEPTH);
-
-  always_comb begin
-    first_queue = '0;
-    second_queue = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (drain[i]) begin
-        first_queue = entry_queue[i];
-      end
-      if (second[i]) begin
-        second_queue = entry_queue[i];
-      end
-    end
-    written_valid = publish_count != 2'd0 || write_valid[0];
-    written_queue = publish_count != 2'd0 ? publish_queue[0] : first_queue;
-  end
-
-  always_ff @(posedge clk) begin
-    logic [1:0] count;
-    if (!rst_n_sync) begin
-      publish_count <= '0;
-    end else begin
-      count = publish_count;
-      if (publish_count != 2'd0) begin
-        for (int k = 0; k < PUBLISH_DEPTH - 1; k++) begin
-          publish_queue[k] <= publish_queue[k+1];
-        end
-        count = count - 2'd1;
-        for (int k = 0; k < PUBLISH_DEPTH; k++) begin
-          if (write_valid[0] && count == 2'(k)) begin
-            publish_queue[k] <= first_queue;
-          end
-        end
-        count = count + 2'(write_valid[0]);
-      end
-      for (int k = 0; k < PUBLISH_DEPTH; k++) begin
-        if (write_valid[1] && count == 2'(k)) begin
-          publish_queue[k] <= second_queue;
-        end
-      end
-      publish_count <= count + 2'(write_valid[1]);
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n_sync) $onehot0(drain));
-  assert property (@(posedge clk) disable iff (!rst_n_sync) $onehot0(second) && !(|(drain & second)));
-  assert property (@(posedge clk) disable iff (!rst_n_sync) write_valid[1] |-> write_valid[0] && write_bank[3:2] != write_bank[1:0]);
+  assert property (@(posedge clk) disable iff (!rst_n_sync) $onehot0(publish));
   assert property (@(posedge clk) disable iff (!rst_n_sync) input_count <= 2'd2);
 
 endmodule

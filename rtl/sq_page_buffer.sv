@@ -9,13 +9,13 @@ module sq_page_buffer
   input  logic [1:0]                    egress_bank,
   input  logic [ROW_BITS-1:0]           egress_row,
 
-  // ingress writes, third, two ports on different banks
-  input  logic [1:0]                    ingress_write,
-  input  logic [3:0]                    ingress_bank,
-  input  logic [2*ROW_BITS-1:0]         ingress_row,
-  input  logic [2*BEAT_WIDTH-1:0]       ingress_data,
+  // ingress write, second
+  input  logic                          ingress_write,
+  input  logic [1:0]                    ingress_bank,
+  input  logic [ROW_BITS-1:0]           ingress_row,
+  input  logic [BEAT_WIDTH-1:0]         ingress_data,
 
-  // refill writes, second, one register per bank
+  // refill writes, third, one register per bank
   input  logic [BANKS-1:0]              refill_request,
   input  logic [BANKS*ROW_BITS-1:0]     refill_row,
   input  logic [BANKS*BEAT_WIDTH-1:0]   refill_data,
@@ -47,7 +47,6 @@ module sq_page_buffer
 
   for (genvar b = 0; b < BANKS; b++) begin : u_bank
     logic                  egress_hit;
-    logic [1:0]            ingress_port;
     logic                  ingress_hit;
     logic                  spill_hit;
     logic                  request;
@@ -56,10 +55,8 @@ module sq_page_buffer
     logic [BEAT_WIDTH-1:0] data;
 
     assign egress_hit = egress_read && egress_bank == 2'(b);
-    assign ingress_port[0] = ingress_write[0] && ingress_bank[1:0] == 2'(b);
-    assign ingress_port[1] = ingress_write[1] && ingress_bank[3:2] == 2'(b);
-    assign refill_grant[b] = refill_request[b] && !egress_hit;
-    assign ingress_hit = (|ingress_port) && !egress_hit && !refill_request[b];
+    assign ingress_hit = ingress_write && ingress_bank == 2'(b) && !egress_hit;
+    assign refill_grant[b] = refill_request[b] && !egress_hit && !ingress_hit;
     assign spill_hit = spill_read && spill_bank == 2'(b) && !egress_hit && !ingress_hit && !refill_request[b];
 
     assign spill_hits[b] = spill_hit;
@@ -71,14 +68,11 @@ module sq_page_buffer
       data = refill_data[b*BEAT_WIDTH +: BEAT_WIDTH];
       if (egress_hit) begin
         row = egress_row;
+      end else if (ingress_hit) begin
+        row = ingress_row;
+        data = ingress_data;
       end else if (refill_request[b]) begin
         row = refill_row[b*ROW_BITS +: ROW_BITS];
-      end else if (ingress_port[1]) begin
-        row = ingress_row[ROW_BITS +: ROW_BITS];
-        data = ingress_data[BEAT_WIDTH +: BEAT_WIDTH];
-      end else if (ingress_port[0]) begin
-        row = ingress_row[ROW_BITS-1:0];
-        data = ingress_data[BEAT_WIDTH-1:0];
       end
     end
 
@@ -122,7 +116,7 @@ module sq_page_buffer
       .bist_fail  (bist_fail[2*b+1])
     );
 
-    assert property (@(posedge clk) disable iff (!rst_n_sync) !((|ingress_port) && (egress_hit || refill_request[b])) && !(&ingress_port));
+    assert property (@(posedge clk) disable iff (!rst_n_sync) !(ingress_write && ingress_bank == 2'(b) && egress_hit));
   end
 
 endmodule

@@ -184,9 +184,15 @@ module sq_ingress
   // only when no other entry can be written and the buffer would otherwise fill, because refill beats
   // cannot be held in R for long. Banks are skewed by queue, so that queues streaming in step do not
   // meet on one bank.
-  always_comb begin
+  // The wants are taken a cycle late, since they come from deep logic in u_sched and u_spill_refill.
+  // The page buffer's arbitration stays exact, so a stale want costs at most a choice.
+  always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_wanted[b] = refill_request[b] || (spill_read && spill_bank == 2'(b));
+      if (!rst_n_sync) begin
+        bank_wanted[b] <= 1'b0;
+      end else begin
+        bank_wanted[b] <= refill_request[b] || (spill_read && spill_bank == 2'(b));
+      end
     end
   end
 

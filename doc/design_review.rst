@@ -454,6 +454,80 @@ by simulating ``sq_spill_refill`` alone, and the rest by reading the RTL.
        where errors are injected.
      - ``random``, ``first_error``, ``power``
 
+Defects found at the ports
+--------------------------
+
+Release 1.4 mends D1 to D8, found by driving the block at its ports against
+the requirements, the specification, the interface and the integration
+notes. Each test failed on release 1.3's design and passes on release 1.4's
+(``runs/2026-12-25-release-1.4.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A spill whose map lookup answers after ``drain`` rises is applied with
+       ``pwr_ack`` high, and at power-up the region takes its command in the
+       edge before the clamps open, so the same AW goes out twice.
+     - high
+     - The lookup wait returns to idle while ``drain`` is high, and the
+       command and staging valids into the region are gated while it is
+       isolated.
+     - ``power`` (``power_cycles_in_spill``); it passes with either fix alone
+   * - D2
+     - A ``pwr_req`` first sampled at edge k + 1 is never acknowledged.
+     - high
+     - ``pwr_ack`` is set in ``OFF`` while the request is high.
+     - ``power`` (``request_at_release``)
+   * - D3
+     - BIST restarted by ``rst_n`` reads both region macros failing.
+     - medium
+     - The march waits until the region is powered, or off with the request
+       high.
+     - ``mbist`` (``bist_after_reset``)
+   * - D4
+     - After ``dram_enable`` falls, page-table writes and segment transfers go
+       on, with a ``PT_BASE`` written since.
+     - high
+     - The map and pool offer no request while it is 0, and the scheduler
+       starts no lookup, read or prefetch.
+     - ``mapset`` (``dram_off_in_traffic``)
+   * - D5
+     - Ingress stops while another queue drains through refill, with no
+       spill.
+     - high
+     - A far candidate that loses to its queue's refill restarts the near
+       count only for seven visits after the last far spill.
+     - ``spill`` (``near_while_refilling``)
+   * - D6
+     - With every consumer stopped, spill and refill move the same segments
+       for ever (F4).
+     - medium
+     - Near spills only while the free frames, with those that applied
+       spills will free, are fewer than seven.
+     - ``spill`` (``rest_with_consumers_stopped``)
+   * - D7
+     - Queues fed in short bursts stream at 0.80 to 0.89 beat a cycle, and the
+       workload misses its rates with DRAM at 100 cycles.
+     - high
+     - Ingress writes any entry whose bank is free and publishes in order;
+       staging slots are freed at the last W beat. The workload stays short
+       (open).
+     - ``stream``; ``workload`` and its goals
+   * - D8
+     - No sign-off mode times ``scan_en``, and ``rst_n`` in test mode has no
+       hold check while the notes allow a synchronous change.
+     - medium
+     - ``scan_shift`` leaves ``scan_en`` free, and the tester changes
+       ``rst_n`` in test mode only with ``clk`` stopped.
+     - sign-off ``slack`` and ``constrained``
+
 Changes since the review
 ------------------------
 

@@ -325,7 +325,7 @@ completion.
 
 Refill beats pass a 2-entry boundary register and then one register for
 each bank, which is reloaded only when it starts the cycle empty. A beat
-is written when its bank is free of egress.
+is written when its bank is free of egress and ingress.
 Refilled segments are linked in order for each queue, and ``spill_lo``
 advances as each is linked.
 
@@ -645,10 +645,10 @@ writes. A completion is marked as an error when any response of its
 transfer was not OKAY. The region's busy flag is registered and lags its
 state by one cycle.
 
-With a DRAM that answers 100 cycles after AR and after the last W beat, the
-block can sustain half a beat a cycle of spill and of refill together while
-it takes and gives a beat a cycle (the workload run, see Verification,
-which also gives the cases that fall short). A staging slot is held from
+The AXI manager can carry half a beat a cycle of spill and of refill together
+with a DRAM that answers 100 cycles after AR and after the last W beat. The
+workload run does not reach it, because the page-buffer banks, not the
+manager, hold spill and refill back (see Verification). A staging slot is held from
 the application of its spill until the last W beat of its write has left
 (see Spill). Held on to the B response, the four slots turn over too
 slowly, and spill falls to about 0.3 beat a cycle. Each segment write
@@ -1373,13 +1373,10 @@ resident. DRAM reads are answered 100 cycles after AR and writes 100 cycles
 after their last W beat. The run is measured four times, over 4,096 cycles
 each, with fills of 700 and 1,600 beats in queues 0 and 1 and the queues
 fed in the orders 0, 2, 1, 3 and 0, 1, 2, 3. Each figure is the lowest of
-the four, and the run fails below one beat a cycle in or out or below 15
-GB/s of spill or refill. At 20 queues, and at 12 queues with some seeds (3,
-5 and 7 of seeds 1 to 7), the 1,600-beat fill falls to 0.39 to 0.41 beat a
-cycle of spill and 0.83 to 0.87 in, and the run fails. ``u_sched`` then
-runs its single control sequence without a free cycle, and visits that find
-the waiting place taken and refills linked late behind an older refill of
-the same queue leave too few sequences for spill. The run's activity gives
+the four, and sign-off's goals hold them to one beat a cycle in and out and
+15 GB/s of spill and of refill. The design falls short of them. Ingress
+writes one entry a cycle, so a cycle in which it loses its bank is not made
+up, and refill and spill lose banks to ingress in turn. The run's activity gives
 the power for sign-off and the IR drop. The stream run feeds 2, 3, 4, 8 and
 ``QUEUES`` queues in turn in bursts of 4, 8 and 16 beats with every
 consumer ready, and requires a beat a cycle in and out over 256 cycles of

@@ -17,7 +17,8 @@ release 1.2 (commit ``3b971bc``), whose layout flow changed, and ``so_rel12b`` i
 release run (``09aa96a``). ``so_rec13`` is the record run of release 1.3
 (commit ``93abaec``), release 1.2's layout with the first-error record of
 ``AXI_ERRORS`` applied as an ECO, and ``so_rel13`` its release run (``269d329``).
-Figures of release 1.3 name ``so_rec13``; those that no later layout changed
+``so_rec14`` is the record run of release 1.4, a new layout from synthesis.
+Figures of release 1.4 name ``so_rec14``; those that no later layout changed
 still name ``so_final``. All are recorded in ``runs/signoff.rst``.
 
 Outline
@@ -444,24 +445,22 @@ Scan
 ~~~~
 
 Every register but those of the TAP and the reset synchronizer is a scan
-flop, 25,140 in all in release 1.3. Scan shifts on the ``clk`` pin with
+flop, 25,238 in all in release 1.4. Scan shifts on the ``clk`` pin with
 ``test_mode`` and ``scan_en`` at 1. ``scan_in[i]`` and
 ``scan_out[i]`` are the ends of chain i.
 
 ========  ======  ====================  ==========================================
 chains    supply  flops per chain       ends
 ========  ======  ====================  ==========================================
-0 to 13   VDD     1,587 or 1,588        north edge
+0 to 13   VDD     1,594 or 1,595        north edge
 14, 15    VDD_SW  1,460 and 1,461       south edge, ``scan_out`` through an AND
                                         clamp
 ========  ======  ====================  ==========================================
 
-The chain lengths are those of release 1.3. Chains are stitched by placement
-after the first global placement, so their order can change with each layout,
-and patterns must be generated on the delivered netlist. Release 1.3's change
-put its 32 registers into the always-on chains, two or three to a chain, each
-before the chain flop that cost the least extra wire, so that the chains still
-differ by one flop at most (``build/layout/change/scan_chains.json``). ``test_mode``
+The chain lengths are those of release 1.4 (``build/layout/scan_chains.json``).
+Chains are stitched by placement after the first global placement, so their
+order can change with each layout, and patterns must be generated on the
+delivered netlist. ``test_mode``
 bypasses the reset synchronizer and opens every clamp, so VDD_SW must be on,
 with ``pwr_ack`` low, before ``test_mode`` rises and for as long as it stays
 high. Every clock gate outside the TAP, the region's included, takes

@@ -2098,7 +2098,8 @@ module sq_tb;
       ERROR_RING_WRITE: begin
         traffic.all_qready(0);
         cycles(4);
-        traffic.push_beats(3, 9000);
+        // About 170 pages go to DRAM, so that the pool holds more than 192 once they are freed
+        traffic.push_beats(3, 12000);
         wait_accepted(60000, "deep queue");
         traffic.set_qready(3, 1, 0);
       end

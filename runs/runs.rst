@@ -525,6 +525,37 @@ Runs
      - 54%
      - `2026-12-24-first-error-eco`_
 
+   * - rel14_two_buses
+     - ``4e9bf0a``
+     - detailed route
+     - not reached
+     - not reached
+     - not reached
+     - 3,980
+     - 150
+     - not read
+     - `2026-12-25-release-1.4`_
+   * - rel14_same_cycle
+     - ``18a5570``
+     - eco, round 1
+     - -53.5
+     - -15,348
+     - +6.4
+     - 2,943
+     - 0
+     - not read
+     - `2026-12-25-release-1.4`_
+   * - rel14
+     - ``6d78bf2`` (released)
+     - eco, final database and GDS
+     - +70.53
+     - 0
+     - +7.07
+     - 1,209
+     - 0
+     - 55%
+     - `2026-12-25-release-1.4`_
+
 The change runs start from release 1.2's routed database and route only the nets that the change
 touches, so they have no global-route overflow of their own.
 
@@ -555,6 +586,7 @@ Records
 .. _2026-12-24-hold-and-routing-room: 2026-12-24-hold-and-routing-room.rst
 .. _2026-12-24-extraction-and-channel-rails: 2026-12-24-extraction-and-channel-rails.rst
 .. _2026-12-24-first-error-eco: 2026-12-24-first-error-eco.rst
+.. _2026-12-25-release-1.4: 2026-12-25-release-1.4.rst
 
 * `2026-12-22-scan-enable-paths`_: the die size from the first real netlist, and the scan enable paths.
 * `2026-12-22-grid-study`_: static drop and routing cost of the power grid.
@@ -574,3 +606,4 @@ Records
 * `2026-12-24-hold-and-routing-room`_: hold cells by what they fix, their causes and fixes, and the routing-room attempts.
 * `2026-12-24-extraction-and-channel-rails`_: the eco's extraction against sign-off's, and M5 pairs at the bank channels' row ends.
 * `2026-12-24-first-error-eco`_: release 1.3, the first-error record as a functional ECO on release 1.2's database.
+* `2026-12-25-release-1.4`_: release 1.4, eight defects mended at the ports, the workload measured at 100 cycles, and a new layout.

@@ -691,6 +691,60 @@ Every check passed with the figures of ``so_rec13``, ``frozen`` with the same fi
 default mutant draw again caught 28 of 30 and 15 of 20. The own checks are those of
 ``so_rec13``'s make run on the same sources.
 
+Release 1.4 record run ``so_rec14``
+===================================
+
+Run ``so_rec14`` is ``make signoff SIGNOFF_FLAGS=--record`` at ``31bef2c`` with an empty home folder,
+beside the lock folder, in the checkout whose flow had built the layout of ``6d78bf2`` (the same
+RTL, constraints and flow; the later commits changed the bench, the views and documents only).
+The make run rebuilt nothing of the layout, since the stages' input hashes were unchanged, wrote
+the views, ran every own check and the whole sign-off command, and wrote ``runs/signoff.csv``.
+It started at 09:36:43 and ended at 11:26:08, 109 minutes 25 seconds in all, of which about 13 minutes of own checks ahead of the sign-off command. A continuous-integration test of the same commit shared the machine for its first
+twenty minutes. Lines as printed::
+
+  PASS  lock, rebuilt, size, placement, structure, design, bench, coverage, equiv, crossings,
+        grid, parasitics, electrical, slack, corners, lvs, gatesim, power, macros, drc, rtl,
+        mutants, ir, routing, constrained, exceptions
+  PASS  clocks       32 of 32 items passed, 5881 s
+  PASS  sdc          43 of 43 items passed, 5886 s
+  OPEN  goals        2 of 6 items passed, 0 s
+          fail bench_ingress_gbps: 30.36 (at least 34.1) [open: ...]
+          fail bench_egress_gbps: 28.7 (at least 34.1) [open: ...]
+          fail bench_spill_gbps: 14.53 (at least 15) [open: ...]
+          fail bench_refill_gbps: 13.02 (at least 15) [open: ...]
+  N/A   frozen       the configuration freezes nothing
+  N/A   record       21 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN dakara_sq (not signed off): 28 passed; open: goals; not applicable: frozen,
+        antenna, levels, faults, record
+
+Every check but the goals passed. The timing audits ended 5,881 to 5,886 s into the sign-off
+command, inside the 100-minute time-out of ``patience = 5`` with 4 minutes to spare; the port
+audit of ``scan_shift`` at SS, which now times ``scan_en``, was the last. The default mutant draw
+caught 29 of 30 and 15 of 20 (one more proved equivalent), coverage was 99.0% of lines and 97.7%
+of branches. The own checks of the make run all passed: VDD_SW off on the RTL and on the
+synthesized, placed and final netlists with unknown region outputs, and on the RTL and the final
+netlist with random ones, each with its bad case; March C- on all 13 macros on the RTL and the
+synthesized and final netlists, and the planted stuck cell found; all 16 scan chains shift
+(25,238 flops); SLVT 10.9% of 110,419 cells; the clock report; the restated drop at 1.25 times
+(VDD 1.93%, VDD_SW 0.96%, VSS 2.22%).
+
+==================================  ==============  ==============
+figure                              ``so_rec13``    ``so_rec14``
+==================================  ==============  ==============
+setup at SS (ps)                    +58.9           +70.9
+hold at FF (ps)                     +6.4            +7.0
+power at the workload (mW)          125.93          127.35
+cell area (um2)                     17,081.5        17,406.5
+placed cells                        106,831         110,419
+routed wire length (um)             1,398,789       1,519,963
+mean clock arrival at SS, FF (ps)   269.4, 168.3    272.5, 174.7
+port-register skew, largest (ps)    21.9            44.4
+clock slew at TT (ps)               39.8            59.8
+wire capacitance (pF)               242.2           267.3
+==================================  ==============  ==============
+
+``runs/signoff_excerpt.rst`` keeps its check lines and worst paths.
+
 Sign-off runs
 =============
 
@@ -711,4 +765,5 @@ run             commit        command                                      verdi
 ``so_rel12b``   ``09aa96a``   ``signoff run ... --release``                ``SIGNOFF PASS``, 30 passed
 ``so_rec13``    ``93abaec``   ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF PASS``, 30 passed
 ``so_rel13``    ``269d329``   ``signoff run ... --release``                ``SIGNOFF PASS``, 31 passed
+``so_rec14``    ``31bef2c``   ``make signoff SIGNOFF_FLAGS=--record``      ``SIGNOFF OPEN``, 28 passed
 ==============  ============  ===========================================  ======================================

@@ -11,86 +11,76 @@ in two register stages. The block is `dakara_sq`, built flat in ASAP7 at
 
 ![routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of release 1.3, which is release 1.2's
-layout with the first-error change applied as an ECO (its cells in green, in
-`u_order` east of the region and in `u_config` to the west): the four page-buffer
-banks along the north edge, the switched region with its staging and reorder
-buffers against the south edge, the clamp band above it, and the map and pool
-macros in the south-east corner. `doc/layout.png` shows the floorplan at global
-placement.
+The picture shows the routed design of release 1.4: the four page-buffer banks
+along the north edge, the switched region with its staging and reorder buffers
+against the south edge, the clamp band above it, and the map and pool macros in
+the south-east corner. `doc/layout.png` shows the floorplan at global placement.
 
-**Status: release 1.3, signed off.** Release 1.3 is commit `269d329`. Its
-`AXI_ERRORS` register holds, in [63:32], the first transfer since `rst_n` that
-completed with an error: valid, channel, kind, AXI ID and address bits [33:11].
-The layout is release 1.2's with that change applied as a functional ECO: release
-1.2's final database is rebuilt from its commit `09aa96a` and checked against its
-final DEF's checksum, the change's cells are added and wired, the changed nets are
-routed again, and release 1.2's timing eco and GDS follow. No cell of release 1.2
-moved or changed size, and the pins, outline and clock tree are release 1.2's but
-for the 32 new registers on its leaves. The record run `so_rec13`, `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of `93abaec` beside the lock folder with
-an empty home folder, rebuilt every result from the sources to GDS and the hand-off
-views and passed every own check. The release run `so_rel13`, `signoff run
-signoff/dakara_sq.toml --release` at `269d329`, ended in `SIGNOFF PASS` at
-`dakara_sq` in all four modes (`func`, `func_sw_off`, `scan_shift`, `mbist`) at
-every corner, with `frozen` judged: 31 checks passed, `frozen` and the record among them, and antenna, levels and faults had nothing to judge. `runs/signoff.csv` holds the
-figures of `so_rec13`, `runs/signoff_excerpt.rst` its check lines, frozen figures
-and worst paths, and `runs/signoff.rst` records every sign-off run. The figures
-below come from `so_rec13` unless a run is named. Releases 1.0 (`3d5e6b3`), 1.1
-(`9ce8c59`) and 1.2 (`09aa96a`) rebuild from their own commits. Releases are named
-by their commits: the repository carries no tags. The synthesis, layout,
-simulation and equivalence tools, their versions and the step each runs are in
-`tools/README.rst`.
+**Status: release 1.4, signed off but for the workload's throughput.** Release
+1.4 mends eight defects of release 1.3 in the power handshake, the drain, BIST
+after `rst_n`, DRAM disable, spill choice, throughput and two test paths that
+sign-off did not time (`runs/2026-12-25-release-1.4.rst`), and is laid out again
+from synthesis, with release 1.3's first-error record now in `rtl/`. The record
+run `so_rec14`, `make signoff SIGNOFF_FLAGS=--record` at `31bef2c`, ended in
+`SIGNOFF OPEN`: 28 checks passed at `dakara_sq` in all four modes (`func`, `func_sw_off`, `scan_shift`, `mbist`) at every corner, and only the goals check is open. The workload misses one beat a cycle in and out
+and 15 GB/s of spill and refill with DRAM answering after 100 cycles; its four
+goals are open in `signoff/pending`. No release run was made, since the release
+bars admit no open item. `runs/signoff.csv` holds the figures of `so_rec14`,
+`runs/signoff_excerpt.rst` its check lines and worst paths, and
+`runs/signoff.rst` records every sign-off run. Release 1.3 is commit `269d329`,
+release 1.2 `09aa96a`, release 1.1 `9ce8c59` and release 1.0 `3d5e6b3`; each
+rebuilds from its own commit, and release 1.3's ECO scripts (`eco/`,
+`flow/change/`) run only there. Releases are named by their commits: the
+repository carries no tags. The synthesis, layout, simulation and equivalence
+tools, their versions and the step each runs are in `tools/README.rst`.
 
 **RTL freeze** is declared at commit `d6bcfa9`. From then on an RTL change
-needs a reason from a report, a review or a failing test. Five changes came
-after it, each with its reason: the reset synchronizer (`e84371e`, the
-sign-off crossing check, `runs/2026-12-22-reset-synchronizer.rst`), the spill
-copy (`6645fdb`, the workload goals), the near-spill count and refill
-reserve (`0fb692d` and `53db6cb`, review findings F3 and F1,
-`runs/2026-12-23-scheduler-findings.rst`), and in release 1.3 the first-error
-record of `AXI_ERRORS` (`eco/first_error/rtl.patch`, review finding C1 of
-release 1.2, `runs/2026-12-24-first-error-eco.rst`). Since release 1.3, `rtl/`,
-`tb/`, `model/` and `tests/own/` hold release 1.2's sources as they are, and a
-change made as an ECO stands as patches in `eco/` that make applies to a copy
-in `build/eco/src`, which `design.json` names.
+needs a reason from a report, a review or a failing test. The changes since,
+each with its reason: the reset synchronizer (`e84371e`, the sign-off crossing
+check, `runs/2026-12-22-reset-synchronizer.rst`), the spill copy (`6645fdb`,
+the workload goals), the near-spill count and refill reserve (`0fb692d` and
+`53db6cb`, review findings F3 and F1, `runs/2026-12-23-scheduler-findings.rst`),
+the first-error record of `AXI_ERRORS` (release 1.3, review finding C1,
+`runs/2026-12-24-first-error-eco.rst`, in `rtl/` since `40d15e8`), and in
+release 1.4 the mends of `86ce6ee`, `ccf435b`, `5f9eb93` and `7981119`, each
+with a test that failed before it, and `6d78bf2`, for a setup miss in the
+layout of `18a5570` (`runs/2026-12-25-release-1.4.rst`).
 
 ## Targets
 
-Figures of release 1.3's record run `so_rec13` unless another run is named;
-release 1.2's are in the Release 1.3 section below.
+Figures of release 1.4's record run `so_rec14` unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ingress, egress at full stream | 34.1 GB/s | 34.12 GB/s (one queue) | bench `+test=stream`, `so_rec13` |
-| ingress, egress with spill and refill | 34.1 GB/s | 34.12 / 34.12 GB/s | bench `+test=workload`, `so_rec13` |
-| spill, refill | 15 GB/s each | 17.06 / 17.02 GB/s | bench `+test=workload`, `so_rec13` |
-| egress with refills missing the map | no goal | 30.00 GB/s | bench `+test=workload_miss`, `so_rec13` |
-| dequeue latency | at most 8 cycles | 7 cycles | bench `+test=latency`, `so_rec13` |
+| ingress, egress at full stream | 34.1 GB/s | 34.12 GB/s, one queue and 2 to 12 queues fed in bursts of 4, 8 and 16 beats | bench `+test=stream`, `so_rec14` |
+| ingress, egress with spill and refill | 34.1 GB/s | 30.36 / 28.70 GB/s, the slowest of four cases (missed, open) | bench `+test=workload`, `so_rec14` |
+| spill, refill | 15 GB/s each | 14.53 / 13.02 GB/s (missed, open) | bench `+test=workload`, `so_rec14` |
+| egress with refills missing the map | no goal | 31.60 GB/s | bench `+test=workload_miss`, `so_rec14` |
+| dequeue latency | at most 8 cycles | 7 cycles | bench `+test=latency`, `so_rec14` |
 | pass-through latency | exactly 2 cycles | 2 cycles | bench `+test=latency`, `so_final` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 15 of 20 (seeds 11, 23, 37, 59: 26/14, 28/15, 28/17, 26/16) | sign-off mutants, `so_rec13`; seeds in `runs/2026-12-23-mutant-draws.rst` |
-| coverage | 90% of lines and branches | 99.0% of lines, 97.8% of branches | sign-off coverage, `so_rec13` |
-| size | 50,000 cells planned | 91,117 cells at QUEUES 12 (plan corrected) | sign-off size, `so_rec13` |
-| SLVT share | at most 32% of cells | 9.9% of 106,831 cells in the final netlist | `make check-vt` in `so_rec13` |
-| outline | 2:1 at 52%, die at most 63,520 um2 | 356.40 x 178.20 um (63,510.5 um2), frozen; 54.0% routed | `so_rec13` |
-| setup at SS, 938 ps | slack >= 0, 5% of the period kept | +58.9 ps in `func`, `func_sw_off` and `mbist`, +713.0 ps in `scan_shift` | `so_rec13` |
-| hold | slack >= 0 | +6.4 ps at FF in every mode | `so_rec13` |
-| clock tree | port registers within 46.9 ps of the mean, clock slew 60 ps at TT | at most 21.9 ps, slew 39.8 ps; insertion 248.9 to 300.0 ps at SS, 154.9 to 189.1 ps at FF | sign-off clocks and `make check-clock` in `so_rec13` |
-| detailed-route violations | none | 0 | `so_rec13` |
-| global-route overflow | none, or near it | 467 tracks, every edge with free tracks (open); the change routed only its own nets | `ext_m7`, release 1.2's flow |
-| static IR drop | 2.4% of 0.7 V at the workload's power | VDD 1.54%, VDD_SW 0.76%, VSS 1.75% | `so_rec13` |
-| IR drop at 1.25 times the power | 3% | VDD 1.93%, VDD_SW 0.96%, VSS 2.19% | `make check-ir` in `so_rec13` |
-| power at the workload | estimate | 125.9 mW at TT, 86.5 mW of it in the macros | sign-off power, `so_rec13` |
-| DRC, LVS | clean | DRC clean, LVS clean | `so_rec13` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 15 of 20 (one more proved equivalent) | sign-off mutants, `so_rec14` |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.7% of branches | sign-off coverage, `so_rec14` |
+| size | 50,000 cells planned | 91,128 cells at QUEUES 12 (plan corrected) | sign-off size, `so_rec14` |
+| SLVT share | at most 32% of cells | 10.9% of 110,419 cells in the final netlist | `make check-vt` in `so_rec14` |
+| outline | 2:1 at 52%, die at most 63,520 um2 | 356.40 x 178.20 um (63,510.5 um2), frozen; 54.6% routed | `so_rec14` |
+| setup at SS, 938 ps | slack >= 0, 5% of the period kept | +70.9 ps (+73.0 ps in `func_sw_off`) in `func`, `func_sw_off` and `mbist`, +731.3 ps in `scan_shift` | `so_rec14` |
+| hold | slack >= 0 | +7.0 ps at FF in every mode | `so_rec14` |
+| clock tree | port registers within 46.9 ps of the mean, clock slew 60 ps at TT | at most 44.4 ps, slew 59.8 ps; insertion 251.0 to 317.1 ps at SS, 155.9 to 212.6 ps at FF | sign-off clocks and `make check-clock` in `so_rec14` |
+| detailed-route violations | none | 0 | `so_rec14` |
+| global-route overflow | none, or near it | 1,209 tracks in the first report and 1,065 in the last tracks, every edge with free tracks (open) | the flow's global route in `so_rec14` |
+| static IR drop | 2.4% of 0.7 V at the workload's power | VDD 1.55%, VDD_SW 0.77%, VSS 1.78% | `so_rec14` |
+| IR drop at 1.25 times the power | 3% | VDD 1.93%, VDD_SW 0.96%, VSS 2.22% | `make check-ir` in `so_rec14` |
+| power at the workload | estimate | 127.4 mW at TT, 86.5 mW of it in the macros | sign-off power, `so_rec14` |
+| DRC, LVS | clean | DRC clean, LVS clean | `so_rec14` |
 
 ## Exit criteria
 
 | criterion | result | run |
 |---|---|---|
-| sign-off in all four modes | `SIGNOFF PASS`, 30 checks with `frozen`, slack 96 of 96 items, electrical 25 of 25; release run `SIGNOFF PASS`, 31 checks with `frozen` and the record | `so_rec13` at `93abaec`, `so_rel13` at `269d329` |
-| VDD_SW-off four-state simulation | no unknown at an always-on register or block output, on the RTL and on the synthesized, placed and final netlists; with random region outputs, every always-on register and block output equal to the twin's on the RTL and the final netlist | `make check-sw-off*` in `so_rec13` at `93abaec`, which also read the first-error record across two power-downs |
-| MBIST on the final netlist in simulation | March C- passes on all 13 macros | `make check-mbist-final` in `so_rec13` at `93abaec` |
-| IR drop on all three rails | VDD 1.54%, VDD_SW 0.76%, VSS 1.75% against 2.4%; 1.93%, 0.96%, 2.19% against 3% at 1.25 times | `so_rec13` at `93abaec` |
+| sign-off in all four modes | `SIGNOFF OPEN`, 28 checks passed, slack 96 of 96 items, electrical 25 of 25; goals open (4 of 6 items, the workload's rates) | `so_rec14` at `31bef2c` |
+| VDD_SW-off four-state simulation | no unknown at an always-on register or block output, on the RTL and on the synthesized, placed and final netlists; with random region outputs, every always-on register and block output equal to the twin's on the RTL and the final netlist | `make check-sw-off*` in `so_rec14` |
+| MBIST on the final netlist in simulation | March C- passes on all 13 macros | `make check-mbist-final` in `so_rec14` |
+| IR drop on all three rails | VDD 1.55%, VDD_SW 0.77%, VSS 1.78% against 2.4%; VDD 1.93%, VDD_SW 0.96%, VSS 2.22% against 3% at 1.25 times | `so_rec14` |
 
 ## Release 1.0
 
@@ -422,6 +412,87 @@ Open:
 * no global route of the block ran, so its overflow was not measured again;
 * the items left open by release 1.2 above.
 
+## Release 1.4
+
+Release 1.4 is the RTL, bench and constraints of release 1.3 with eight defects
+mended, the workload measured as the documents state, and a new layout of the
+whole design. Each defect has a test in the bench that failed on release 1.3's
+design and passes now, at 12 queues and at 20
+(`runs/2026-12-25-release-1.4.rst`).
+
+| figure | release 1.3 (`so_rec13`) | release 1.4 (`so_rec14`) |
+|---|---|---|
+| placed cells | 106,831 | 110,419 |
+| standard cell area (sign-off) | 17,081 um2 | 17,407 um2 |
+| utilization | 54.0% | 54.6% |
+| routed wire length (sign-off) | 1,398,789 um | 1,519,963 um |
+| registers (synthesis) | 25,243 | 25,341 |
+| global-route overflow, first and last report | not run (release 1.2: 467, 489 tracks) | 1,209, 1,065 tracks |
+| setup at SS, `func`, `func_sw_off`, `mbist` | +58.9 ps | +70.9 ps |
+| setup at SS, `scan_shift` | +713.0 ps | +731.3 ps, `scan_en` now timed |
+| hold at FF, every mode | +6.4 ps | +7.0 ps |
+| eco's final slack, setup SS / hold FF | +53.5 / +7.0 ps | +70.5 / +7.1 ps |
+| power at the workload (TT) | 125.93 mW | 127.35 mW |
+| static drop at the workload, VDD / VDD_SW / VSS | 1.54 / 0.76 / 1.75% | 1.55 / 0.77 / 1.78% |
+| static drop at 1.25 times | 1.93 / 0.96 / 2.19% | 1.93 / 0.96 / 2.22% |
+| clock insertion at SS / FF (`make check-clock`) | 248.9 to 300.0 / 154.9 to 189.1 ps | 251.0 to 317.1 / 155.9 to 212.6 ps |
+| port-register skew, largest (sign-off `clocks`) | 21.9 ps | 44.4 ps (limit 46.9) |
+| clock slew at TT | 39.8 ps | 59.8 ps (limit 60) |
+| scan flops, always-on chains | 25,140, 1,587 or 1,588 | 25,238, 1,594 or 1,595 |
+| SLVT share | 9.9% | 10.9% |
+| coverage, mutants (default draw) | 99.0% / 97.8%, 28 of 30 and 15 of 20 | 99.0% / 97.7%, 29 of 30 and 15 of 20 |
+
+Closed in this release:
+
+* no spill is applied once the drain has begun, and the command and staging
+  valids into the region are gated while it is isolated, so no command is
+  issued twice across a power cycle (`power`, 40 power cycles with spill and
+  refill running);
+* `pwr_ack` for a request first sampled at edge k + 1 after `rst_n` (`power`);
+* BIST restarted by `rst_n`, or started at its release, waits until the region
+  is powered and reads 0x0005 (`mbist`, `test_mode` 0 and 1);
+* no page-table, ring or new segment request once `dram_enable` is 0; the
+  interface says which started work finishes (`mapset`);
+* near spills while another queue drains through refill, and spill and refill
+  at rest once nothing enters or leaves (review finding F4) (`spill`);
+* one beat a cycle in and out for queues fed in short bursts (`stream`, 2 to 12
+  queues in bursts of 4, 8 and 16), and staging slots freed at the last W beat;
+* the workload measured with R and B 100 cycles after AR and the last W beat,
+  over two fills and two queue orders, its figures the slowest case;
+* `scan_en` timed in `scan_shift`, and `rst_n` in test mode changed only with
+  `clk` stopped, in the constraints, the crossing's reason and the notes;
+* input ports whose net took logic beside their buffer get a buffer of their
+  own again in the eco;
+* seven statements of the documents made true of the block.
+
+Open:
+
+* the workload: 30.36 GB/s in, 28.70 out, 14.53 spill and
+  13.02 refill at its slowest case, against 34.1 and 15 (four goals in
+  `signoff/pending`). A second ingress write bus met every target at seed 1 but
+  did not route (overflow 3,980 to 6,500 tracks, 150 shorts over the banks);
+* over seeds 1 to 7 at 12 queues the slowest workload case gives 30.36 to 31.27
+  GB/s in, 28.38 to 29.46 out, 14.13 to 14.79 spill and 12.91 to 13.39 refill,
+  and at 20 queues (seed 1) 31.44, 30.01, 14.79 and 13.63;
+* the clock tree keeps little margin: slew 59.8 ps at TT against 60, and port
+  registers within 44.4 ps of the mean against 46.9 (21.9 and 39.8 ps in
+  release 1.3), not traced;
+* global-route overflow of 1,209 tracks in the first report, against 467 in
+  release 1.2; detailed routing ends clean;
+* the `power` test of the drain passes with either of its two mends alone, so it
+  does not tell them apart;
+* the near-spill exception for a queue that refills counts seven visits, a
+  margin over the three seen, not a bound;
+* after `dram_enable` falls, up to two applied spills and one offered segment
+  read still finish, and software sees the end only as no AXI transfer
+  outstanding;
+* the churn run at 20 queues (`make bench-q20`) still fails as in release 1.0;
+* no release run, other mutant draws than the default, or `make views-paths` on
+  release 1.4;
+* the items left open by release 1.3 that this layout did not settle: the
+  first-error bench's ordering window, typical-only SRAM models, survivors by
+  argument, review finding F8.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -433,7 +504,7 @@ Open:
 | `flow/` | floorplan, pins, power grid, region, scan, placement, clock and route hooks |
 | `scripts/` | the project's own checks |
 | `upf/` | power intent |
-| `eco/` | release 1.2's rebuild and its checksum, and each change made as an ECO: RTL and bench patches, patch module and binding |
+| `eco/` | release 1.3's ECO: release 1.2's rebuild and its checksum, the RTL and bench patches, patch module and binding, which run at `269d329` with `flow/change/` |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `views/` | the hand-off views that are committed, written by `make views` |
 | `doc/` | specification, interface, integration notes, design review |
@@ -451,11 +522,8 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts at
 | `make bench` | every bench run in Verilator and in the simulator |
 | `make bench-q20` | the bench's spill, churn and random runs at 20 queues, outside sign-off (churn fails, see Open) |
 | `make model` | the protocol models (needs rumur; outside CI) |
-| `make final` | the flow from synthesis to the routed database and GDS of the design's own layout, which CI places |
-| `make base` | release 1.2's final database rebuilt from commit `09aa96a` in `build/base/src`, held to its DEF's checksum (`make base-bad`: a moved placement must fail) |
-| `make change` | the change of `eco/first_error` on release 1.2's database: patch synthesis, cells, wiring, scan, routing of the changed nets |
-| `make change-skew` | the clock arrival at the change's registers against the registers beside them, at SS and FF (a report) |
-| `make eco` | the eco stage on the changed database: extraction, setup and hold repair in every mode at both corners, incremental routing, a second round where the first leaves an end short, and the final database, DEF, SPEF and GDS of flow variant `eco` |
+| `make final` | the flow from synthesis to the routed database and GDS, which CI runs as far as placement |
+| `make eco` | the eco stage on the routed database: extraction, setup and hold repair in every mode at both corners, a buffer of its own again for each input port whose net holds logic, incremental routing, a second round where the first leaves an end short, and the final database, DEF, SPEF and GDS of flow variant `eco` |
 | `make views` | the hand-off views of the final database in `build/views/` (GDS, netlists, SPEF, SDC, UPF, LEF, Liberty, pin table); LEF, Liberty and pin table are committed in `views/` |
 | `make views-paths` | every port's setup and hold slack from the Liberty models against the flat design at SS and FF, held to 1.5 ps (`rst_n`, `scan_out[14]`, `scan_out[15]` excepted and reported) |
 | `make views-sdc-corners` | each mode timed one corner a session from its constraints and from its SDC copy, with the differences |

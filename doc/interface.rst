@@ -209,10 +209,10 @@ segment numbers (logical page and segment).
 DRAM use
 --------
 
-The block uses DRAM only while ``dram_enable`` is 1. A DRAM page is 2 KiB,
-addressed by a 29-bit page number P at byte address P x 2048. Page numbers
-come from the free ring, which software fills before it sets
-``dram_enable``.
+The block starts DRAM transfers only while ``dram_enable`` is 1; what
+finishes after it falls is stated below. A DRAM page is 2 KiB, addressed by
+a 29-bit page number P at byte address P x 2048. Page numbers come from the
+free ring, which software fills before it sets ``dram_enable``.
 
 Once a write of ``dram_enable`` 0 has taken effect, the block starts no
 spill, refill, page table transfer or ring transfer. The map lookups of

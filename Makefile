@@ -9,7 +9,7 @@ RTL := $(call design,["files"])
 TB := $(call design,["bench"]["files"])
 
 .PHONY: all synth place final eco equiv equiv-bad early check-floorplan check-floorplan-bad layout-picture \
-  ci ci-bench signoff model bench bench-q20 clean FORCE
+  ci ci-bench signoff model bench bench-q20 bench-q20-refill clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -335,7 +335,7 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
 
-ci: ci-bench place equiv early check-floorplan
+ci: ci-bench bench-q20-refill place equiv early check-floorplan
 
 # every stage from the sources, the own checks, then the whole sign-off and the drop at 1.25
 # times the workload's power, restated from its report
@@ -404,12 +404,19 @@ build/bench/simulator/%.pass: $(RTL) $(MACRO_MODELS) $(TB) FORCE
 
 comma := ,
 
-# spill, churn and random runs at 20 queues, outside sign-off. The bench may not set the design's
+# spill, churn, random and refill_stop runs at 20 queues. The bench may not set the design's
 # parameters, so it runs on a copy of the top whose default is 20, made at build time.
-BENCH_Q20_RUNS := +test=spill +test=churn +test=random,+seed=1
 BENCH_JOBS ?= 4
 
+# Ingress while one queue drains through refill, at 20 queues with that queue first, in the middle and
+# last. Continuous integration runs it, and sign-off as the own test of the fault that lets refill take
+# the frame ingress waits for.
+REFILL_STOP_RUNS := +test=refill_stop,+queue=0 +test=refill_stop,+queue=9 +test=refill_stop,+queue=19
+BENCH_Q20_RUNS := +test=spill +test=churn +test=random,+seed=1 $(REFILL_STOP_RUNS)
+
 bench-q20: $(foreach run,$(BENCH_Q20_RUNS),build/bench_q20/$(run).pass)
+
+bench-q20-refill: $(foreach run,$(REFILL_STOP_RUNS),build/bench_q20/$(run).pass)
 
 build/bench_q20/dakara_sq.sv: rtl/dakara_sq.sv
 	mkdir -p $(@D)

@@ -1147,6 +1147,66 @@ module sq_tb;
     memory.b_delay_max = latencies[3];
   endtask
 
+  // Queue d holds 9,000 beats with its middle in DRAM, then drains through refill while every other queue
+  // is fed 16 beats a turn, 40 rounds, with its consumer stopped. The refills of queue d may not keep
+  // ingress waiting: at 20 queues each other queue comes to three frames, which offer no spill.
+  task automatic ingress_during_refill(int d);
+    int group[$];
+    longint worst;
+    longint waited;
+    longint start;
+    int latencies[4];
+    latencies = '{memory.r_latency_min, memory.r_latency_max, memory.b_delay_min, memory.b_delay_max};
+    memory.r_latency_min = 100;
+    memory.r_latency_max = 100;
+    memory.b_delay_min = 100;
+    memory.b_delay_max = 100;
+    traffic.all_qready(0);
+    cycles(4);
+    traffic.push_beats(d, 9000);
+    wait_accepted(60000, "deep queue before its refills");
+    waited = 0;
+    for (int idle = 0; idle < 1000; ) begin
+      @(posedge clk);
+      idle = dram_idle ? idle + 1 : 0;
+      if (++waited > 40000) begin
+        fail("ingress_during_refill: the AXI port did not come to rest after the deep queue");
+        finish_run();
+      end
+    end
+    traffic.set_qready(d, 1, 0);
+    for (int q = 0; q < queues; q++)
+      if (q != d)
+        group.push_back(q);
+    for (int round = 0; round < 40; round++)
+      foreach (group[i])
+        traffic.push_beats(group[i], 16);
+    worst = 0;
+    waited = 0;
+    start = traffic.edge_count;
+    while (traffic.pending.size() != 0 || traffic.have_current) begin
+      @(posedge clk);
+      waited++;
+      if (traffic.edge_count - (traffic.last_in_edge > start ? traffic.last_in_edge : start) > worst)
+        worst = traffic.edge_count - (traffic.last_in_edge > start ? traffic.last_in_edge : start);
+      if (waited > 200000) begin
+        fail($sformatf("ingress_during_refill: ingress still holds %0d beats after 200000 cycles", traffic.pending.size()));
+        finish_run();
+      end
+    end
+    $display("ingress_during_refill: queue %0d, ingress waited at most %0d cycles, %0d beats of queue %0d left",
+             d, worst, traffic.queue_depth(d), d);
+    if (worst > 3000)
+      fail($sformatf("ingress_during_refill: ingress took no beat for %0d cycles while queue %0d refilled", worst, d));
+    traffic.all_qready(1);
+    wait_drained(80000, "drain after the refills");
+    wait_quiet(20000, "ingress during refill");
+    memory.r_latency_min = latencies[0];
+    memory.r_latency_max = latencies[1];
+    memory.b_delay_min = latencies[2];
+    memory.b_delay_max = latencies[3];
+  endtask
+
   // Eight queues come to rest with their consumers stopped and segments in DRAM. Once the spills that short
   // frames call for are done, no address may leave the port while nothing enters or leaves.
   task automatic rest_with_consumers_stopped();
@@ -2464,6 +2524,15 @@ module sq_tb;
         setup_dram(512);
         fast_dram();
         far_first();
+      end
+      "refill_stop": begin
+        int d;
+        setup_dram(400, 512);
+        fast_dram();
+        if (!$value$plusargs("queue=%d", d))
+          d = 0;
+        ingress_during_refill(d);
+        check_registers("registers after ingress during refill");
       end
       "workload": workload(0, 4096);
       "workload_miss": workload(1, 2048);

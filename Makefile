@@ -341,7 +341,7 @@ ci: ci-bench bench-q20-refill place equiv early check-floorplan
 # times the workload's power, restated from its report
 SIGNOFF_FLAGS ?=
 
-signoff: eco views check-own check-ir-bad
+signoff: eco views check-own check-ir-bad bench-q20-refill
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) check-ir && exit $$status
 
 SIGNOFF_REPORT ?= build/signoff/dakara_sq/report.json

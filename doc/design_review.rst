@@ -460,7 +460,9 @@ Defects found at the ports
 Release 1.4 mends D1 to D8, found by driving the block at its ports against
 the requirements, the specification, the interface and the integration
 notes. Each test failed on release 1.3's design and passes on release 1.4's
-(``runs/2026-12-25-release-1.4.rst``).
+(``runs/2026-12-25-release-1.4.rst``). Release 1.5 mends D9; its test fails on
+release 1.4's design and passes on release 1.5's
+(``runs/2026-12-25-release-1.5.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -527,6 +529,17 @@ notes. Each test failed on release 1.3's design and passes on release 1.4's
      - ``scan_shift`` leaves ``scan_en`` free, and the tester changes
        ``rst_n`` in test mode only with ``clk`` stopped.
      - sign-off ``slack`` and ``constrained``
+   * - D9
+     - At 20 queues ingress stops while one queue drains through refill,
+       until that queue is empty: its refills take every frame that egress
+       frees, and the other queues hold three frames each, which offer no
+       spill.
+     - high
+     - A refill two or more segments beyond its queue's head takes a frame
+       only while more frames than the reserve and one are free.
+     - ``make bench-q20-refill`` (``refill_stop`` at 20 queues, queue 0, 9
+       and 19), in continuous integration and as the own test of sign-off's
+       fault ``refill_takes_ingress_frame``
 
 Changes since the review
 ------------------------

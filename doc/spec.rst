@@ -77,6 +77,10 @@ Frames are allocated under these rules.
 * Four frames are reserved for refill, three at 20 queues. Ingress takes a
   new frame only while more frames than the reserve are free, and frames
   count as short while fewer than eight are free.
+* A refill two or more segments beyond its queue's head takes a frame only
+  while more frames than the reserve and one are free, so it never takes
+  the frame that ingress waits for. A refill fewer than two segments
+  beyond the head may take a reserve frame.
 * Egress frees a frame one cycle after it picks the frame's beat 15. The
   read of that beat reaches the macro before the frame can pass to a new
   owner. A spill frees its frame once the staging buffer has accepted all
@@ -89,8 +93,11 @@ Frames are allocated under these rules.
 Spill needs a complete middle segment at least two segments beyond the
 head (see Spill), so a queue with three frames or fewer offers none, and
 one with four resident frames and no refill in flight always offers one.
-Ingress stops on the reserve, and a spill is then possible as long as
-3 x ``QUEUES`` is less than the 64 frames less the reserve. The reserve is
+Ingress stops on the reserve. Refill then takes frames only for segments
+fewer than two beyond each queue's head, and egress frees the frames
+refilled further ahead, so a queue that drains through refill does not keep
+ingress stopped. A spill is then possible as long as 3 x ``QUEUES`` is
+less than the 64 frames less the reserve. The reserve is
 therefore 64 - 1 - 3 x ``QUEUES`` where that is less than four, which gives
 three at 20 queues, and ingress can take 61 frames. One reserve frame is
 enough for refill to make progress (see Protocol models), and three still
@@ -306,7 +313,8 @@ order from the refill cursor. The cursor is the next segment to refill,
 and it runs ahead of ``spill_lo`` by the refills in flight. A refill starts when the cursor is below
 ``spill_hi`` and fewer than ``lookahead`` segments beyond the head segment,
 a refill entry and a refill frame are free, ``dram_enable`` is 1 and no
-drain is in progress. A refill entry also starts its map lookup and its
+drain is in progress. A refill two or more segments beyond the head also
+needs more frames than the reserve and one to be free (see Storage). A refill entry also starts its map lookup and its
 segment read only while ``dram_enable`` is 1, and otherwise waits. After a
 near segment has had to spill, and until frames are no longer short, refill
 brings back only each queue's next segment (fewer than two beyond the
@@ -1312,8 +1320,9 @@ map pipeline      5,066,880  81 s
 ================  =========  ==========================
 
 The message model leaves out beats, banks, the write buffer, the next-page
-lookup, power-down, reset, BIST, the AXI ID limit, ``dram_enable`` and
-error responses, so the tail frame kept for a beat in the write buffer is
+lookup, power-down, reset, BIST, the AXI ID limit, ``dram_enable``, error
+responses and the free frames that a refill two or more segments beyond
+the head needs, so the tail frame kept for a beat in the write buffer is
 checked by the testbench alone. Its pool takes a page from the ring only
 when empty, and its map has one entry. It keeps the margin of the
 segment after the head and the limit of refill to the next segment after

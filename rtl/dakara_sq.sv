@@ -160,6 +160,7 @@ module dakara_sq
   logic [FRAME_BITS-1:0]             install_next_frame;
   logic                              frames_short;
   logic [6:0]                        free_count;
+  logic                              refill_ahead_room;
   logic [FRAMES-1:0]                 frame_resident;
   logic                              refill_frame_valid;
   logic [FRAME_BITS-1:0]             refill_frame;
@@ -553,6 +554,7 @@ module dakara_sq
     .search_frame          (search_frame),
     .free_count            (free_count),
     .frames_short          (frames_short),
+    .refill_ahead_room     (refill_ahead_room),
     .frame_resident        (frame_resident)
   );
 
@@ -624,6 +626,7 @@ module dakara_sq
     .install_next_frame    (install_next_frame),
     .frames_short          (frames_short),
     .free_count            (free_count),
+    .refill_ahead_room     (refill_ahead_room),
     .refill_frame_valid    (refill_frame_valid),
     .refill_frame          (refill_frame),
     .refill_take           (refill_take),

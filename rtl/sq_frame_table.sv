@@ -51,6 +51,7 @@ module sq_frame_table
 
   output logic [6:0]                 free_count,
   output logic                       frames_short,
+  output logic                       refill_ahead_room,
   output logic [FRAMES-1:0]          frame_resident
 );
 
@@ -176,6 +177,10 @@ module sq_frame_table
   end
 
   assign frames_short = free_count < 7'(SHORT_FRAMES);
+
+  // A refill two or more segments beyond its queue's head takes a frame only while more than the reserve
+  // and one are free, so it never takes the frame that ingress waits for. Nearer refills may use the reserve.
+  assign refill_ahead_room = free_count > 7'(RESERVE + 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin

@@ -44,6 +44,7 @@ module sq_spill_sched
   // frame table
   input  logic                              frames_short,
   input  logic [6:0]                        free_count,
+  input  logic                              refill_ahead_room,
   input  logic                              refill_frame_valid,
   input  logic [FRAME_BITS-1:0]             refill_frame,
   output logic                              refill_take,
@@ -567,7 +568,8 @@ module sq_spill_sched
   // candidate shapes, registered in S_WEIGH
 
   // once a near segment had to spill, refill brings back only the next segment of each queue until frames
-  // recover, so that spill and refill do not chase each other
+  // recover, so that spill and refill do not chase each other. Without refill_ahead_room it does so too,
+  // leaving ingress its frame
   assign refill_limit = fallback ? 5'd2 : lookahead_effective;
 
   // The decision is prepared in S_WEIGH from the shapes of the visited queue and the resources of that
@@ -608,7 +610,8 @@ module sq_spill_sched
       low_far <= at_least(distance_low, lookahead_effective);
       place_far <= place_far_now;
       refill_go <= dram_enable && !drain && entry_free_any && refill_frame_valid
-                   && visit_cursor != visit_hi && !at_least(distance_cursor, refill_limit);
+                   && visit_cursor != visit_hi && !at_least(distance_cursor, refill_limit)
+                   && (refill_ahead_room || !at_least(distance_cursor, 5'd2));
       high_go <= high_shape && (visit_hi[1:0] != 2'd0 || page_valid)
                  && (at_least(distance_hi, lookahead_effective) || near_go);
       place_go <= place_shape && page_valid && (place_far_now || near_go);

@@ -47,6 +47,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the layout, after synthesis"
 
+# At 20 queues, refill that takes every frame that egress frees stops ingress: the own test
+# runs the case at 20 queues (make bench-q20-refill), which the bench at the design's 12 cannot
+[[fault]]
+name = "refill_takes_ingress_frame"
+patch = "tests/faults/refill_takes_ingress_frame.patch"
+command = "make bench-q20-refill"
+says = "ingress took no beat"
+needs = ["build/bench_q20/sq_tb"]
+
 # hand-off views, committed from make views and compared with the ones it builds
 [[rebuilt]]
 committed = "views/dakara_sq.lef"

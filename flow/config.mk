@@ -71,7 +71,7 @@ export SQ_TOP_WIDTH = 2.0
 export SQ_TOP_PITCH = 6
 
 # placement
-export PLACE_DENSITY = 0.52
+export PLACE_DENSITY = 0.48
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan/stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/power/isolation_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place/global_place.tcl

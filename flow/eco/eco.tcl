@@ -244,9 +244,22 @@ if { [llength $short] > 0 } {
   remove_fillers
   eco_round 2
 }
+set final final[expr { [llength $short] > 0 ? 2 : 1 }]
+
+# Routing a round's cells can detour the wires of setup paths through the congested corridor, so
+# ends that the repairs left above the margin miss once extracted. Such ends are mended last by
+# threshold-voltage swaps alone on the extracted wires, between cells of one size: no cell moves
+# and no wire is routed again, and the layout is extracted once more.
+set missed [misses]
+if { [llength $missed] > 0 } {
+  utl::info FLW 908 "eco: after the rounds missed in [join $missed {, }]; threshold-voltage swaps only"
+  repair_timing -setup -setup_margin $::env(SQ_ECO_SETUP_MARGIN) -sequence vt_swap -verbose
+  set final footprint
+  extract $final
+  report_scenes $final
+}
 close $timing_report
-file copy -force $::env(RESULTS_DIR)/6_eco_final[expr { [llength $short] > 0 ? 2 : 1 }].spef \
-  $::env(RESULTS_DIR)/6_eco_final.spef
+file copy -force $::env(RESULTS_DIR)/6_eco_$final.spef $::env(RESULTS_DIR)/6_eco_final.spef
 
 # a miss left on the extracted wires stops the flow here, not at sign-off
 set left [misses]

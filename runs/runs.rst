@@ -555,6 +555,46 @@ Runs
      - 0
      - 55%
      - `2026-12-25-release-1.4`_
+   * - rel15_d52
+     - ``9ae1126``
+     - eco, round 2 (stopped: setup and slew)
+     - -35.57
+     - -108.82
+     - +6.85
+     - 3,365
+     - 0
+     - 54%
+     - `2026-12-25-release-1.5`_
+   * - rel15_rounds
+     - ``9ae1126``, eco up to four rounds (trial)
+     - eco, round 4 (stopped by hand)
+     - -61.98 (round 3)
+     - -207.50
+     - +7.05
+     - 3,365
+     - not read
+     - 54%
+     - `2026-12-25-release-1.5`_
+   * - rel15_d48
+     - ``9ae1126``, density 0.48
+     - eco, round 2 (stopped by hand)
+     - -25.82 (round 1)
+     - -72.34
+     - +7.91
+     - 3,833
+     - not read
+     - 54%
+     - `2026-12-25-release-1.5`_
+   * - rel15
+     - ``9d89216``
+     - eco, last step (stopped: slew at 95 pins)
+     - +47.60 (-37.58 before the swaps)
+     - 0
+     - +6.69
+     - 3,833
+     - 87
+     - 54%
+     - `2026-12-25-release-1.5`_
 
 The change runs start from release 1.2's routed database and route only the nets that the change
 touches, so they have no global-route overflow of their own.
@@ -587,6 +627,7 @@ Records
 .. _2026-12-24-extraction-and-channel-rails: 2026-12-24-extraction-and-channel-rails.rst
 .. _2026-12-24-first-error-eco: 2026-12-24-first-error-eco.rst
 .. _2026-12-25-release-1.4: 2026-12-25-release-1.4.rst
+.. _2026-12-25-release-1.5: 2026-12-25-release-1.5.rst
 
 * `2026-12-22-scan-enable-paths`_: the die size from the first real netlist, and the scan enable paths.
 * `2026-12-22-grid-study`_: static drop and routing cost of the power grid.
@@ -607,3 +648,4 @@ Records
 * `2026-12-24-extraction-and-channel-rails`_: the eco's extraction against sign-off's, and M5 pairs at the bank channels' row ends.
 * `2026-12-24-first-error-eco`_: release 1.3, the first-error record as a functional ECO on release 1.2's database.
 * `2026-12-25-release-1.4`_: release 1.4, eight defects mended at the ports, the workload measured at 100 cycles, and a new layout.
+* `2026-12-25-release-1.5`_: release 1.5, ingress while one queue drains through refill, and a new layout.

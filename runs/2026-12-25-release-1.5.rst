@@ -1,0 +1,133 @@
+Release 1.5: ingress while one queue drains through refill
+==========================================================
+
+Release 1.5 mends one defect (D9 in ``doc/design_review.rst``): at 20 queues ingress stopped while
+one queue drained through refill, for as long as that queue had content in DRAM. The RTL change is
+one term in the scheduler's refill decision and one output of the frame table; the block is laid
+out again from synthesis.
+
+Defect and test
+---------------
+
+The case: ``QUEUES`` 20, every lookahead 8, 400 free pages in a 512-entry ring, AXI readies high, R
+100 cycles after AR and B 100 cycles after the last W beat. Queue d takes 9,000 beats with every
+consumer stopped; once the AXI port has rested (1,000 idle cycles), queue d's consumer starts, and
+every other queue gets 16 beats a turn for 40 rounds with no gap at ingress. The bench's new test
+``refill_stop`` (task ``ingress_during_refill``, ``+queue=d``) fails when ingress holds a waiting
+beat for more than 3,000 cycles. ``make bench-q20-refill`` runs it at 20 queues for queue 0, 9 and
+19, in continuous integration and as the own test of sign-off's fault
+``refill_takes_ingress_frame``, whose patch takes the new term out.
+
+Longest ingress wait in cycles, every d, seed 1 (copies of the top with ``QUEUES`` set, built as
+``make bench-q20`` builds its copy):
+
+==============  ======================================  ======================================
+queues          RTL of release 1.4 (``2ada866``)        release 1.5 (``9ae1126``)
+==============  ======================================  ======================================
+20              15,719 to 18,238, all 20 fail           224 to 345, all pass
+16              227 to 401, all pass                    all pass
+12              not run                                 all pass
+==============  ======================================  ======================================
+
+At 16 and 12 queues the release 1.5 runs were made before the bench measured the wait from the
+first new beat, so their figures (1,207 cycles at most) include the rest before it; each is below
+the 3,000-cycle bound either way.
+
+Cause and mend
+--------------
+
+Ingress takes a frame only while more frames than the reserve (three at 20 queues) are free, but
+refill needed only a free frame, and the draining queue's refills, up to its lookahead of eight
+segments beyond the head, took each frame that egress freed. The other 19 queues held three frames
+each, which offer no segment to spill, so no spill returned a frame, and ingress waited until the
+draining queue had no DRAM content left. The reserve kept frames for refill against ingress, and
+nothing kept frames for ingress against refill.
+
+The frame table now gives ``refill_ahead_room``, more free frames than the reserve and one, and
+the scheduler starts a refill two or more segments beyond its queue's head only with it. A refill
+of the head segment or the one after may still take a reserve frame, so egress always gets its
+next segment. The rule is the same at every queue count; the specification's Storage argument and
+Refill rule state it.
+
+Other runs with the change
+--------------------------
+
+* The bench's twelve runs pass at 12 queues (Verilator, ``9ae1126``'s RTL).
+* At 16 and 20 queues, ``spill`` and ``random`` with seeds 1 to 10 pass. ``churn`` fails at both,
+  at queue 13 with ingress held 4,001 cycles and DRAM off, as on release 1.4's RTL at 16 queues
+  (the same queue and beat count) and at 20 queues since release 1.0.
+* The workload's slowest case, 12 queues (GB/s):
+
+  ========  ==========================  ==========================
+  seed      release 1.4 (``so_rec14``)  release 1.5
+  ========  ==========================  ==========================
+  1         30.36 / 28.70 / 14.53 /     32.99 / 30.52 / 15.72 /
+            13.02                       13.65
+  1 to 7    30.36-31.27 / 28.38-29.46   32.66-33.30 / 29.86-31.08
+            / 14.13-14.79 /             / 15.33-15.99 /
+            12.91-13.39                 12.87-13.99
+  ========  ==========================  ==========================
+
+  in / out / spill / refill. At 20 queues (seed 1) it gives 33.22 / 30.48 / 15.99 / 13.73 against
+  31.44 / 30.01 / 14.79 / 13.63 on release 1.4's RTL. The spill goal of 15 GB/s is met at every
+  seed, and its pending row is dropped; ingress, egress and refill stay short.
+* ``workload_miss`` at 12 queues: 32.57 to 32.68 GB/s over seeds 1 to 7 (31.60 in ``so_rec14``).
+
+Layout
+------
+
+The block is laid out again from synthesis at 8 threads (91,035 cells synthesized, against
+91,128 for release 1.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - global-route overflow, first / last (tracks)
+     - routed base, setup SS (ps)
+     - eco
+   * - ``rel15_d52``
+     - the flow of release 1.4 (placement density 0.52)
+     - 3,365 / 2,758
+     - -29.9 (flow's figure), -14.2 extracted
+     - round 1 -34.1, round 2 -35.6 and 65 slew misses: stopped
+   * - ``rel15_rounds``
+     - ``rel15_d52`` with eco rounds up to four (trial, not kept)
+     - as ``rel15_d52``
+     - as ``rel15_d52``
+     - round 3 -62.0: stopped by hand in round 4
+   * - ``rel15_d48``
+     - placement density 0.48
+     - 3,833 / 3,624
+     - +60.0 (flow's figure), +65.9 extracted (hold -8.1)
+     - round 1 -25.8: stopped by hand in round 2
+   * - ``rel15``
+     - density 0.48 and threshold-voltage swaps as the eco's last step (``9d89216``)
+     - 3,833 / 3,624
+     - as ``rel15_d48``
+     - round 1 -25.8, round 2 -37.6, after the swaps +47.6; 95 slew misses and 87 detailed-route violations left: stopped
+
+In ``rel15_d52`` the overflow lay almost all on horizontal edges, in the corridor between the
+clamp band and the bank row and in the channel of banks 2 and 3 (x 160 to 240, y 40 to 100 and
+x 160 to 200 up the channel), where release 1.4's lay too at a third of the count. The ends that
+missed were the switched region's ``write_data`` registers behind the spill FIFO's output
+multiplexer in ``u_sched``: 23 ps of slack in the routed base, with an ``OA331x1`` driving
+31.6 fF towards the region. Each eco round repaired them on its estimates (+47.9 ps after round
+2, +47.9 after round 3), and each round's routing took them below zero again, since the wires
+of the changed nets and of their neighbours detoured through the corridor. More rounds did not
+converge.
+
+At density 0.48 the routed base had +65.9 ps of setup on its extracted wires and needed hold
+repair alone (1,716 hold buffers, 3,921 nets routed again); routing them took the same
+``write_data`` ends to -25.8 ps. The eco now ends, where an end still misses once routed, with
+threshold-voltage swaps alone on the extracted wires: the cells keep their size and place, no
+wire is routed again, and the layout is extracted once more. In ``rel15`` the swaps changed 32 cells to a faster threshold voltage and took setup at SS
+from -37.6 to +47.6 ps on the extracted wires (hold at FF +6.7 ps). The run still stopped: 95
+pins, 39 of them in ``u_order`` and 16 in ``u_sched``, had slews up to 668 ps against 320, on
+wires that round 2 routed round the congestion, and round 2's detailed route ended its 64 passes
+with 87 violations, where ``rel15_d52``'s ended with none. No database of the run was kept, since
+the eco stopped before writing one.
+
+The global route's overflow rose with each of these layouts, against 1,209 for release 1.4;
+detailed routing ended with no violation in each.

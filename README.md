@@ -16,23 +16,27 @@ along the north edge, the switched region with its staging and reorder buffers
 against the south edge, the clamp band above it, and the map and pool macros in
 the south-east corner. `doc/layout.png` shows the floorplan at global placement.
 
-**Status: release 1.4, signed off but for the workload's throughput.** Release
-1.4 mends eight defects of release 1.3 in the power handshake, the drain, BIST
-after `rst_n`, DRAM disable, spill choice, throughput and two test paths that
-sign-off did not time (`runs/2026-12-25-release-1.4.rst`), and is laid out again
-from synthesis, with release 1.3's first-error record now in `rtl/`. The record
-run `so_rec14`, `make signoff SIGNOFF_FLAGS=--record` at `31bef2c`, ended in
-`SIGNOFF OPEN`: 28 checks passed at `dakara_sq` in all four modes (`func`, `func_sw_off`, `scan_shift`, `mbist`) at every corner, and only the goals check is open. The workload misses one beat a cycle in and out
-and 15 GB/s of spill and refill with DRAM answering after 100 cycles; its four
-goals are open in `signoff/pending`. No release run was made, since the release
-bars admit no open item. `runs/signoff.csv` holds the figures of `so_rec14`,
+**Status: release 1.4 (commit `1442f05`) is the signed-off design, signed off
+but for the workload's throughput; release 1.5 is not yet laid out.** Release
+1.5 mends one defect of release 1.4: at 20 queues ingress stopped while one
+queue drained through refill (`runs/2026-12-25-release-1.5.rst`). Its RTL and
+bench pass, and continuous integration passed on `9d89216`, but no layout of it
+has closed: in four layout runs from synthesis the eco left setup ends, slews or
+detailed-route violations, so release 1.5 has no record run and no sign-off
+yet. The files of the layout flow at the head are those of its last run.
+Release 1.4's record run `so_rec14`, `make signoff SIGNOFF_FLAGS=--record` at
+`31bef2c`, ended in `SIGNOFF OPEN`: 28 checks passed at `dakara_sq` in all four
+modes (`func`, `func_sw_off`, `scan_shift`, `mbist`) at every corner, and only
+the goals check was open. No release run was made, since the release bars admit
+no open item. `runs/signoff.csv` holds the figures of `so_rec14`,
 `runs/signoff_excerpt.rst` its check lines and worst paths, and
-`runs/signoff.rst` records every sign-off run. Release 1.3 is commit `269d329`,
-release 1.2 `09aa96a`, release 1.1 `9ce8c59` and release 1.0 `3d5e6b3`; each
-rebuilds from its own commit, and release 1.3's ECO scripts (`eco/`,
-`flow/change/`) run only there. Releases are named by their commits: the
-repository carries no tags. The synthesis, layout, simulation and equivalence
-tools, their versions and the step each runs are in `tools/README.rst`.
+`runs/signoff.rst` records every sign-off run. Release 1.4 is commit `1442f05`,
+release 1.3 `269d329`, release 1.2 `09aa96a`, release 1.1 `9ce8c59` and release
+1.0 `3d5e6b3`; each rebuilds from its own commit, and release 1.3's ECO scripts
+(`eco/`, `flow/change/`) run only at `269d329`. Releases are named by their
+commits: the repository carries no tags. The synthesis, layout, simulation and
+equivalence tools, their versions and the step each runs are in
+`tools/README.rst`.
 
 **RTL freeze** is declared at commit `d6bcfa9`. From then on an RTL change
 needs a reason from a report, a review or a failing test. The changes since,
@@ -41,10 +45,12 @@ check, `runs/2026-12-22-reset-synchronizer.rst`), the spill copy (`6645fdb`,
 the workload goals), the near-spill count and refill reserve (`0fb692d` and
 `53db6cb`, review findings F3 and F1, `runs/2026-12-23-scheduler-findings.rst`),
 the first-error record of `AXI_ERRORS` (release 1.3, review finding C1,
-`runs/2026-12-24-first-error-eco.rst`, in `rtl/` since `40d15e8`), and in
+`runs/2026-12-24-first-error-eco.rst`, in `rtl/` since `40d15e8`), in
 release 1.4 the mends of `86ce6ee`, `ccf435b`, `5f9eb93` and `7981119`, each
 with a test that failed before it, and `6d78bf2`, for a setup miss in the
-layout of `18a5570` (`runs/2026-12-25-release-1.4.rst`).
+layout of `18a5570` (`runs/2026-12-25-release-1.4.rst`), and in release 1.5
+`9ae1126`, whose test `refill_stop` failed at 20 queues before it
+(`runs/2026-12-25-release-1.5.rst`).
 
 ## Targets
 
@@ -493,6 +499,62 @@ Open:
   first-error bench's ordering window, typical-only SRAM models, survivors by
   argument, review finding F8.
 
+## Release 1.5
+
+Release 1.5 is release 1.4 with one defect mended (D9 in
+`doc/design_review.rst`), and layout runs of the whole design that have not yet
+closed (`runs/2026-12-25-release-1.5.rst`). At 20 queues ingress stopped while one
+queue drained through refill, for as long as that queue had content in DRAM
+(15,719 to 18,238 cycles for every queue d of 0 to 19): its refills, up to
+its lookahead, took each frame that egress freed, and the other queues held
+three frames each, which offer no spill. A refill two or more segments
+beyond its queue's head now takes a frame only while more frames than the
+reserve and one are free. The bench's `refill_stop` test runs the case;
+`make bench-q20-refill` runs it at 20 queues in continuous integration, and
+sign-off runs it as the own test of the fault `refill_takes_ingress_frame`,
+which takes the new term out (`signoff run --only faults` passed it in 663 s;
+the whole sign-off was not run on release 1.5).
+
+| layout run | flow | eco's end |
+|---|---|---|
+| `rel15_d52` (`9ae1126`) | release 1.4's (placement density 0.52) | setup -35.6 ps at SS, 65 slew misses |
+| `rel15_d48` | density 0.48 | setup -25.8 ps after round 1, stopped by hand |
+| `rel15` (`9d89216`) | density 0.48, threshold-voltage swaps as the eco's last step | setup +47.6 ps, hold +6.7 ps, 95 slew misses, 87 detailed-route violations |
+
+Closed in this release:
+
+* ingress goes on while one queue drains through refill, at 12 to 20 queues
+  (`refill_stop` at 20 queues for every d, longest wait 224 to 345 cycles;
+  at 16 queues every d passes before and after);
+* the workload's spill rate: 15.72 GB/s at the slowest case (15.33 to 15.99
+  over seeds 1 to 7), against 15; its pending row is dropped;
+* the first sentence of the interface's DRAM use section says that the
+  block starts DRAM transfers only while `dram_enable` is 1.
+
+Open:
+
+* the workload: 32.99 GB/s in, 30.52 out and 13.65 refill at its slowest
+  case (seeds 1 to 7: 32.66 to 33.30, 29.86 to 31.08, 12.87 to 13.99), and
+  at 20 queues (seed 1) 33.22, 30.48 and 13.73, against 34.1, 34.1 and 15
+  (three goals in `signoff/pending`);
+* global-route overflow of 3,365 tracks (density 0.52) and 3,833 (0.48) in the
+  first report, against 1,209 for release 1.4 (`runs/2026-12-25-release-1.5.rst`);
+* the layout of release 1.5: the repairs of the eco leave ends that the routed
+  wires of the changed nets take below zero or past the slew limit, in the
+  corridor between the clamp band and the bank row; no record run, sign-off,
+  views or layout picture of release 1.5;
+* the workload's figures at the head differ from `runs/signoff.csv`
+  (`so_rec14`) by more than the record check's 2%, until release 1.5 has a
+  record run;
+* the churn run fails at 16 and 20 queues (`make bench-q20`), as before this
+  release, with DRAM off;
+* the items left open by release 1.4 that this release did not settle: the
+  drain test that passes with either mend alone, the near-spill count of
+  seven as a margin, the end of work after `dram_enable` falls seen only as
+  no AXI transfer outstanding, other mutant draws, `make views-paths`, the
+  first-error bench's ordering window, typical-only SRAM models, survivors by
+  argument and review finding F8.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -518,12 +580,13 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts at
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, synthesis, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the refill_stop runs at 20 queues, synthesis, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout and the floorplan check |
 | `make bench` | every bench run in Verilator and in the simulator |
-| `make bench-q20` | the bench's spill, churn and random runs at 20 queues, outside sign-off (churn fails, see Open) |
+| `make bench-q20` | the bench's spill, churn, random and refill_stop runs at 20 queues (churn fails, see Open) |
+| `make bench-q20-refill` | the refill_stop runs at 20 queues (queue 0, 9 and 19), which `make ci` runs and sign-off runs as the own test of its fault `refill_takes_ingress_frame` |
 | `make model` | the protocol models (needs rumur; outside CI) |
 | `make final` | the flow from synthesis to the routed database and GDS, which CI runs as far as placement |
-| `make eco` | the eco stage on the routed database: extraction, setup and hold repair in every mode at both corners, a buffer of its own again for each input port whose net holds logic, incremental routing, a second round where the first leaves an end short, and the final database, DEF, SPEF and GDS of flow variant `eco` |
+| `make eco` | the eco stage on the routed database: extraction, setup and hold repair in every mode at both corners, a buffer of its own again for each input port whose net holds logic, incremental routing, a second round where the first leaves an end short, threshold-voltage swaps alone on the extracted wires where an end still misses, and the final database, DEF, SPEF and GDS of flow variant `eco` |
 | `make views` | the hand-off views of the final database in `build/views/` (GDS, netlists, SPEF, SDC, UPF, LEF, Liberty, pin table); LEF, Liberty and pin table are committed in `views/` |
 | `make views-paths` | every port's setup and hold slack from the Liberty models against the flat design at SS and FF, held to 1.5 ps (`rst_n`, `scan_out[14]`, `scan_out[15]` excepted and reported) |
 | `make views-sdc-corners` | each mode timed one corner a session from its constraints and from its SDC copy, with the differences |

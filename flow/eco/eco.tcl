@@ -264,7 +264,8 @@ file copy -force $::env(RESULTS_DIR)/6_eco_$final.spef $::env(RESULTS_DIR)/6_eco
 # a miss left on the extracted wires stops the flow here, not at sign-off
 set left [misses]
 if { [llength $left] > 0 } {
-  utl::error FLW 903 "eco: slack missed in [join $left {, }]"
+  orfs_write_db $::env(RESULTS_DIR)/6_eco_missed.odb
+  utl::error FLW 903 "eco: slack missed in [join $left {, }]; the database is 6_eco_missed.odb"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

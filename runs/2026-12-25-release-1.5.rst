@@ -107,6 +107,13 @@ The block is laid out again from synthesis at 8 threads (91,035 cells synthesize
      - 3,833 / 3,624
      - as ``rel15_d48``
      - round 1 -25.8, round 2 -37.6, after the swaps +47.6; 95 slew misses and 87 detailed-route violations left: stopped
+   * - ``rel15_slew``
+     - ``rel15``'s eco on ``rel15_d52``'s base (density 0.52), slew repaired with 30% in hand
+       instead of 15% (trial, not kept)
+     - 3,365 / 2,758
+     - as ``rel15_d52``
+     - round 1 -41.3, round 2 -70.0, after the swaps +30.9; 174 slew misses and 1,766
+       detailed-route violations left: stopped
 
 In ``rel15_d52`` the overflow lay almost all on horizontal edges, in the corridor between the
 clamp band and the bank row and in the channel of banks 2 and 3 (x 160 to 240, y 40 to 100 and
@@ -114,20 +121,52 @@ x 160 to 200 up the channel), where release 1.4's lay too at a third of the coun
 missed were the switched region's ``write_data`` registers behind the spill FIFO's output
 multiplexer in ``u_sched``: 23 ps of slack in the routed base, with an ``OA331x1`` driving
 31.6 fF towards the region. Each eco round repaired them on its estimates (+47.9 ps after round
-2, +47.9 after round 3), and each round's routing took them below zero again, since the wires
-of the changed nets and of their neighbours detoured through the corridor. More rounds did not
+2, +47.9 after round 3), and each round's routing took them below zero again: the routed wires
+of repaired nets came out far longer than estimated (one ``u_order`` net between cells 28 um apart
+in the routed base carried 39 fF after round 2, at a slew of 692 ps). More rounds did not
 converge.
 
 At density 0.48 the routed base had +65.9 ps of setup on its extracted wires and needed hold
 repair alone (1,716 hold buffers, 3,921 nets routed again); routing them took the same
 ``write_data`` ends to -25.8 ps. The eco now ends, where an end still misses once routed, with
 threshold-voltage swaps alone on the extracted wires: the cells keep their size and place, no
-wire is routed again, and the layout is extracted once more. In ``rel15`` the swaps changed 32 cells to a faster threshold voltage and took setup at SS
-from -37.6 to +47.6 ps on the extracted wires (hold at FF +6.7 ps). The run still stopped: 95
+wire is routed again, and the layout is extracted once more. In ``rel15`` the swaps changed 32
+cells to a faster threshold voltage and took setup at SS from -37.6 to +47.6 ps on the extracted wires (hold at FF +6.7 ps). The run still stopped: 95
 pins, 39 of them in ``u_order`` and 16 in ``u_sched``, had slews up to 668 ps against 320, on
 wires that round 2 routed round the congestion, and round 2's detailed route ended its 64 passes
 with 87 violations, where ``rel15_d52``'s ended with none. No database of the run was kept, since
-the eco stopped before writing one.
+the eco stopped before writing one; it now writes ``6_eco_missed.odb`` before it stops.
 
-The global route's overflow rose with each of these layouts, against 1,209 for release 1.4;
-detailed routing ended with no violation in each.
+``rel15_slew`` tried the swaps on the base of density 0.52 with the slew repaired to 70% of the
+limit, so that the repaired wires could grow before they passed it. The wider margin changed
+more nets (3,223 routed again in round 1 against 2,721, and 805 in round 2 against 233), round
+2's detailed route ended with 1,766 violations, and 174 pins still passed the slew limit. The
+swaps again closed setup, from -70.0 to +30.9 ps at SS, which is below the eco's 47 ps margin
+but above zero. The run is not kept: the head's flow is that of ``rel15``.
+
+The global route's overflow of both placements, 3,365 and 3,833 tracks, is far above release
+1.4's 1,209. The base flow's detailed routing ended with no violation in both; the eco's second
+round ended with none in ``rel15_d52`` and with 87 in ``rel15``.
+
+Sign-off
+--------
+
+Only the faults check was run on release 1.5: ``signoff run signoff/dakara_sq.toml --only faults``
+at ``9ae1126``'s sources passed ``refill_takes_ingress_frame`` in 663 s (the planted patch made
+``make bench-q20-refill`` exit with 2 and print ``ingress took no beat``; the clean copy passed).
+Continuous integration (``.ci/run`` on a clean clone with an empty home folder) passed on
+``9ae1126`` in 1,892 s and on ``9d89216`` in 1,514 s.
+
+Not run, and open
+-----------------
+
+* No layout of release 1.5 has closed, so it has no record run, no whole sign-off in the four
+  modes, no hand-off views and no layout picture; release 1.4 (``1442f05``) stays the signed-off
+  design. The misses left are slews and detailed-route violations on wires that the eco's second
+  round routes through the congested corridor; setup closes with the threshold-voltage swaps.
+* The workload's figures at the head differ from ``runs/signoff.csv`` (``so_rec14``) by more
+  than the record check's 2% until release 1.5 is recorded.
+* ``refill_stop`` at 12 and 16 queues with the mend was run before the bench measured the wait
+  from the first new beat (figures up to 1,207 cycles, rest included); at 12 queues the test was
+  not run on release 1.4's RTL.
+* ``churn`` fails at 16 and 20 queues, as on release 1.4's RTL.

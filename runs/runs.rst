@@ -585,6 +585,16 @@ Runs
      - not read
      - 54%
      - `2026-12-25-release-1.5`_
+   * - rel15_slew
+     - ``9d89216``, density 0.52, slew margin 30% (trial)
+     - eco, last step (stopped: slew at 174 pins)
+     - +30.91 (-70.00 before the swaps)
+     - 0
+     - +6.59
+     - 3,365
+     - 1,766
+     - 54%
+     - `2026-12-25-release-1.5`_
    * - rel15
      - ``9d89216``
      - eco, last step (stopped: slew at 95 pins)

@@ -23,7 +23,8 @@ queue drained through refill (`runs/2026-12-25-release-1.5.rst`). Its RTL and
 bench pass, and continuous integration passed on `9d89216`, but no layout of it
 has closed: in four layout runs from synthesis the eco left setup ends, slews or
 detailed-route violations, so release 1.5 has no record run and no sign-off
-yet. The files of the layout flow at the head are those of its last run.
+yet. The layout flow at the head is that of run `rel15` (`9d89216`), and its
+eco now writes its database before it stops on a miss.
 Release 1.4's record run `so_rec14`, `make signoff SIGNOFF_FLAGS=--record` at
 `31bef2c`, ended in `SIGNOFF OPEN`: 28 checks passed at `dakara_sq` in all four
 modes (`func`, `func_sw_off`, `scan_shift`, `mbist`) at every corner, and only
@@ -520,6 +521,7 @@ the whole sign-off was not run on release 1.5).
 | `rel15_d52` (`9ae1126`) | release 1.4's (placement density 0.52) | setup -35.6 ps at SS, 65 slew misses |
 | `rel15_d48` | density 0.48 | setup -25.8 ps after round 1, stopped by hand |
 | `rel15` (`9d89216`) | density 0.48, threshold-voltage swaps as the eco's last step | setup +47.6 ps, hold +6.7 ps, 95 slew misses, 87 detailed-route violations |
+| `rel15_slew` (trial) | density 0.52, swaps, slew repaired with 30% in hand | setup +30.9 ps, hold +6.6 ps, 174 slew misses, 1,766 detailed-route violations |
 
 Closed in this release:
 

@@ -1245,7 +1245,9 @@ Hold margin
 
 The eco stage repairs hold to 7 ps at FF in every mode on an extraction
 equal to sign-off's, and runs a second round where routing its own cells
-leaves an end short. Port budgets that follow a register's clock arrival
+leaves an end short. Where a setup end still misses after that, it swaps
+cells to a faster threshold voltage alone, on the final extraction, and
+extracts again; no cell moves and no wire is routed again. Port budgets that follow a register's clock arrival
 stay those of the eco's first extraction, so sign-off reads such ends up to
 1.1 ps lower. About 6 ps is then left at sign-off, the margin that a top's
 flat timing takes from a block (4 to 6 ps worse than the block alone).

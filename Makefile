@@ -59,12 +59,59 @@ final: $(LAYOUT_RESULTS)/6_final.gds
 # database, DEF, netlist, SPEF and GDS come from the flow's own final steps
 ECO_RESULTS := build/layout/results/asap7/dakara_sq/eco
 
-build/layout/eco.sha: $(LAYOUT_RESULTS)/6_final.gds FORCE
-	$(call stamp,$(LAYOUT_RESULTS)/5_route.odb $(wildcard flow/eco/*) constraints/*.sdc,$(LAYOUT_VERSION))
+# Release 1.5 is release 1.4's layout with the refill change applied: release 1.4's final
+# database, rebuilt from its own commit and held to its final DEF's checksum, is the base
+BASE_LAYOUT := build/base/src/build/layout
+BASE_RESULTS := $(BASE_LAYOUT)/results/asap7/dakara_sq/eco
+
+build/base/final.sha: FORCE
+	eco/base_rebuild.sh
+	$(call stamp,$(BASE_RESULTS)/6_final.def,base)
+
+.PHONY: base base-bad change
+base: build/base/final.sha
+
+# the checksum compared on a DEF with one placement moved, which must fail
+base-bad: build/base/final.sha
+	@mkdir -p build/base/bad
+	sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(BASE_RESULTS)/6_final.def > build/base/bad/6_final.def
+	SQ_BASE_DEF=build/base/bad/6_final.def eco/base_rebuild.sh > build/base/bad/check.log 2>&1; test $$? -eq 1
+	grep -q 'base: FAIL' build/base/bad/check.log
+
+# the change on the base: the patch synthesized, its cells added and wired, the changed nets
+# routed again (flow/change/apply.tcl), written as flow variant change
+CHANGE := refill_room
+CHANGE_DIR := build/layout/change
+CHANGE_RESULTS := build/layout/results/asap7/dakara_sq/change
+
+$(CHANGE_DIR)/patch.v: eco/$(CHANGE)/patch.sv eco/$(CHANGE)/patch.sdc tools/eco_patch.tcl
+	@mkdir -p $(@D)
+	$(call synthesize_patch,$(@D),sq_eco_$(CHANGE),eco/$(CHANGE)/patch.sv,eco/$(CHANGE)/patch.sdc)
+
+$(CHANGE_DIR)/cells.tcl: $(CHANGE_DIR)/patch.v build/base/final.sha scripts/eco_netlist.py
+	python3 scripts/eco_netlist.py $< $@ --chains $(BASE_LAYOUT)/scan_chains.json
+
+CHANGE_SETTINGS = SQ_CHANGE_BASE=$(CURDIR)/$(BASE_RESULTS) SQ_CHANGE_CELLS=$(CURDIR)/$(CHANGE_DIR)/cells.tcl \
+  SQ_CHANGE_BINDING=$(CURDIR)/eco/$(CHANGE)/binding.tcl SQ_CHANGE_CHAINS_OUT=$(CURDIR)/$(CHANGE_DIR)/scan_chains.json \
+  SQ_CHANGE_SCAN_BUFFER=BUFx2_ASAP7_75t_R SQ_CHANGE_SCAN_REACH=10
+
+build/layout/change.sha: $(CHANGE_DIR)/cells.tcl build/base/final.sha FORCE
+	$(call stamp,$(CHANGE_DIR)/cells.tcl eco/$(CHANGE)/binding.tcl $(wildcard flow/change/*) $(BASE_RESULTS)/6_final.def,$(LAYOUT_VERSION) $(CHANGE_SETTINGS))
+
+$(CHANGE_RESULTS)/5_route.odb: build/layout/change.sha
+	rm -rf $(foreach kind,results logs reports objects,build/layout/$(kind)/asap7/dakara_sq/change)
+	$(call run_layout,run FLOW_VARIANT=change RUN_SCRIPT=$(CURDIR)/flow/change/apply.tcl RUN_LOG_NAME_STEM=5_change $(CHANGE_SETTINGS))
+	test -f $@
+
+change: $(CHANGE_RESULTS)/5_route.odb
+
+# the timing eco on the changed database
+build/layout/eco.sha: $(CHANGE_RESULTS)/5_route.odb FORCE
+	$(call stamp,$(CHANGE_RESULTS)/5_route.odb $(wildcard flow/eco/*) constraints/*.sdc,$(LAYOUT_VERSION))
 
 $(ECO_RESULTS)/6_1_fill.odb: build/layout/eco.sha
 	rm -rf $(foreach kind,results logs reports objects,build/layout/$(kind)/asap7/dakara_sq/eco)
-	$(call run_layout,run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco)
+	$(call run_layout,run FLOW_VARIANT=eco SQ_ECO_FROM=change RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco)
 	test -f $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
@@ -118,7 +165,8 @@ doc/layout.png: build/layout/placed.def
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
 
 doc/layout_routed.png: $(FINAL_RESULTS)/6_final.def
-	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_MARKS='u_sched.eco*' QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_picture.tcl
 
 # surviving mutants of other draws proved equivalent at their module's outputs, and wrong mutants that must fail
 .PHONY: proof-mutants
@@ -291,7 +339,7 @@ check-mbist-bad: build/synth/dakara_sq.v
 	$(call OWN_CHECK,mbist_check.py,mbist_bad) --netlist build/synth/dakara_sq.v --stuck 'u_pbuf.u_bank[1].u_high.u_macro'
 
 check-scan: $(FINAL_NETLIST)
-	$(call OWN_CHECK,scan_check.py,scan) --netlist $(FINAL_NETLIST) --chains build/layout/scan_chains.json
+	$(call OWN_CHECK,scan_check.py,scan) --netlist $(FINAL_NETLIST) --chains $(CHANGE_DIR)/scan_chains.json
 
 check-scan-bad: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	$(call OWN_CHECK,scan_check.py,scan_bad) --netlist build/layout/placed.v --chains build/layout/scan_chains.json --length-error 1
@@ -327,7 +375,7 @@ hold-report: $(FINAL_RESULTS)/6_final.gds
 	  HOLD_MODE=scan_shift HOLD_REPORT=$(CURDIR)/build/own/hold_paths_scan_shift.rpt RUN_LOG_NAME_STEM=hold_paths_scan_shift)
 	python3 scripts/layout_figures.py build/layout $(HOLD_REPORT) | tee build/own/layout_figures.txt
 
-check-own: $(OWN_CHECKS)
+check-own: base-bad $(OWN_CHECKS)
 
 # continuous integration
 CI_CHECKS := lock,design,bench,coverage,mutants

@@ -9,6 +9,13 @@ synth = "build/synth/dakara_sq.v"
 def = "build/layout/results/asap7/dakara_sq/eco/6_final.def"
 gds = "build/layout/results/asap7/dakara_sq/eco/6_final.gds"
 
+# release 1.5 is release 1.4's layout with the refill change applied (eco/refill_room,
+# flow/change/apply.tcl); the start is release 1.4's final DEF, rebuilt by eco/base_rebuild.sh
+[frozen]
+start = "build/base/src/build/layout/results/asap7/dakara_sq/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "The change adds 15 cells and no register. netlist and logic are left out because the change adds logic on purpose, and base_layers because its cells and wires need every layer."
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -3,8 +3,9 @@ Release 1.5: ingress while one queue drains through refill
 
 Release 1.5 mends one defect (D9 in ``doc/design_review.rst``): at 20 queues ingress stopped while
 one queue drained through refill, for as long as that queue had content in DRAM. The RTL change is
-one term in the scheduler's refill decision and one output of the frame table; the block is laid
-out again from synthesis.
+one term in the scheduler's refill decision and one output of the frame table. Five layouts from
+synthesis did not close, and the released layout is release 1.4's routed database with the change
+made as a functional ECO.
 
 Defect and test
 ---------------
@@ -73,10 +74,10 @@ Other runs with the change
   seed, and its pending row is dropped; ingress, egress and refill stay short.
 * ``workload_miss`` at 12 queues: 32.57 to 32.68 GB/s over seeds 1 to 7 (31.60 in ``so_rec14``).
 
-Layout
-------
+Layouts from synthesis
+----------------------
 
-The block is laid out again from synthesis at 8 threads (91,035 cells synthesized, against
+The block was first laid out again from synthesis at 8 threads (91,035 cells synthesized, against
 91,128 for release 1.4).
 
 .. list-table::
@@ -147,6 +148,57 @@ but above zero. The run is not kept: the head's flow is that of ``rel15``.
 The global route's overflow of both placements, 3,365 and 3,833 tracks, is far above release
 1.4's 1,209. The base flow's detailed routing ended with no violation in both; the eco's second
 round ended with none in ``rel15_d52`` and with 87 in ``rel15``.
+
+Layout as an ECO on release 1.4
+-------------------------------
+
+The change's new term enters the scheduler only at the D input of ``u_sched.refill_go``, which is a
+register of the layout (``refill_go$_DFFE_PP_``, its D net driven by one gate and read by the flop
+alone), and its inputs ``free_count`` and ``distance_cursor`` are registers too. The change was
+therefore made on release 1.4's routed database, in the form of release 1.3's change
+(``runs/2026-12-24-first-error-eco.rst``), and sign-off's ``frozen`` check compares the result
+with that database.
+
+* Start: ``eco/base_rebuild.sh`` (``make base``) extracts commit ``6d78bf2`` into
+  ``build/base/src`` and runs that commit's own ``make eco`` at 8 threads; it fails unless the
+  final DEF has release 1.4's md5, ``7a48e845733fbb8c178c6e9daa1cf220`` (``eco/base.md5``). A
+  rebuild from a clean extract of ``6d78bf2`` (run ``base14``) gave that md5 in 16 min 36 s, with
+  other layout runs on the machine. ``make base-bad`` (in ``make check-own``) gives the script a
+  DEF with one placement moved, which must fail.
+* Patch: ``eco/refill_room/patch.sv`` computes ``refill_ahead_room`` (more than the reserve and
+  one frames free; the layout is built at 12 queues, whose reserve is four) and
+  ``at_least(distance_cursor, 2)`` from the QN nets of ``u_frames.free_count`` and
+  ``u_sched.distance_cursor`` (19 bits: high half, carry, low half), and ANDs the term into the
+  base's next-state value of ``refill_go``. ``eco/refill_room/binding.tcl`` names the 26 flops
+  and splices the patch in at the flop's D pin. Synthesis at 560 ps, with the base's value
+  arriving at 400 ps so that it enters the last gate, gave 15 cells (1.44 um2) and no register.
+* Change stage (``make change``, ``flow/change/apply.tcl`` as in release 1.3): the 15 cells placed
+  at the mean of their base neighbours and legalized with every base cell locked, 40 nets routed
+  again with no violation, 10 s in the layout tool. Two cells lie towards ``free_count`` (x 110
+  and 150 um), the other 13 between x 260 and 300 um, beside ``refill_go`` and
+  ``distance_cursor``.
+* Timing eco (``make eco``, ``SQ_ECO_FROM=change``, the head's ``flow/eco/eco.tcl``), with every
+  base cell dont_touch: on its extraction, setup at SS +56.42 ps and hold at FF +6.93 ps before
+  repair; one round added 2 slew buffers (on the QN net of ``free_count[1]``, which now also runs
+  to the patch, and on the patch's 110 um net from x 150 to x 260) and 6 hold cells (on nets of
+  ``u_sched``, ``u_egress``, ``u_pbuf`` and ``u_pt``; the worst end was a scan input at +6.93 ps),
+  routed 16 nets again with no violation, and ended at +70.49 ps setup at SS
+  (+70.93 in ``func_sw_off`` and ``mbist``, +731.39 in ``scan_shift``) and +7.07 ps hold at FF
+  in every mode (8 min 31 s). No base cell moved or changed size (the final DEF against the
+  base's, by a comparison of their components).
+
+====================================  ==========================  ==========================
+figure (the eco's own extraction)     release 1.4 (``base14``)    release 1.5 (``change15``)
+====================================  ==========================  ==========================
+setup at SS, ``func``                 +70.53 ps                   +70.49 ps
+hold at FF, every mode                +7.07 ps                    +7.07 ps
+cells in the final netlist            110,432                     110,455
+====================================  ==========================  ==========================
+
+The layout tool's own netlist update refused release 1.4's database as it had release 1.2's
+(``ECO-0002``, power domains; ``tools/README.rst``). ``make views`` rebuilt the hand-off views in
+5 min: the LEF abstract and the pin table are byte for byte release 1.4's, and the Liberty
+models' values moved by at most 1.47 ps.
 
 Sign-off
 --------

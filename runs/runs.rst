@@ -605,9 +605,31 @@ Runs
      - 87
      - 54%
      - `2026-12-25-release-1.5`_
+   * - base14
+     - ``6d78bf2``, rebuilt from a clean extract (``eco/base_rebuild.sh``), final DEF md5
+       release 1.4's
+     - eco, final database and GDS
+     - +70.53
+     - 0
+     - +7.07
+     - 1,209
+     - 0
+     - 54%
+     - `2026-12-25-release-1.5`_
+   * - change15
+     - release 1.4's database with the refill patch (``166d135``): 15 cells, 40 nets routed
+       again; eco from it in one round
+     - eco, final database and GDS
+     - +70.49
+     - 0
+     - +7.07
+     - n/a
+     - 0
+     - 54%
+     - `2026-12-25-release-1.5`_
 
-The change runs start from release 1.2's routed database and route only the nets that the change
-touches, so they have no global-route overflow of their own.
+The change runs start from release 1.2's routed database (``change15``: release 1.4's) and route
+only the nets that the change touches, so they have no global-route overflow of their own.
 
 The clock-tree runs (``layout_cts*``) were timed again on their global-route databases with the
 constraints as they stood at 07:02, after the change to the reset input delay, so that they

@@ -161,8 +161,9 @@ check-floorplan-bad: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 
 layout-picture: doc/layout.png doc/layout_routed.png
 
-doc/layout.png: build/layout/placed.def
-	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
+# the released layout's placement is that of its base, release 1.4
+doc/layout.png: build/base/final.sha
+	LAYOUT_DEF=$(BASE_LAYOUT)/placed.def LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
 
 doc/layout_routed.png: $(FINAL_RESULTS)/6_final.def
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_MARKS='u_sched.eco*' QT_QPA_PLATFORM=offscreen \

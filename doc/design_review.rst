@@ -539,7 +539,8 @@ release 1.4's design and passes on release 1.5's
        only while more frames than the reserve and one are free.
      - ``make bench-q20-refill`` (``refill_stop`` at 20 queues, queue 0, 9
        and 19), in continuous integration and as the own test of sign-off's
-       fault ``refill_takes_ingress_frame``
+       fault ``refill_takes_ingress_frame`` (passed in ``so_rec15``); the
+       layout's patch, by sign-off's ``equiv`` and ``rtl`` in ``so_rec15``
 
 Changes since the review
 ------------------------

@@ -17,9 +17,10 @@ release 1.2 (commit ``3b971bc``), whose layout flow changed, and ``so_rel12b`` i
 release run (``09aa96a``). ``so_rec13`` is the record run of release 1.3
 (commit ``93abaec``), release 1.2's layout with the first-error record of
 ``AXI_ERRORS`` applied as an ECO, and ``so_rel13`` its release run (``269d329``).
-``so_rec14`` is the record run of release 1.4, a new layout from synthesis.
-Figures of release 1.4 name ``so_rec14``; those that no later layout changed
-still name ``so_final``. All are recorded in ``runs/signoff.rst``.
+``so_rec14`` is the record run of release 1.4, a new layout from synthesis,
+and ``so_rec15`` that of release 1.5, release 1.4's layout with the refill
+change applied as an ECO. Figures of release 1.5 name ``so_rec15``; those that
+no later layout changed still name ``so_final``. All are recorded in ``runs/signoff.rst``.
 
 Outline
 -------
@@ -158,8 +159,8 @@ Power and static drop
 
 Power is taken at the typical corner on the activity of the bench's workload
 run, which streams in, out, spill and refill at full rate together (see
-*Dakara-SQ specification*, Verification). In ``so_rec14`` it was 127.4 mW
-(125.9 mW in release 1.3's ``so_rec13``), and 1.25 times that is 159.2 mW.
+*Dakara-SQ specification*, Verification). In ``so_rec15`` it was 127.4 mW
+(127.35 mW in release 1.4's ``so_rec14``), and 1.25 times that is 159.2 mW.
 
 The limit is 3% of 0.7 V (21 mV) on each rail at 1.25 times the workload's
 power, or 2.4% at the workload's power, since static drop is linear in
@@ -168,13 +169,13 @@ current.
 =======  ==================  ==================  =====================================================
 rail     at the workload     at 1.25 times       worst pin
 =======  ==================  ==================  =====================================================
-VDD      1.55%               1.93%               ``u_pbuf.u_bank[2].u_low.u_macro`` (173.2, 133.7)
+VDD      1.55%               1.94%               ``u_pbuf.u_bank[2].u_low.u_macro`` (173.2, 133.7)
 VDD_SW   0.77%               0.96%               ``u_spill_refill.u_staging.u_macro`` (116.6, 25.6)
 VSS      1.78%               2.22%               ``u_pool.u_pages.u_macro`` (348.1, 22.9)
 =======  ==================  ==================  =====================================================
 
 The drops at the workload are those of the sign-off's ``ir`` check in
-``so_rec14`` (release 1.3's ``so_rec13``: 1.54, 0.76 and 1.75%), and those at 1.25 times are the same report restated by
+``so_rec15`` (the same in release 1.4's ``so_rec14``), and those at 1.25 times are the same report restated by
 ``make check-ir``. Release 1.0 and 1.1 (``so_final``) had 1.67, 0.77 and 1.84%
 (2.09, 0.96 and 2.29% at 1.25 times). The worst point of every rail lies at an
 SRAM's own pins (``runs/2026-12-24-extraction-and-channel-rails.rst``).
@@ -185,8 +186,8 @@ macro pins, and nothing above the pads. The whole 3% was given to that grid.
 Static drops of the levels add, so the drop of the package, the bumps and
 any chip wiring above the pads comes on top of these figures at every pin
 of the block. A chip that holds 3% at the block's pins at 1.25 times the
-power thus has 1.07 points left above the pads on VDD, 2.04 on VDD_SW and
-0.78 on VSS (``so_rec14``; 0.91, 2.04 and 0.71 in ``so_final``).
+power thus has 1.06 points left above the pads on VDD, 2.04 on VDD_SW and
+0.78 on VSS (``so_rec15``; 0.91, 2.04 and 0.71 in ``so_final``).
 
 Power sequencing
 ----------------
@@ -286,9 +287,9 @@ clock          pin               period                            clocks
 
 The block has its own clock tree from the ``clk`` pin, with its root in the
 corridor north of the switched region and a gate of its own for the region.
-In release 1.4 (run ``so_rec14``) the insertion delay to the registers was
-251.0 to 317.1 ps at SS and 155.9 to 212.6 ps at FF (``make check-clock``). Its
-mean at the registers, from which the port budgets count, was 272.5 ps at SS and
+In release 1.5 (run ``so_rec15``) the insertion delay to the registers was
+251.1 to 317.1 ps at SS and 155.9 to 212.6 ps at FF (``make check-clock``). Its
+mean at the registers, from which the port budgets count, was 272.6 ps at SS and
 174.7 ps at FF, and no port register lay more than 44.4 ps from it in any mode
 (sign-off ``clocks`` check). The tree is built anew with each layout. Timing takes 28 ps of setup and 8 ps of hold
 uncertainty on every clock, and a BUFx4_ASAP7_75t_R driving every input pin,
@@ -443,7 +444,7 @@ Scan
 ~~~~
 
 Every register but those of the TAP and the reset synchronizer is a scan
-flop, 25,238 in all in release 1.4. Scan shifts on the ``clk`` pin with
+flop, 25,238 in all in release 1.5. Scan shifts on the ``clk`` pin with
 ``test_mode`` and ``scan_en`` at 1. ``scan_in[i]`` and
 ``scan_out[i]`` are the ends of chain i.
 
@@ -455,7 +456,8 @@ chains    supply  flops per chain       ends
                                         clamp
 ========  ======  ====================  ==========================================
 
-The chain lengths are those of release 1.4 (``build/layout/scan_chains.json``).
+The chain lengths are those of release 1.5, the same as release 1.4's
+(``build/layout/change/scan_chains.json``).
 Chains are stitched by placement after the first global placement, so their
 order can change with each layout, and patterns must be generated on the
 delivered netlist. ``test_mode``
@@ -509,7 +511,7 @@ Done is set about 2,567 ``clk`` edges after the run bit is first sampled
 bench's ``mbist`` run first read done 3,177 ``clk`` cycles after it had
 shifted in the run bit, polling included. The same run checks both status
 values, and March C- passed on the final netlist in simulation in
-``so_rec14``.
+``so_rec15``.
 
 Estimates and unchecked items
 -----------------------------
@@ -520,26 +522,27 @@ macro paths inside the Liberty models included, is an estimate.
 
 The macros' power is not characterized. Sign-off takes it from fixed estimates
 (``[power.macro_mw]`` in ``signoff/dakara_sq.limits.toml``), and it made up
-86.5 mW of the workload's power in ``so_rec14``, as in ``so_final``. The power and the drop
+86.5 mW of the workload's power in ``so_rec15``, as in ``so_final``. The power and the drop
 figures above are estimates to that extent.
 
 The kit's extraction rules hold one model, so the slow and fast parasitics
-are the same extraction (267 pF of wire capacitance at every corner in
-``so_rec14``). The spread of wire resistance and capacitance between corners
+are the same extraction (267.5 pF of wire capacitance at every corner in
+``so_rec15``). The spread of wire resistance and capacitance between corners
 is not covered.
 
 The drop analysis is static. Dynamic drop, electromigration, and the
 in-rush and ramp of VDD_SW were not analysed.
 
 Scan was checked by a shift simulation alone, 256 bits through each chain
-on the final netlist in ``so_rec14``. No test patterns were generated and no
+on the final netlist in ``so_rec15``. No test patterns were generated and no
 fault coverage was measured.
 
-The record run ``so_rec14`` of release 1.4 ended in ``SIGNOFF OPEN``: every
-check passed in all four modes at every corner, with setup slack of +70.9 ps
-at SS and hold slack of +7.0 ps at FF, and only the workload's four rate goals
-are open. A chip's flat timing can read a block's hold some 4 to 6 ps worse
-than the block alone, which that margin is meant to cover. The Liberty models,
-LEF and pin table committed equal the ones that ``so_rec14`` rebuilt. The views
-were last compared with the flat design on release 1.2's database
-(``runs/2026-12-23-views.rst``); ``make views-paths`` was not run on release 1.4.
+The record run ``so_rec15`` of release 1.5 ended in ``SIGNOFF OPEN``: every
+check passed in all four modes at every corner, with setup slack of +71.2 ps
+at SS and hold slack of +7.1 ps at FF, and only three of the workload's rate
+goals are open. A chip's flat timing can read a block's hold some 4 to 6 ps
+worse than the block alone, which that margin is meant to cover. The Liberty
+models, LEF and pin table committed equal the ones that ``make views`` wrote
+from the released database; the LEF and pin table are release 1.4's. The views were last compared with the
+flat design on release 1.2's database (``runs/2026-12-23-views.rst``); ``make
+views-paths`` was not run on release 1.4 or 1.5.

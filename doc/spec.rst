@@ -1255,11 +1255,10 @@ flat timing takes from a block (4 to 6 ps worse than the block alone).
 Scan shift
 ~~~~~~~~~~
 
-Release 1.3's layout has 25,140 scan flops, 2,921 of them in the region.
-The two region chains hold 1,460 and 1,461 flops and the 14 AON chains
-1,587 or 1,588 each, 32 more than release 1.2's 1,584 or 1,585, since the
-first-error record's flops were spread over them. A full load through the
-longest chain takes 1,588 x 10 ns = 15.9 us.
+Release 1.5's layout, like release 1.4's, has 25,238 scan flops, 2,921 of
+them in the region (``so_rec15``). The two region chains hold 1,460 and 1,461
+flops and the 14 AON chains 1,594 or 1,595 each. A full load through the
+longest chain takes 1,595 x 10 ns = 15.95 us.
 
 IR drop
 ~~~~~~~

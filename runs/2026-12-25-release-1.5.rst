@@ -203,22 +203,35 @@ models' values moved by at most 1.47 ps.
 Sign-off
 --------
 
-Only the faults check was run on release 1.5: ``signoff run signoff/dakara_sq.toml --only faults``
-at ``9ae1126``'s sources passed ``refill_takes_ingress_frame`` in 663 s (the planted patch made
-``make bench-q20-refill`` exit with 2 and print ``ingress took no beat``; the clean copy passed).
+The faults check alone was first run on the RTL (``signoff run signoff/dakara_sq.toml --only
+faults`` at ``9ae1126``'s sources): it passed ``refill_takes_ingress_frame`` in 663 s (the planted
+patch made ``make bench-q20-refill`` exit with 2 and print ``ingress took no beat``; the clean copy
+passed). On the layout, ``--only frozen`` passed 6 of 6 items in 285 s and ``--only
+frozen,equiv,rtl`` passed ``equiv`` in 170 s before it was stopped, so that the record run had
+the machine.
+
+The record run ``so_rec15`` (``make signoff SIGNOFF_FLAGS=--record`` at ``d762fc6``, recorded in
+``runs/signoff.rst``) ended in ``SIGNOFF OPEN``: 30 checks passed in all four modes at every
+corner, ``frozen`` and ``faults`` among them, and the goals check is open on the workload's
+ingress, egress and refill rates, each listed in ``signoff/pending``. Setup slack was +71.2 ps at
+SS (+71.7 ps in ``func_sw_off``, +731.3 ps in ``scan_shift``), hold +7.1 ps at FF, power 127.37
+mW, and the static drop 1.55, 0.77 and 1.78% on VDD, VDD_SW and VSS (1.94, 0.96 and 2.22% at
+1.25 times). The clock tree passed as in release 1.4, with little room: slew 59.8 ps at TT against
+60, and port registers within 44.4 ps of the mean against 46.9. ``runs/signoff.csv`` holds its
+figures, and ``runs/signoff_excerpt.rst`` its check lines and worst paths.
+
 Continuous integration (``.ci/run`` on a clean clone with an empty home folder) passed on
 ``9ae1126`` in 1,892 s and on ``9d89216`` in 1,514 s.
 
 Not run, and open
 -----------------
 
-* No layout of release 1.5 has closed, so it has no record run, no whole sign-off in the four
-  modes, no hand-off views and no layout picture; release 1.4 (``1442f05``) stays the signed-off
-  design. The misses left are slews and detailed-route violations on wires that the eco's second
-  round routes through the congested corridor; setup closes with the threshold-voltage swaps.
-* The workload's figures at the head differ from ``runs/signoff.csv`` (``so_rec14``) by more
-  than the record check's 2% until release 1.5 is recorded.
+* No release run: the release bars admit no open item, and three of the workload's goals are open.
+* No layout of release 1.5 from synthesis has closed. The released layout is release 1.4's with
+  the change, so it keeps release 1.4's global-route overflow of 1,209 tracks and its clock tree.
 * ``refill_stop`` at 12 and 16 queues with the mend was run before the bench measured the wait
   from the first new beat (figures up to 1,207 cycles, rest included); at 12 queues the test was
   not run on release 1.4's RTL.
 * ``churn`` fails at 16 and 20 queues, as on release 1.4's RTL.
+* Mutant draws other than the default, ``make views-paths`` and ``make hold-report`` were not run
+  on release 1.5.

@@ -11,33 +11,34 @@ in two register stages. The block is `dakara_sq`, built flat in ASAP7 at
 
 ![routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of release 1.4: the four page-buffer banks
-along the north edge, the switched region with its staging and reorder buffers
-against the south edge, the clamp band above it, and the map and pool macros in
-the south-east corner. `doc/layout.png` shows the floorplan at global placement.
+The picture shows the routed design of release 1.5, which is release 1.4's
+with 15 cells of one change added: the four page-buffer banks along the north
+edge, the switched region with its staging and reorder buffers against the
+south edge, the clamp band above it, and the map and pool macros in the
+south-east corner. The change's cells are marked, but too small to see at this
+scale. `doc/layout.png` shows the floorplan at global placement, which is
+release 1.4's.
 
-**Status: release 1.4 (commit `1442f05`) is the signed-off design, signed off
-but for the workload's throughput; release 1.5 is not yet laid out.** Release
-1.5 mends one defect of release 1.4: at 20 queues ingress stopped while one
-queue drained through refill (`runs/2026-12-25-release-1.5.rst`). Its RTL and
-bench pass, and continuous integration passed on `9d89216`, but no layout of it
-has closed: in four layout runs from synthesis the eco left setup ends, slews or
-detailed-route violations, so release 1.5 has no record run and no sign-off
-yet. The layout flow at the head is that of run `rel15` (`9d89216`), and its
-eco now writes its database before it stops on a miss.
-Release 1.4's record run `so_rec14`, `make signoff SIGNOFF_FLAGS=--record` at
-`31bef2c`, ended in `SIGNOFF OPEN`: 28 checks passed at `dakara_sq` in all four
-modes (`func`, `func_sw_off`, `scan_shift`, `mbist`) at every corner, and only
-the goals check was open. No release run was made, since the release bars admit
-no open item. `runs/signoff.csv` holds the figures of `so_rec14`,
-`runs/signoff_excerpt.rst` its check lines and worst paths, and
-`runs/signoff.rst` records every sign-off run. Release 1.4 is commit `1442f05`,
-release 1.3 `269d329`, release 1.2 `09aa96a`, release 1.1 `9ce8c59` and release
-1.0 `3d5e6b3`; each rebuilds from its own commit, and release 1.3's ECO scripts
-(`eco/`, `flow/change/`) run only at `269d329`. Releases are named by their
-commits: the repository carries no tags. The synthesis, layout, simulation and
-equivalence tools, their versions and the step each runs are in
-`tools/README.rst`.
+**Status: release 1.5 is the signed-off design, signed off but for three of
+the workload's throughput goals.** Release 1.5 mends one defect of release
+1.4: at 20 queues ingress stopped while one queue drained through refill. Its
+layout is release 1.4's routed database with the change made as a functional
+ECO (`make base`, `make change`, `make eco`; `runs/2026-12-25-release-1.5.rst`).
+Its record run `so_rec15`, `make signoff SIGNOFF_FLAGS=--record` at `d762fc6`,
+ended in `SIGNOFF OPEN`: 30 checks passed at `dakara_sq` in all four modes
+(`func`, `func_sw_off`, `scan_shift`, `mbist`) at every corner, the frozen
+check against release 1.4's database among them, and only the goals check was
+open. No release run was made, since the release bars admit no open item.
+`runs/signoff.csv` holds the figures of `so_rec15`, `runs/signoff_excerpt.rst`
+its check lines and worst paths, and `runs/signoff.rst` records every sign-off
+run. Release 1.4 is commit `1442f05`, release 1.3 `269d329`, release 1.2
+`09aa96a`, release 1.1 `9ce8c59` and release 1.0 `3d5e6b3`; each rebuilds
+from its own commit. Release 1.3's patches and binding (`eco/first_error/`)
+run only at `269d329`; the change stage (`flow/change/`) and the base rebuild
+(`eco/base_rebuild.sh`) run at the head for release 1.5. Releases are named by
+their commits: the repository carries no tags. The synthesis, layout,
+simulation and equivalence tools, their versions and the step each runs are
+in `tools/README.rst`.
 
 **RTL freeze** is declared at commit `d6bcfa9`. From then on an RTL change
 needs a reason from a report, a review or a failing test. The changes since,
@@ -55,39 +56,39 @@ layout of `18a5570` (`runs/2026-12-25-release-1.4.rst`), and in release 1.5
 
 ## Targets
 
-Figures of release 1.4's record run `so_rec14` unless another run is named.
+Figures of release 1.5's record run `so_rec15` unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ingress, egress at full stream | 34.1 GB/s | 34.12 GB/s, one queue and 2 to 12 queues fed in bursts of 4, 8 and 16 beats | bench `+test=stream`, `so_rec14` |
-| ingress, egress with spill and refill | 34.1 GB/s | 30.36 / 28.70 GB/s, the slowest of four cases (missed, open) | bench `+test=workload`, `so_rec14` |
-| spill, refill | 15 GB/s each | 14.53 / 13.02 GB/s (missed, open) | bench `+test=workload`, `so_rec14` |
-| egress with refills missing the map | no goal | 31.60 GB/s | bench `+test=workload_miss`, `so_rec14` |
-| dequeue latency | at most 8 cycles | 7 cycles | bench `+test=latency`, `so_rec14` |
+| ingress, egress at full stream | 34.1 GB/s | 34.12 GB/s, one queue and 2 to 12 queues fed in bursts of 4, 8 and 16 beats | bench `+test=stream`, `so_rec15` |
+| ingress, egress with spill and refill | 34.1 GB/s | 32.99 / 30.52 GB/s, the slowest of four cases (missed, open) | bench `+test=workload`, `so_rec15` |
+| spill, refill | 15 GB/s each | 15.72 / 13.65 GB/s (refill missed, open) | bench `+test=workload`, `so_rec15` |
+| egress with refills missing the map | no goal | 32.68 GB/s | bench `+test=workload_miss`, `so_rec15` |
+| dequeue latency | at most 8 cycles | 7 cycles | bench `+test=latency`, `so_rec15` |
 | pass-through latency | exactly 2 cycles | 2 cycles | bench `+test=latency`, `so_final` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 15 of 20 (one more proved equivalent) | sign-off mutants, `so_rec14` |
-| coverage | 90% of lines and branches | 99.0% of lines, 97.7% of branches | sign-off coverage, `so_rec14` |
-| size | 50,000 cells planned | 91,128 cells at QUEUES 12 (plan corrected) | sign-off size, `so_rec14` |
-| SLVT share | at most 32% of cells | 10.9% of 110,419 cells in the final netlist | `make check-vt` in `so_rec14` |
-| outline | 2:1 at 52%, die at most 63,520 um2 | 356.40 x 178.20 um (63,510.5 um2), frozen; 54.6% routed | `so_rec14` |
-| setup at SS, 938 ps | slack >= 0, 5% of the period kept | +70.9 ps (+73.0 ps in `func_sw_off`) in `func`, `func_sw_off` and `mbist`, +731.3 ps in `scan_shift` | `so_rec14` |
-| hold | slack >= 0 | +7.0 ps at FF in every mode | `so_rec14` |
-| clock tree | port registers within 46.9 ps of the mean, clock slew 60 ps at TT | at most 44.4 ps, slew 59.8 ps; insertion 251.0 to 317.1 ps at SS, 155.9 to 212.6 ps at FF | sign-off clocks and `make check-clock` in `so_rec14` |
-| detailed-route violations | none | 0 | `so_rec14` |
-| global-route overflow | none, or near it | 1,209 tracks in the first report and 1,065 in the last tracks, every edge with free tracks (open) | the flow's global route in `so_rec14` |
-| static IR drop | 2.4% of 0.7 V at the workload's power | VDD 1.55%, VDD_SW 0.77%, VSS 1.78% | `so_rec14` |
-| IR drop at 1.25 times the power | 3% | VDD 1.93%, VDD_SW 0.96%, VSS 2.22% | `make check-ir` in `so_rec14` |
-| power at the workload | estimate | 127.4 mW at TT, 86.5 mW of it in the macros | sign-off power, `so_rec14` |
-| DRC, LVS | clean | DRC clean, LVS clean | `so_rec14` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 15 of 20 | sign-off mutants, `so_rec15` |
+| coverage | 90% of lines and branches | 99.0% of lines, 98.0% of branches | sign-off coverage, `so_rec15` |
+| size | 50,000 cells planned | 91,022 cells at QUEUES 12 (plan corrected) | sign-off size, `so_rec15` |
+| SLVT share | at most 32% of cells | 10.9% of 110,442 cells in the final netlist | `make check-vt` in `so_rec15` |
+| outline | 2:1 at 52%, die at most 63,520 um2 | 356.40 x 178.20 um (63,510.5 um2), frozen; 54.6% routed | `so_rec15` |
+| setup at SS, 938 ps | slack >= 0, 5% of the period kept | +71.2 ps (+71.7 ps in `func_sw_off`) in `func`, `func_sw_off` and `mbist`, +731.3 ps in `scan_shift` | `so_rec15` |
+| hold | slack >= 0 | +7.1 ps at FF in every mode | `so_rec15` |
+| clock tree | port registers within 46.9 ps of the mean, clock slew 60 ps at TT | at most 44.4 ps, slew 59.8 ps; insertion 251.1 to 317.1 ps at SS, 155.9 to 212.6 ps at FF | sign-off clocks and `make check-clock` in `so_rec15` |
+| detailed-route violations | none | 0 | `so_rec15` |
+| global-route overflow | none, or near it | 1,209 tracks in the first report and 1,065 in the last, every edge with free tracks (open); the change routed its nets on the routed database | the flow's global route of release 1.4, the base |
+| static IR drop | 2.4% of 0.7 V at the workload's power | VDD 1.55%, VDD_SW 0.77%, VSS 1.78% | `so_rec15` |
+| IR drop at 1.25 times the power | 3% | VDD 1.94%, VDD_SW 0.96%, VSS 2.22% | `make check-ir` in `so_rec15` |
+| power at the workload | estimate | 127.4 mW at TT, 86.5 mW of it in the macros | sign-off power, `so_rec15` |
+| DRC, LVS | clean | DRC clean, LVS clean | `so_rec15` |
 
 ## Exit criteria
 
 | criterion | result | run |
 |---|---|---|
-| sign-off in all four modes | `SIGNOFF OPEN`, 28 checks passed, slack 96 of 96 items, electrical 25 of 25; goals open (4 of 6 items, the workload's rates) | `so_rec14` at `31bef2c` |
-| VDD_SW-off four-state simulation | no unknown at an always-on register or block output, on the RTL and on the synthesized, placed and final netlists; with random region outputs, every always-on register and block output equal to the twin's on the RTL and the final netlist | `make check-sw-off*` in `so_rec14` |
-| MBIST on the final netlist in simulation | March C- passes on all 13 macros | `make check-mbist-final` in `so_rec14` |
-| IR drop on all three rails | VDD 1.55%, VDD_SW 0.77%, VSS 1.78% against 2.4%; VDD 1.93%, VDD_SW 0.96%, VSS 2.22% against 3% at 1.25 times | `so_rec14` |
+| sign-off in all four modes | `SIGNOFF OPEN`, 30 checks passed, slack 96 of 96 items, electrical 25 of 25, frozen 6 of 6 against release 1.4's database; goals open (3 of 6 items, the workload's ingress, egress and refill rates) | `so_rec15` at `d762fc6` |
+| VDD_SW-off four-state simulation | no unknown at an always-on register or block output, on the RTL and on the synthesized, placed and final netlists; with random region outputs, every always-on register and block output equal to the twin's on the RTL and the final netlist | `make check-sw-off*` in `so_rec15` |
+| MBIST on the final netlist in simulation | March C- passes on all 13 macros | `make check-mbist-final` in `so_rec15` |
+| IR drop on all three rails | VDD 1.55%, VDD_SW 0.77%, VSS 1.78% against 2.4%; VDD 1.94%, VDD_SW 0.96%, VSS 2.22% against 3% at 1.25 times | `so_rec15` |
 
 ## Release 1.0
 
@@ -503,25 +504,69 @@ Open:
 ## Release 1.5
 
 Release 1.5 is release 1.4 with one defect mended (D9 in
-`doc/design_review.rst`), and layout runs of the whole design that have not yet
-closed (`runs/2026-12-25-release-1.5.rst`). At 20 queues ingress stopped while one
-queue drained through refill, for as long as that queue had content in DRAM
-(15,719 to 18,238 cycles for every queue d of 0 to 19): its refills, up to
-its lookahead, took each frame that egress freed, and the other queues held
-three frames each, which offer no spill. A refill two or more segments
-beyond its queue's head now takes a frame only while more frames than the
-reserve and one are free. The bench's `refill_stop` test runs the case;
+`doc/design_review.rst`), laid out as a functional ECO on release 1.4's
+routed database (`runs/2026-12-25-release-1.5.rst`). At 20 queues ingress
+stopped while one queue drained through refill, for as long as that queue had
+content in DRAM (15,719 to 18,238 cycles for every queue d of 0 to 19): its
+refills, up to its lookahead, took each frame that egress freed, and the other
+queues held three frames each, which offer no spill. A refill two or more
+segments beyond its queue's head now takes a frame only while more frames than
+the reserve and one are free. The bench's `refill_stop` test runs the case;
 `make bench-q20-refill` runs it at 20 queues in continuous integration, and
 sign-off runs it as the own test of the fault `refill_takes_ingress_frame`,
-which takes the new term out (`signoff run --only faults` passed it in 663 s;
-the whole sign-off was not run on release 1.5).
+which takes the new term out.
+
+How the layout was made:
+
+* `eco/base_rebuild.sh` (`make base`) rebuilds release 1.4's final database
+  from commit `6d78bf2` with that commit's own flow at 8 threads and fails
+  unless its final DEF has release 1.4's checksum
+  (`7a48e845733fbb8c178c6e9daa1cf220`; 16 min 36 s from a clean extract, run
+  `base14`). `make base-bad`, part of `make check-own`, gives it a DEF with one
+  placement moved, which must fail;
+* the new term enters the layout only at the D input of the register
+  `u_sched.refill_go`. `eco/refill_room/patch.sv` computes it from the QN
+  nets of the registers `u_frames.free_count` and `u_sched.distance_cursor`
+  and ANDs it into the base's next-state value; `eco/refill_room/binding.tcl`
+  names those nets and splices the patch in at the flop's D pin. Synthesis
+  gives 15 cells and no register;
+* `make change` (`flow/change/apply.tcl`, release 1.3's change stage) adds
+  the cells with every base cell locked and routes the 40 changed nets again;
+  `make eco` then repairs on the extracted layout with every base cell
+  dont_touch (run `change15`): 2 slew buffers and 6 hold cells, setup
+  +70.49 ps at SS and hold +7.07 ps at FF on its own extraction, against
+  release 1.4's +70.53 and +7.07;
+* sign-off's `frozen` check compares the final DEF with the base's: ports,
+  pins, pin order, outline, placement and clock tree are unchanged, with 23
+  cells added, none removed, resized or moved, and 68 nets routed again
+  (`so_rec15`); `equiv` and `rtl` prove the patched layout equal to the
+  resynthesized RTL and to the RTL.
+
+Five layouts of the whole design from synthesis came first and did not close:
 
 | layout run | flow | eco's end |
 |---|---|---|
 | `rel15_d52` (`9ae1126`) | release 1.4's (placement density 0.52) | setup -35.6 ps at SS, 65 slew misses |
+| `rel15_rounds` (trial) | as `rel15_d52`, eco rounds up to four | setup -62.0 ps in round 3, stopped |
 | `rel15_d48` | density 0.48 | setup -25.8 ps after round 1, stopped by hand |
 | `rel15` (`9d89216`) | density 0.48, threshold-voltage swaps as the eco's last step | setup +47.6 ps, hold +6.7 ps, 95 slew misses, 87 detailed-route violations |
 | `rel15_slew` (trial) | density 0.52, swaps, slew repaired with 30% in hand | setup +30.9 ps, hold +6.6 ps, 174 slew misses, 1,766 detailed-route violations |
+
+Their global routes overflowed by 3,365 and 3,833 tracks, against release
+1.4's 1,209, and each eco round's routing took the repaired ends in the
+corridor between the clamp band and the bank row below zero again. The flow
+settings at the head (`flow/config.mk`, placement density 0.48) are those of
+`rel15`; `make final` runs them from synthesis, and continuous integration as
+far as placement. The released layout does not come from them: its base is
+built by `6d78bf2`'s own flow, and the head's `flow/eco/eco.tcl` runs only its
+timing eco.
+
+The record run `so_rec15` (above) ended in `SIGNOFF OPEN` with 30 checks
+passed. Against release 1.4's `so_rec14`: setup at SS +71.2 ps (+70.9), hold
+at FF +7.1 ps (+7.0), power 127.37 mW (127.35), cell area 17,408.5 um2
+(17,406.5), placed cells 110,442 (110,419); the clock tree's figures lie within 0.1 ps
+and the drop within 0.01 points of release 1.4's, and the LEF abstract and
+the pin table are byte for byte release 1.4's.
 
 Closed in this release:
 
@@ -531,29 +576,26 @@ Closed in this release:
 * the workload's spill rate: 15.72 GB/s at the slowest case (15.33 to 15.99
   over seeds 1 to 7), against 15; its pending row is dropped;
 * the first sentence of the interface's DRAM use section says that the
-  block starts DRAM transfers only while `dram_enable` is 1.
+  block starts DRAM transfers only while `dram_enable` is 1;
+* the layout of release 1.5, its sign-off in all four modes and its record
+  run (`so_rec15`), with the workload's figures in `runs/signoff.csv`.
 
 Open:
 
 * the workload: 32.99 GB/s in, 30.52 out and 13.65 refill at its slowest
   case (seeds 1 to 7: 32.66 to 33.30, 29.86 to 31.08, 12.87 to 13.99), and
   at 20 queues (seed 1) 33.22, 30.48 and 13.73, against 34.1, 34.1 and 15
-  (three goals in `signoff/pending`);
-* global-route overflow of 3,365 tracks (density 0.52) and 3,833 (0.48) in the
-  first report, against 1,209 for release 1.4 (`runs/2026-12-25-release-1.5.rst`);
-* the layout of release 1.5: the repairs of the eco leave ends that the routed
-  wires of the changed nets take below zero or past the slew limit, in the
-  corridor between the clamp band and the bank row; no record run, sign-off,
-  views or layout picture of release 1.5;
-* the workload's figures at the head differ from `runs/signoff.csv`
-  (`so_rec14`) by more than the record check's 2%, until release 1.5 has a
-  record run;
+  GB/s (three goals in `signoff/pending`);
+* no layout of release 1.5 from synthesis closes (above); the next change
+  of the RTL that an ECO cannot carry needs one;
 * the churn run fails at 16 and 20 queues (`make bench-q20`), as before this
   release, with DRAM off;
 * the items left open by release 1.4 that this release did not settle: the
-  drain test that passes with either mend alone, the near-spill count of
-  seven as a margin, the end of work after `dram_enable` falls seen only as
-  no AXI transfer outstanding, other mutant draws, `make views-paths`, the
+  global-route overflow of 1,209 tracks (the layout is release 1.4's), the
+  clock tree's slew and port-register skew close to their limits, the drain
+  test that passes with either mend alone, the near-spill count of seven as a
+  margin, the end of work after `dram_enable` falls seen only as no AXI
+  transfer outstanding, other mutant draws, `make views-paths`, the
   first-error bench's ordering window, typical-only SRAM models, survivors by
   argument and review finding F8.
 
@@ -568,7 +610,7 @@ Open:
 | `flow/` | floorplan, pins, power grid, region, scan, placement, clock and route hooks |
 | `scripts/` | the project's own checks |
 | `upf/` | power intent |
-| `eco/` | release 1.3's ECO: release 1.2's rebuild and its checksum, the RTL and bench patches, patch module and binding, which run at `269d329` with `flow/change/` |
+| `eco/` | the functional ECO of release 1.5: release 1.4's rebuild and its checksum, and the patch module and binding of the refill change (`eco/refill_room/`); release 1.3's patches, patch module and binding (`eco/first_error/`), which run only at `269d329` |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `views/` | the hand-off views that are committed, written by `make views` |
 | `doc/` | specification, interface, integration notes, design review |
@@ -587,8 +629,10 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts at
 | `make bench-q20` | the bench's spill, churn, random and refill_stop runs at 20 queues (churn fails, see Open) |
 | `make bench-q20-refill` | the refill_stop runs at 20 queues (queue 0, 9 and 19), which `make ci` runs and sign-off runs as the own test of its fault `refill_takes_ingress_frame` |
 | `make model` | the protocol models (needs rumur; outside CI) |
-| `make final` | the flow from synthesis to the routed database and GDS, which CI runs as far as placement |
-| `make eco` | the eco stage on the routed database: extraction, setup and hold repair in every mode at both corners, a buffer of its own again for each input port whose net holds logic, incremental routing, a second round where the first leaves an end short, threshold-voltage swaps alone on the extracted wires where an end still misses, and the final database, DEF, SPEF and GDS of flow variant `eco` |
+| `make final` | the flow from synthesis to the routed database and GDS, which CI runs as far as placement; not the released layout (see Release 1.5) |
+| `make base` | release 1.4's final database, rebuilt from `6d78bf2` in `build/base/src` and held to its DEF checksum |
+| `make change` | the refill change on that database: the patch synthesized, its cells added and the changed nets routed again (flow variant `change`) |
+| `make eco` | the eco stage on the changed database: extraction, setup and hold repair in every mode at both corners, a buffer of its own again for each input port whose net holds logic, incremental routing, a second round where the first leaves an end short, threshold-voltage swaps alone on the extracted wires where an end still misses, and the final database, DEF, SPEF and GDS of flow variant `eco` |
 | `make views` | the hand-off views of the final database in `build/views/` (GDS, netlists, SPEF, SDC, UPF, LEF, Liberty, pin table); LEF, Liberty and pin table are committed in `views/` |
 | `make views-paths` | every port's setup and hold slack from the Liberty models against the flat design at SS and FF, held to 1.5 ps (`rst_n`, `scan_out[14]`, `scan_out[15]` excepted and reported) |
 | `make views-sdc-corners` | each mode timed one corner a session from its constraints and from its SDC copy, with the differences |

@@ -220,8 +220,14 @@ mW, and the static drop 1.55, 0.77 and 1.78% on VDD, VDD_SW and VSS (1.94, 0.96 
 60, and port registers within 44.4 ps of the mean against 46.9. ``runs/signoff.csv`` holds its
 figures, and ``runs/signoff_excerpt.rst`` its check lines and worst paths.
 
+``make eco`` on a clean clone of ``0e89002`` with an empty home folder rebuilt the base from
+``6d78bf2`` (its DEF md5 release 1.4's), the change and the eco in 27 min 26 s, with a
+continuous-integration run beside it, and wrote a final DEF byte for byte the signed-off one (md5
+``026f07167d77cab1dc63a34da8597b6b``).
+
 Continuous integration (``.ci/run`` on a clean clone with an empty home folder) passed on
-``9ae1126`` in 1,892 s and on ``9d89216`` in 1,514 s.
+``9ae1126`` in 1,892 s, on ``9d89216`` in 1,514 s and on ``e1793e2`` (release 1.5's flow and
+sources; the later commits change records only) in 1,749 s.
 
 Not run, and open
 -----------------

@@ -536,6 +536,9 @@ How the layout was made:
   dont_touch (run `change15`): 2 slew buffers and 6 hold cells, setup
   +70.49 ps at SS and hold +7.07 ps at FF on its own extraction, against
   release 1.4's +70.53 and +7.07;
+* `make eco` on a clean clone rebuilds the base, the change and the eco and
+  writes a final DEF byte for byte the signed-off one (md5
+  `026f07167d77cab1dc63a34da8597b6b`, 27 min 26 s);
 * sign-off's `frozen` check compares the final DEF with the base's: ports,
   pins, pin order, outline, placement and clock tree are unchanged, with 23
   cells added, none removed, resized or moved, and 68 nets routed again

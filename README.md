@@ -19,10 +19,12 @@ south-east corner. The change's cells are marked, but too small to see at this
 scale. `doc/layout.png` shows the floorplan at global placement, which is
 release 1.4's.
 
-**Status: release 1.5 is the signed-off design, signed off but for three of
-the workload's throughput goals.** Release 1.5 mends one defect of release
-1.4: at 20 queues ingress stopped while one queue drained through refill. Its
-layout is release 1.4's routed database with the change made as a functional
+**Status: release 1.5 is the released design. Its sign-off is open on three
+of the workload's throughput goals alone (`SIGNOFF OPEN`), so it is not signed
+off in full.** Release 1.5 is the sources of `e1793e2` with their records;
+the record run was at `d762fc6`, which differs only in the rule of the
+floorplan picture. It mends one defect of release 1.4: at 20 queues ingress
+stopped while one queue drained through refill. Its layout is release 1.4's routed database with the change made as a functional
 ECO (`make base`, `make change`, `make eco`; `runs/2026-12-25-release-1.5.rst`).
 Its record run `so_rec15`, `make signoff SIGNOFF_FLAGS=--record` at `d762fc6`,
 ended in `SIGNOFF OPEN`: 30 checks passed at `dakara_sq` in all four modes

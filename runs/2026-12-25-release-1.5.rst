@@ -239,5 +239,7 @@ Not run, and open
   from the first new beat (figures up to 1,207 cycles, rest included); at 12 queues the test was
   not run on release 1.4's RTL.
 * ``churn`` fails at 16 and 20 queues, as on release 1.4's RTL.
-* Mutant draws other than the default, ``make views-paths`` and ``make hold-report`` were not run
-  on release 1.5.
+* Mutant draws other than the default and ``make hold-report`` were not run on release 1.5.
+  ``make views-paths`` was run after the record: every port of the Liberty models agrees with
+  the flat design within 1.5 ps at SS and FF (largest difference 0.6 ps, ``rst_n``,
+  ``scan_out[14]`` and ``scan_out[15]`` excepted).

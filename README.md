@@ -584,6 +584,10 @@ Closed in this release:
   block starts DRAM transfers only while `dram_enable` is 1;
 * the layout of release 1.5, its sign-off in all four modes and its record
   run (`so_rec15`), with the workload's figures in `runs/signoff.csv`.
+* `make views-paths` on release 1.5's views: every port's setup and hold
+  from the Liberty models agrees with the flat design within 1.5 ps at SS and
+  FF (largest difference 0.6 ps; `rst_n`, `scan_out[14]` and `scan_out[15]`
+  excepted), where release 1.4's views were not compared.
 
 Open:
 
@@ -600,7 +604,7 @@ Open:
   clock tree's slew and port-register skew close to their limits, the drain
   test that passes with either mend alone, the near-spill count of seven as a
   margin, the end of work after `dram_enable` falls seen only as no AXI
-  transfer outstanding, other mutant draws, `make views-paths`, the
+  transfer outstanding, other mutant draws, the
   first-error bench's ordering window, typical-only SRAM models, survivors by
   argument and review finding F8.
 
